@@ -1,0 +1,552 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour of lsi
+.. ===========================================================================
+
+=====================================
+Goldeye-LSI Interface Specification
+=====================================
+
+1 Design
+========
+
+``lsi`` is the lockstep interference isolator of a three-pair delayed-lockstep
+MCU. Three main cores reach the shared flash, SRAM and peripheral bridge only
+through it, each in its own arbitration slots. Every core_clk cycle the bus
+activity of each enabled pair is recorded, held for the pair's lag L, replayed
+to the checker core over its link, and compared with the request that the
+checker returns over the same link. This document states what is seen at the
+ports and registers. It is the reference from which the testbench and its
+reference model are written.
+
+Throughout, T is the core_clk period (7.5 ns) and "cycle t" is the core_clk
+period from rising edge t, at time tT, to rising edge t+1. A value "registered
+at the end of cycle t" is captured by rising edge t+1 and is visible during
+cycle t+1. All ports of a
+clock domain change only after the rising edge of that clock. Bit fields are
+little-endian and numbers in hexadecimal carry an ``0x`` prefix.
+
+1.1 Parameters
+--------------
+
+The following parameters are fixed for this release.
+
+=============== ======= =====================================================
+Parameter       Value   Meaning
+=============== ======= =====================================================
+EB_DEPTH        8       Elastic buffer entries per link (6 to 10 accepted)
+CMPQ_DEPTH      16      Compare queue entries per pair
+LAG_MIN         16      Smallest lag in core cycles
+LAG_MAX         240     Largest lag in core cycles
+TURN_MAX        6       Longest checker turnaround that is guaranteed
+=============== ======= =====================================================
+
+2 Ports
+=======
+
+The ports are grouped by interface in the table below. N is 0, 1 or 2.
+Directions are seen from ``lsi``.
+
+============================ ===== ====== ========== =========================================
+Port                         Width Dir    Clock      Function
+============================ ===== ====== ========== =========================================
+core_clk                     1     in                Main clock, 133.3 MHz
+hclk                         1     in                Control port clock, core_clk / 2, edge-aligned
+core_rst_n                   1     in     async      core_clk domain reset, active low
+hrst_n                       1     in     async      hclk domain reset, active low
+rx_rst_nN                    1     in     async      Link N reset, active low
+rx_clkN                      1     in                Checker N forwarded clock, 133.3 MHz
+rx_dataN                     80    in     rx_clkN    Checker N request, four 20-bit lanes
+rx_parN                      4     in     rx_clkN    Odd parity of each request lane
+tx_clkN                      1     out               Echo of rx_clkN, forwarded with tx_dataN
+tx_dataN                     36    out    tx_clkN    Replayed response, two 18-bit lanes
+mcN_haddr                    32    in     core_clk   AHB-Lite address from main core N
+mcN_htrans                   2     in     core_clk   Transfer type
+mcN_hwrite                   1     in     core_clk   Write
+mcN_hsize                    3     in     core_clk   Size
+mcN_hburst                   3     in     core_clk   Burst type
+mcN_hprot                    4     in     core_clk   Protection
+mcN_hwdata                   32    in     core_clk   Write data
+mcN_hrdata                   32    out    core_clk   Read data
+mcN_hready                   1     out    core_clk   Transfer done (HREADYOUT of the slave)
+mcN_hresp                    1     out    core_clk   Response, 1 for ERROR
+flag_div                     3     out    core_clk   Divergence of pair N, one cycle per event
+flag_err                     3     out    core_clk   Link or ECC fault of pair N, one cycle per event
+tgtN_haddr                   32    out    core_clk   AHB-Lite address to target N
+tgtN_htrans                  2     out    core_clk   Transfer type (IDLE or NONSEQ)
+tgtN_hwrite                  1     out    core_clk   Write
+tgtN_hsize                   3     out    core_clk   Size
+tgtN_hburst                  3     out    core_clk   Burst type, always SINGLE
+tgtN_hprot                   4     out    core_clk   Protection
+tgtN_hwdata                  32    out    core_clk   Write data
+tgtN_hrdata                  32    in     core_clk   Read data
+tgtN_hready                  1     in     core_clk   Target ready
+tgtN_hresp                   1     in     core_clk   Target response
+dma_wr_i                     144   in     core_clk   DMA write bus, north
+dma_wr_o                     144   out    core_clk   DMA write bus, south
+dma_rd_i                     144   in     core_clk   DMA read bus, south
+dma_rd_o                     144   out    core_clk   DMA read bus, north
+ctl_hsel                     1     in     hclk       Control port select
+ctl_haddr                    12    in     hclk       Control port address
+ctl_htrans                   2     in     hclk       Transfer type
+ctl_hwrite                   1     in     hclk       Write
+ctl_hsize                    3     in     hclk       Size, 32-bit accesses only
+ctl_hwdata                   32    in     hclk       Write data
+ctl_hready                   1     in     hclk       HREADY of the control bus
+ctl_hreadyout                1     out    hclk       Transfer done
+ctl_hrdata                   32    out    hclk       Read data
+ctl_hresp                    1     out    hclk       Response, 1 for ERROR
+ctl_irq                      1     out    hclk       Interrupt, active high
+test_mode                    1     in     static     Scan test mode
+scan_en                      1     in     core_clk   Scan shift enable
+scan_in                      8     in     core_clk   Scan chain inputs
+scan_out                     8     out    core_clk   Scan chain outputs
+============================ ===== ====== ========== =========================================
+
+In functional operation test_mode and scan_en are 0. scan_out is then not
+defined, and scan_in is not read.
+
+3 Clocks and resets
+===================
+
+core_clk and hclk are synchronous, and every rising edge of hclk coincides with
+a rising edge of core_clk. Each rx_clkN has the frequency of core_clk and a
+phase that is unknown, so it is treated as asynchronous. tx_clkN is rx_clkN
+passed through a clock gate. It runs while link N is up (section 9.4) and is
+held low otherwise.
+
+Each domain has its own reset. Every reset is asserted asynchronously and
+released on the second rising edge of its own clock after the pin rises. A
+domain is "in reset" from the fall of its pin to that release. The table below
+gives what each reset alone does. The other domains keep running.
+
+============ =================================================================
+Reset        Effect while asserted, and after release
+============ =================================================================
+core_rst_n   mcN_hready, mcN_hresp and mcN_hrdata are 0, and no transfer is
+             accepted. A target port whose data phase is open keeps address,
+             control and write data until tgtN_hready is 1, and then drives
+             IDLE. The slot counter, active slot tables, delay lines, compare
+             queues, flags, counters and sticky status return to their reset
+             values. Both sides of every link are held in reset, so rx requests
+             are ignored, tx_clkN is low and tx_dataN holds its reset value.
+             dma_pipe is not reset and keeps its two-cycle latency.
+             Configuration registers of the control port keep their values.
+             After release, mcN_hready rises at the next rising edge (the third
+             after the pin rises), and a pair whose enable bit is 1 starts a
+             new trace in the first cycle out of reset (section 7).
+hrst_n       ctl_hreadyout, ctl_hresp, ctl_hrdata and ctl_irq are 0, and no
+             transfer is accepted. All configuration registers return to their
+             reset values, so every pair is disabled (section 7.4) and the
+             shadow slot tables and pending commits are cleared. The active
+             slot tables, counters and sticky status (core_clk domain) keep
+             their values. After release, ctl_hreadyout rises at the next hclk
+             rising edge.
+rx_rst_nN    Link N only. Its capture and elastic buffer are held in reset, so
+             requests are ignored, tx_clkN is low and tx_dataN holds its reset
+             value. Pair N's compare stops and its queue is emptied. Recording
+             and the main-core port of pair N are not affected. When the link
+             is up again, replay resumes with its normal alignment, but
+             compares of pair N stay off until the pair is disabled and enabled
+             again. If pair N is enabled when the reset is asserted,
+             LINK_STATUSN.RESET is set and flag_err[N] pulses once.
+============ =================================================================
+
+A FIFO that spans two domains is held in reset while either side's reset is
+asserted. Each side learns of the other side's reset through a synchronizer.
+
+4 Main-core ports
+=================
+
+Each mcN port is an AHB-Lite slave. Its inputs are registered at every rising
+edge, and its outputs come from registers.
+
+4.1 Address map
+---------------
+
+The target is decoded from HADDR[31:28] as shown below.
+
+============= ============ =======================================
+HADDR[31:28]  Target       Port
+============= ============ =======================================
+0x0           Flash        tgt0
+0x2           SRAM         tgt1
+0x4           Bridge       tgt2
+other         none         ERROR response from mcN itself
+============= ============ =======================================
+
+4.2 Transfers
+-------------
+
+A transfer is accepted when mcN_htrans is NONSEQ or SEQ in a cycle in which
+mcN_hready is 1. IDLE and BUSY get a zero-wait OKAY. An accepted transfer to a
+mapped target is presented to the slot arbiter in the next cycle. Once the
+arbiter grants it (section 5), the target port drives its address phase for one
+cycle and its data phase follows. When the target's data phase completes
+(tgtN_hready 1), HRDATA and HRESP are registered and driven on mcN_hrdata and
+mcN_hresp with mcN_hready 1 in the next cycle. During every earlier cycle of
+the data phase mcN_hready is 0. With a zero-wait target and an immediate grant,
+a transfer accepted at the end of cycle t completes in cycle t+4 (three wait
+states). HWDATA is taken from the core in the first data-phase cycle and must be
+held until mcN_hready is 1, as AHB-Lite requires.
+
+A two-cycle ERROR from a target is passed to the core as a two-cycle ERROR one
+cycle later. An unmapped transfer gets a two-cycle ERROR in the two cycles
+after it is accepted (mcN_hready 0 with mcN_hresp 1, then both 1).
+
+mcN_hrdata is 0 in every cycle except the last cycle of a read data phase.
+HMASTLOCK is not supported. Each beat of a burst is an independent transfer.
+
+5 Slot arbiter and target ports
+===============================
+
+5.1 Slot tables
+---------------
+
+One 5-bit slot counter counts every core cycle from 0 to 31 and wraps. It is 0
+in the first cycle after core reset. Each target k has an active table of 32
+entries of 2 bits. Entry s names the core (0, 1 or 2) that owns slot s at that
+target, or 3 for a guard slot with no owner. At reset entry s of every table is
+s mod 4, so each core owns 8 slots of each target and every fourth slot is a
+guard slot.
+
+Each table has a shadow copy in the control port (section 11). Writing 1 to
+bit k of SLOT_COMMIT marks table k pending. At the first wrap of the counter
+(31 to 0) that comes at least two core cycles after the write's data phase, the
+active table takes the whole shadow table and the pending bit clears. A table is
+therefore never used half written.
+
+5.2 Grant
+---------
+
+In cycle c, with slot counter value s, a request from core n to target k is
+granted when entry s of table k names n and target k is ready. The grant is
+registered at the end of cycle c, and tgtK drives the transfer's address phase
+in cycle c+1. Target k is ready in cycle c unless it drives an address phase in
+cycle c or has an open data phase with tgtK_hready 0 in cycle c. A request that
+is not granted waits, with the core's data phase extended, for a later slot.
+
+If the owner of slot s at target k has a request waiting for target k and the
+target is not ready because of another core's transfer, the grant is delayed and
+OVERRUN bit k is set. The slot tables must hold guard slots that cover each
+target's wait states to avoid this.
+
+5.3 Target port
+---------------
+
+Each beat is issued with tgtK_htrans NONSEQ and tgtK_hburst SINGLE, with the
+core's HADDR, HWRITE, HSIZE and HPROT. tgtK_hwdata holds the write data during
+the whole data phase. Outside address phases tgtK_htrans is IDLE and the other
+outputs hold their last values.
+
+6 Record
+========
+
+The record of cycle t of pair N holds what main core N drove and saw in that
+cycle. It has 80 bits, laid out as below.
+
+========= ===== ===================================================================
+Bits      Field Content
+========= ===== ===================================================================
+31:0      haddr mcN_haddr driven in cycle t
+33:32     htrans mcN_htrans driven in cycle t
+34        hwrite mcN_hwrite driven in cycle t
+37:35     hsize mcN_hsize driven in cycle t
+40:38     hburst mcN_hburst driven in cycle t
+44:41     hprot mcN_hprot driven in cycle t
+76:45     data  mcN_hwdata in cycle t if t is a write data-phase cycle, else mcN_hrdata in cycle t
+77        hready mcN_hready in cycle t
+78        hresp mcN_hresp in cycle t
+79        grant 1 if the transfer accepted at the end of cycle t was granted at the end of cycle t+1
+========= ===== ===================================================================
+
+Whether cycle t is a write data-phase cycle is decided from the records of the
+trace alone, so that recording and replay agree. Cycle t is a write data-phase
+cycle when an earlier record of the trace has HREADY 1 and HTRANS not IDLE, the
+latest such record has HWRITE 1, and no record after it and before t has
+HREADY 1. The first cycle of a trace is therefore never a write data-phase
+cycle.
+
+7 Delay line and replay
+=======================
+
+7.1 Trace
+---------
+
+Pair N is enabled while CTRL.PAIR_EN[N] is 1 and the core_clk domain is out of
+reset. A trace starts in the first cycle t0 in which the pair is enabled. The
+record of every cycle t of the trace, t0 included, is written to the delay line.
+
+7.2 Replay
+----------
+
+The response of cycle t is replayed on tx_dataN in core cycle t+L, where L is
+LAGN. Exactly, for a phase p of rx_clkN after core_clk (the delay from a core_clk
+rising edge to the next rx_clkN rising edge, with 0 < p < T), the response of
+cycle t launches on the rx_clkN rising edge at time (t+L)T + p and is held for
+one rx_clkN period. When p lies within about 0.5 ns of 0 or of T, the link's
+start-up (section 9.4) may settle on the edge one period later instead. The
+latency is then fixed until link N resets again.
+
+The replayed response of cycle t is HRDATA, HREADY and HRESP of the record of
+cycle t, with HRDATA 0 when t is a write data-phase cycle. A cycle t before t0,
+or in which the pair was disabled, is replayed as idle: HRDATA 0, HREADY 1,
+HRESP 0.
+
+A response enters the transmit buffer four cycles before it departs. When a
+pair is disabled in cycle d, every response that enters from cycle d on is
+idle, so every response that departs from cycle d+4 on is idle. The four
+responses that depart in cycles d to d+3 are replayed as usual.
+
+7.3 ECC
+-------
+
+Each record is stored as a (96,88) SEC-DED codeword whose 88 data bits are the
+80-bit record and the 8-bit write address. Codeword bits 79:0 are the record,
+87:80 the address and 95:88 the check bits. On readback a single-bit error is
+corrected, ECC_COUNTN.CE is incremented and STATUS.ECC_CE[N] is set. A double
+error, or an address that is not the expected one after correction, is
+uncorrectable. The response is then replayed from the uncorrected record bits,
+ECC_COUNTN.UE is incremented, STATUS.ECC_UE[N] is set and flag_err[N] pulses
+once.
+
+ECC_INJ (section 11) inverts one or two codeword bits of exactly one record of
+the selected pair, written within four core cycles after the write's data phase
+while the pair is enabled. If the pair is disabled the injection waits for the
+next trace.
+
+7.4 Lag
+-------
+
+LAGN holds L, from 16 to 240, with reset value 16. A write while pair N is
+enabled, or of a value outside 16 to 240, gets an ERROR response and changes
+nothing.
+
+8 Checker link formats
+======================
+
+8.1 Request
+-----------
+
+The checker sends one request on every rx_clkN rising edge, in four lanes.
+Lane k is rx_dataN[20k+19:20k], and rx_parN[k] makes the 21 bits of lane k and
+its parity bit odd. The request fields are listed below.
+
+========= ======= ========================================================
+Bits      Field   Content
+========= ======= ========================================================
+31:0      haddr   Checker's HADDR in its cycle
+63:32     hwdata  Checker's HWDATA in its cycle
+65:64     htrans  HTRANS
+66        hwrite  HWRITE
+69:67     hsize   HSIZE
+72:70     hburst  HBURST
+76:73     hprot   HPROT
+77        sot     Start of trace, set on the checker's first non-IDLE request
+79:78     --      Reserved, 0, not compared
+========= ======= ========================================================
+
+The start-of-trace bit lies in lane 3.
+
+8.2 Response
+------------
+
+The 34-bit response {HRESP, HREADY, HRDATA} is sent in two 18-bit lanes as
+below. Each lane has one odd-parity bit.
+
+============= ==========================================
+tx_dataN bits Content
+============= ==========================================
+16:0          HRDATA[16:0]
+17            Odd parity of tx_dataN[16:0]
+32:18         HRDATA[31:17]
+33            HREADY
+34            HRESP
+35            Odd parity of tx_dataN[34:18]
+============= ==========================================
+
+The reset value is the idle response with good parity, 0x200020000.
+
+9 Compare
+=========
+
+9.1 Start of trace
+------------------
+
+Both streams start at the same bus event, the first record of the trace whose
+HTRANS is not IDLE. Records from that one on are pushed into the pair's compare
+queue as they are replayed, one each cycle. Earlier records are replayed but
+not queued. On the request side, requests are discarded until one arrives with
+sot 1 and good parity on all four lanes. That request and every later one are
+compared in order. The sot bit is not read after the start.
+
+9.2 Compared fields
+-------------------
+
+Each compared request is taken with the record at the head of the queue, which
+is then removed. The fields are compared as follows.
+
+================================ ===================================== ===========
+Fields                           Compared when                         Class
+================================ ===================================== ===========
+htrans                           always                                control
+hwrite, hsize, hburst, hprot     record's htrans is not IDLE           control
+haddr                            record's htrans is not IDLE           address
+hwdata against record data       record's cycle is a write data phase  data
+================================ ===================================== ===========
+
+A difference in any compared field is a divergence. flag_div[N] is 1 for one
+cycle, STATUS.DIV[N] is set, and DIV_CAUSEN records the classes that differed.
+CMP_COUNTN counts every compare.
+
+9.3 Link faults
+---------------
+
+Each event below is a link fault of pair N. flag_err[N] is 1 for one cycle per
+cycle with one or more events, and the matching LINK_STATUSN bit is set.
+
+================ =================================================================
+Bit              Event
+================ =================================================================
+PARITY           A request with a parity error on any lane. It is still compared
+                 in order if the compare has started.
+UNDERRUN         A request to compare finds the queue empty. It is not compared.
+OVERRUN          A record is pushed into a full queue. It is dropped.
+EB_OVERFLOW      A request arrives while the elastic buffer is full. It is dropped.
+TX_DRIFT         The transmit pointer distance moved by more than one entry.
+RESET            Link N was reset while the pair was enabled.
+================ =================================================================
+
+After a link fault the compare goes on in order. Software disables and enables
+the pair to start a new trace.
+
+9.4 Link start-up and latency
+-----------------------------
+
+When both sides of link N are out of reset, the transmit buffer measures the
+phase between core_clk and rx_clkN once and starts reading a fixed distance
+behind its write pointer, so that the latency of section 7.2 holds. tx_clkN
+starts running on the first rx_clkN edge that launches a replayed response.
+A phase step of rx_clkN moves the departure time by the step and does not skip or
+repeat a word. A drift of more than one entry is a TX_DRIFT fault.
+
+The checker's turnaround is the number of rx_clkN cycles from the edge on which
+response t departs to the edge on which request t is captured. It must be
+between 1 and 6. Up to 8 the queue does not overflow, and beyond that each
+queue overflow is a link fault.
+
+A request captured at rx_clkN edge E0 is compared, and flag_div of a
+divergence rises, within 7 core cycles of E0 (6 without an elastic-buffer
+bubble). The specification's limit is 8.
+
+10 DMA pipeline
+===============
+
+dma_wr_o equals dma_wr_i two core_clk cycles earlier, and dma_rd_o equals
+dma_rd_i two cycles earlier, in every reset and mode of operation. The buses
+are not interpreted.
+
+11 Control port
+===============
+
+11.1 Protocol
+-------------
+
+The control port is an AHB-Lite slave on hclk. A transfer is accepted when
+ctl_hsel, ctl_hready and ctl_htrans[1] are 1. Only 32-bit accesses to
+word-aligned addresses are supported, and other sizes get an ERROR response.
+Reads and writes complete with no wait state, except that a read that directly
+follows a write gets one wait state and returns the written value. An ERROR
+response takes two cycles. Writes to read-only registers are ignored.
+Unmapped addresses get an ERROR response. ctl_irq is 1 while any STATUS bit is
+set whose IRQ_EN bit is 1.
+
+11.2 Register map
+-----------------
+
+The registers are listed below. Registers marked "core" are in the core_clk
+domain and follow core_rst_n. The others follow hrst_n.
+
+====== ============== ==== ====== ============ ================================================
+Offset Name           Type Domain Reset        Fields
+====== ============== ==== ====== ============ ================================================
+0x000  ID             RO   hclk   0x4C534901   Block identifier
+0x004  CTRL           RW   hclk   0x0          [2:0] PAIR_EN
+0x008  STATUS         W1C  core   0x0          [2:0] DIV, [5:3] LINK_ERR, [8:6] ECC_CE,
+                                               [11:9] ECC_UE, [14:12] OVERRUN per target
+0x00C  IRQ_EN         RW   hclk   0x0          Same layout as STATUS
+0x010  LAG0           RW   hclk   0x10         [7:0] lag of pair 0
+0x014  LAG1           RW   hclk   0x10         [7:0] lag of pair 1
+0x018  LAG2           RW   hclk   0x10         [7:0] lag of pair 2
+0x020  SLOT_COMMIT    RW   hclk   0x0          [2:0] write 1 to commit table k; reads pending
+0x024  SLOT_COUNT     RO   core   0x0          [4:0] slot counter
+0x030  ECC_INJ        RW   hclk   0x0          [6:0] BIT_A, [14:8] BIT_B, [16] DOUBLE,
+                                               [21:20] PAIR; a write with [31] 1 injects
+0x040  DIV_CAUSE0     W1C  core   0x0          [0] address, [1] control, [2] data
+0x044  DIV_CAUSE1     W1C  core   0x0          As DIV_CAUSE0
+0x048  DIV_CAUSE2     W1C  core   0x0          As DIV_CAUSE0
+0x050  LINK_STATUS0   W1C  core   0x0          [0] PARITY, [1] UNDERRUN, [2] OVERRUN,
+                                               [3] EB_OVERFLOW, [4] TX_DRIFT, [5] RESET
+0x054  LINK_STATUS1   W1C  core   0x0          As LINK_STATUS0
+0x058  LINK_STATUS2   W1C  core   0x0          As LINK_STATUS0
+0x060  ECC_COUNT0     RO   core   0x0          [15:0] CE, [31:16] UE, each saturating
+0x064  ECC_COUNT1     RO   core   0x0          As ECC_COUNT0
+0x068  ECC_COUNT2     RO   core   0x0          As ECC_COUNT0
+0x070  CMP_COUNT0     RO   core   0x0          [31:0] compares of pair 0, wrapping
+0x074  CMP_COUNT1     RO   core   0x0          As CMP_COUNT0
+0x078  CMP_COUNT2     RO   core   0x0          As CMP_COUNT0
+0x100  SLOT0_LO       RW   hclk   0xE4E4E4E4   Shadow table 0, entries 15:0, entry s at [2s+1:2s]
+0x104  SLOT0_HI       RW   hclk   0xE4E4E4E4   Shadow table 0, entries 31:16
+0x108  SLOT1_LO       RW   hclk   0xE4E4E4E4   Shadow table 1, entries 15:0
+0x10C  SLOT1_HI       RW   hclk   0xE4E4E4E4   Shadow table 1, entries 31:16
+0x110  SLOT2_LO       RW   hclk   0xE4E4E4E4   Shadow table 2, entries 15:0
+0x114  SLOT2_HI       RW   hclk   0xE4E4E4E4   Shadow table 2, entries 31:16
+====== ============== ==== ====== ============ ================================================
+
+A W1C bit that is written with 1 in the same cycle as an event sets it stays
+set. Core-domain registers read as their reset values while core_clk's domain
+is in reset.
+
+12 Where requests meet
+======================
+
+Requests that can meet on one address or resource, and the outcome of each, are
+listed below.
+
+================================================ ============================================================
+Case                                             Outcome
+================================================ ============================================================
+Write and read address of one delay line          They never meet. The read address trails the write address
+                                                  by L minus the pipeline depth, at least 5 and at most 240.
+Two cores request one target in one cycle         Only the owner of the slot can be granted. The other waits.
+Slot owner arrives while another core's data      Grant delayed until the target is ready in a slot of the
+phase at that target is open                      owner. OVERRUN bit of the target is set.
+Two targets granted in one cycle                  Allowed. Each target has its own table.
+Shadow table written during traffic               No effect until SLOT_COMMIT and the next wrap.
+SLOT_COMMIT within two cycles of a wrap           Takes effect at the following wrap.
+LAG written while the pair is enabled             ERROR response, no change.
+CTRL disables a pair during traffic               From the next cycle responses are idle, compares stop, and
+                                                  the queue is emptied.
+Transfer in the cycle in which core_rst_n falls   Not accepted.
+W1C clear and a new event in one cycle            The bit stays set.
+Read directly after a write to the same register  One wait state, the written value is returned.
+Request with sot 1 and bad parity in start state  Not taken as start. PARITY fault.
+Request with sot 1 after the start                Compared as usual, sot ignored.
+Request before the first record is queued         UNDERRUN fault, not compared.
+================================================ ============================================================
+
+13 Test mode
+============
+
+With test_mode 1, hclk's and every rx_clkN's domain is clocked from core_clk,
+each reset synchronizer passes its reset pin directly, and every clock gate is
+enabled while scan_en is 1. The block then has eight scan chains from scan_in[i]
+to scan_out[i]. Functional behaviour is not defined in test mode.
+
+14 Figures for verification
+===========================
+
+Throughput is counted over a window of whole core cycles that starts once all
+three pairs compare, as compares x 1000 / (cycles x period in ns). With every
+pair comparing in every cycle the figure is 400 M compares/s. The flag latency
+is counted in core cycles from the rx_clkN edge that captures the divergent
+request to the core_clk edge on which flag_div rises.
