@@ -431,8 +431,9 @@ repeat a word. A drift of more than one entry is a TX_DRIFT fault.
 
 The checker's turnaround is the number of rx_clkN cycles from the edge on which
 response t departs to the edge on which request t is captured. It must be
-between 1 and 6. Up to 8 the queue does not overflow, and beyond that each
-queue overflow is a link fault.
+between 1 and 6. A record waits in the queue for the turnaround plus about 8
+cycles, so the queue keeps at least one spare entry at a turnaround of 6. With a
+turnaround of 9 or more it overflows, and each overflow is a link fault.
 
 A request captured at rx_clkN edge E0 is compared, and flag_div of a
 divergence rises, within 7 core cycles of E0 (6 without an elastic-buffer
@@ -442,7 +443,7 @@ bubble). The specification's limit is 8.
 ===============
 
 dma_wr_o equals dma_wr_i two core_clk cycles earlier, and dma_rd_o equals
-dma_rd_i two cycles earlier, in every reset and mode of operation. The buses
+dma_rd_i two cycles earlier, in functional operation and in every reset. The buses
 are not interpreted.
 
 11 Control port

@@ -1,0 +1,197 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ===========================================================================
+
+=============================
+Goldeye-LSI Design Review
+=============================
+
+1 Result
+========
+
+The Goldeye-LSI Design Plan was reviewed before design work, from the
+requirements and the plan alone. Each finding was shown with a concrete failing
+case, worked through step by step: area and pins against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans and the
+design's own hazards. Nine findings were serious, seven minor and one was not
+taken. The plan was then fixed, and every fix stands in the plan or in the
+Goldeye-LSI Interface Specification.
+
+A finding is serious when the design as planned would fail a requirement or a
+limit, and minor when it would cost area or margin or leave a hazard that a rule
+can close. The table below gives each finding with its failing case, the fix or
+the reason for none, and the test or run that covers it. It names what covers a
+finding and claims no result. An entry marked planned depends on a run or
+script that has not been made yet.
+
+2 Findings
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - ``link_tx`` was a Gray-pointer FIFO. A word reached the tx pins two or
+       three rx_clk cycles after it entered, depending on the unknown phase, and
+       near the synchronizer's aperture successive words alternated. One missed
+       cycle repeats a word, because the response has no idle code, and the
+       checker slips and diverges.
+     - serious
+     - ``link_tx`` runs at a fixed latency. The phase is measured once at link
+       start, the read pointer starts a fixed distance behind, every rx cycle
+       reads with no empty check, and a drift beyond one entry is a TX_DRIFT
+       fault. The delay line reads D_TX earlier (plan sections 2.1 and 2.2).
+     - test=lag_phase (phases on both sides of the aperture, a phase step,
+       departure against t + L at the tx pins), test=reset_link
+   * - DR-2
+     - ``mc_port`` registers both ways, so its input register held the address
+       phase of cycle c-1 while its output register drove the response of cycle
+       c. A read of A followed by B held during wait states gave the record
+       {A, HREADY 0}, and every address change flagged a divergence.
+     - serious
+     - The record of cycle t is defined field by field, and ``pair_rec`` delays
+       each field to the stage of the latest (plan section 2.1).
+     - test=model_cases (back-to-back transfers with and without wait states,
+       HWDATA in the first data-phase cycle, no divergence expected),
+       test=workload
+   * - DR-3
+     - Records entered the compare queue from pair enable, while the checker's
+       start-of-trace request belongs to the main core's first fetch. A gap of 5
+       or more cycles between enable and the first fetch overflowed the queue at
+       every boot, and a gap of 1 to 4 paired the wrong record.
+     - serious
+     - Both streams start at the first address phase of the trace that is not
+       IDLE. Earlier records are replayed but not queued, and start of trace is
+       honoured only in the start state with good parity (plan section 2.3).
+     - ``make model`` (models/link_msg.m, models/link_pipe.m), test=start_turn
+       (gaps of 0, 1, 5 and 30 cycles)
+   * - DR-4
+     - The beats of a core's INCR4 or WRAP4 burst reached the target about four
+       cycles apart, with IDLE or other cores' transfers between them, which
+       AHB-Lite forbids inside a fixed-length burst.
+     - serious
+     - The crossbar issues every beat as NONSEQ SINGLE with its own address, and
+       the record keeps the core's own HTRANS and HBURST (plan section 2.4).
+     - test=bursts_errors (bursts from each core to each target between other
+       cores' slots, an AHB-Lite protocol checker on every target port)
+   * - DR-5
+     - A core_rst_n pulse during a wait-stated write to the shared SRAM cleared
+       tgt1_htrans and tgt1_hwdata while the target's data phase was open. The
+       DMA stages, held at zero, lost every word offered during the reset, and
+       the DMA bus cannot refuse a word.
+     - serious
+     - A target port with an open data phase holds it until the target's HREADY
+       and then drives IDLE. ``dma_pipe`` has no reset (plan section 3.3).
+     - test=reset_core (a core reset in each phase of a wait-stated target write
+       and read, and during continuous DMA traffic with every word checked),
+       ``make xcheck`` (planned)
+   * - DR-6
+     - With full scan the synchronized reset flip-flops are in the chains. A 0
+       shifted into core_clk's ``rst_sync`` cleared about 7,000 flip-flops in
+       mid-shift, and a clock gate without a test enable stopped its registers
+       shifting.
+     - serious
+     - In test mode every ``rst_sync`` passes its raw reset pin, and every
+       ``cg_cell`` is sg13g2_slgcp_1 with its test enable on scan_en (plan
+       section 3.2).
+     - ``make scan-sim`` on the routed netlist, 0101 and 0011 through every
+       chain (planned), scripts/check_floorplan.py (chain count)
+   * - DR-7
+     - A reflected Gray counter of 12 or 20 states changes three bits at its
+       wrap, so at EB depths 6 and 10 the reader could see an occupancy of 14 in
+       a 10-entry buffer and compare stale words.
+     - serious
+     - The pointers use a cyclic Gray sequence of 2 x EB_DEPTH codes taken
+       symmetrically from a reflected code (plan section 3.4).
+     - ``make gray-check`` (tests/gray/, every depth from 6 to 10), which fails on
+       a plain reflected counter with ``make -C tests/gray check-plain``,
+       and ``make model`` at EB_DEPTH 8
+   * - DR-8
+     - With the transmit flip-flops at 1.2 ns of insertion, the data path was
+       about 1.76 ns, and 5% OCV with no credit for common buffers took about
+       0.18 ns of the 0.2 ns left on the setup side. The 0.5 ns link spread
+       alone put a bit 0.44 ns late.
+     - serious
+     - The 36 transmit flip-flops and the tx_clkN gate share one short branch
+       after ``clk_tmux`` at the pins, and the echoed clock is delayed to track
+       clock-to-Q. The two-sided budget is derived in plan section 5.4.
+     - Sign-off's output timing of tx_data against tx_clk at the slow and fast
+       corners, ``make skew-report`` for every bit at both corners (planned)
+   * - DR-9
+     - The die was sized on 0.85 mm2 of cells, but the plan's own flip-flops,
+       logic and trees reach about 1.0 mm2. A whole link in a 200 um strip was
+       81 to 86% full before the tree. A 120 um DMA channel gave the 288 DMA
+       wires 96% of its vertical tracks, and its north mouth was asked to hold
+       4.5 times its area.
+     - serious
+     - The core is about 3.6 mm2, the DMA channel at least 240 um, units are
+       redistributed by region under 65% before the tree, and north pins stand
+       only at the openings (plan sections 4.1 to 4.4).
+     - Floorplan and placement runs with region utilization and global route
+       overflow in runs/ (planned), scripts/check_floorplan.py in CI
+   * - DR-10
+     - The SRAM input hold of 0.85 to 0.98 ns at the slow corner, against about
+       0.37 ns of clock-to-Q on about 470 inputs, would take about 940 delay
+       cells.
+     - minor
+     - The macros are clocked about 0.8 ns early on purpose (plan section 5.2).
+     - Post-tree timing at both corners with the hold buffer count in runs/
+       (planned)
+   * - DR-11
+     - A slot table rewritten in two writes could give one core all 32 slots
+       between them, and a lag write while enabled would move the read point.
+     - minor
+     - Shadow tables are swapped in whole at the slot counter's wrap, and a lag
+       write while the pair is enabled gets an ERROR response.
+     - test=slots (tables and lag written in mid-traffic)
+   * - DR-12
+     - An upset on the start-of-trace bit could restart order matching in
+       mid-trace, and a ``link_tx`` reset to zeros sends bad parity.
+     - minor
+     - Start of trace is honoured only in the start state with good parity, a
+       request with a parity error is compared in order and flagged, and the
+       response's reset value has good parity.
+     - test=parity (every lane, the start-of-trace lane included), tx parity
+       during and after each reset in test=reset_core, test=reset_ctl and
+       test=reset_link, ``make xcheck`` (planned)
+   * - DR-13
+     - The block's own share of the round trip fills about half of the 16
+       queue entries, which leaves a bounded share for the checker.
+     - minor
+     - The specification allows the checker a turnaround of at most 6 cycles
+       (plan section 6.1).
+     - test=start_turn (turnarounds of 1 and 6, and 10, which must raise
+       flag_err), ``make model``
+   * - DR-14
+     - The ceiling is exactly 400.0 M compares/s, so a counting window one cycle
+       off prints 399.
+     - minor
+     - The counting rule over whole core cycles after all three pairs compare
+       (plan section 6.4).
+     - test=workload (FIGURE mcompares_per_s)
+   * - DR-15
+     - The plan's SRAM read budget was loose arithmetic.
+     - minor
+     - The budget is derived term by term (plan section 5.1).
+     - Sign-off's setup report at the slow corner on the routed design (planned)
+   * - DR-16
+     - One EB entry is about 500 cells over the three links, so the depth alone
+       may not reach the size of 32,000 cells.
+     - minor
+     - No change to the plan. The count at the first synthesis decides, and if
+       it stays far off, the planned size is corrected, never padded or cut
+       (plan section 7).
+     - Cell count of the first synthesis in runs/ (planned)
+   * - DR-17
+     - The cells limit of 64,000 was read as a relaxed size, twice the estimate.
+     - not taken
+     - The limit is a ceiling on the synthesized netlist, and synthesis settings
+       alone move a count by half. The planned size of about 32,000 is held by
+       the project's own cell count and the EB_DEPTH rule.
+     - Cell count in runs/ and in the README (planned)

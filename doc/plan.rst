@@ -1,0 +1,549 @@
+.. ===========================================================================
+.. plan.rst : design plan, floorplan and clocking of lsi
+.. ===========================================================================
+
+=============================
+Goldeye-LSI Design Plan
+=============================
+
+1 Design
+========
+
+``lsi`` is the lockstep interference isolator of a three-pair delayed-lockstep
+MCU. It is hardened flat as one level in IHP SG13G2 at 133.3 MHz (7.5 ns). Each
+main core reaches the shared flash, SRAM and peripheral bridge only through the
+block, and only in its own arbitration slots. Every core cycle the bus activity
+of each pair is written to a delay line, read back at the pair's lag, replayed
+to the checker core over its link and compared with the checker's own request.
+The behaviour at the ports and registers is stated in the Goldeye-LSI Interface
+Specification. This plan gives the implementation behind it and derives its
+main sizes and margins.
+
+All figures in this document are derived from the PDK's Liberty and LEF views
+and from the cell estimate of section 7. None is a measured result. Measured
+figures are kept in the run records under ``runs/``.
+
+1.1 Units
+---------
+
+The block contains the units listed below. Module names are fixed, because
+scripts, constraints and the sign-off limits find cells by them.
+
+================== =============== ====== =================== ================================================
+Unit               Module          Copies Clock               Function
+================== =============== ====== =================== ================================================
+Receive front end  ``link_rx``     3      rx_clkN             Captures the request and lane parity, checks parity
+Elastic buffer     ``link_eb``     3      rx_clkN, core_clk   EB_DEPTH entries of 84 bits, Gray pointers
+Transmit buffer    ``link_tx``     3      core_clk, rx_clkN   Fixed-latency response transfer, echoed clock
+Main-core port     ``mc_port``     3      core_clk            AHB-Lite slave, registered both ways
+Recorder           ``pair_rec``    3      core_clk            Builds the 80-bit record of each cycle
+Delay line         ``pair_dline``  3      core_clk            ECC encode, three SRAMs, read at the lag, decode
+Compare queue      ``pair_cmpq``   3      core_clk            16 replayed records awaiting their request
+Comparator         ``pair_cmp``    3      core_clk            Start of trace, masked compare, link faults
+Slot arbiter       ``xbar_arb``    1      core_clk            Three 32-entry slot tables, one-cycle grant
+Crossbar           ``xbar``        1      core_clk            3x3 AHB-Lite with registered target ports
+DMA pipeline       ``dma_pipe``    1      core_clk            Two register stages per 144-bit bus, no reset
+Control port       ``ctl_regs``    1      hclk, core_clk      Configuration, status and shadow slot tables
+SRAM wrapper       ``sram_2p``     9      core_clk            RM_IHPSG13_2P_256x32_c2_bm_bist
+Clock gate         ``cg_cell``     many   any                 sg13g2_slgcp_1 with test enable on scan_en
+Synchronizer       ``sync_2ff``    many   any                 Two-flop synchronizer
+Test clock mux     ``clk_tmux``    4      any                 Puts hclk and rx_clkN domains on core_clk in test
+Reset synchronizer ``rst_sync``    many   any                 Asynchronous assert, synchronous release
+================== =============== ====== =================== ================================================
+
+2 Data flow
+===========
+
+2.1 Recording and the delay line
+--------------------------------
+
+``mc_port`` registers the main core's address phase and drives its response
+from registers. Because these fields leave ``mc_port`` in different cycles,
+``pair_rec`` delays each one to the stage of the latest, so that the record of
+cycle t holds exactly what the core drove and saw in cycle t. The record layout
+and the rule that makes a cycle a write data-phase cycle are in the Goldeye-LSI
+Interface Specification, section 6. The grant bit is the last to arrive, two
+cycles after the address phase.
+
+``pair_dline`` appends the 8-bit write address to the 80-bit record and encodes
+the 88 bits as one (96,88) SEC-DED codeword, stored as bits 32k+31:32k in macro
+k of the pair. The write address advances every cycle. The read address trails
+it by L minus the depth of the read pipeline, so the corrected response of
+cycle t is presented to ``link_tx`` in cycle t + L - D_TX (D_TX is 4). The two
+addresses differ by at least 5 and at most 240, so they never meet and no entry
+is read before it is written. Each DOUT bit goes straight into a flip-flop at
+the macro pin, and decoding starts in the next cycle.
+
+2.2 Transmit buffer
+-------------------
+
+rx_clkN has the frequency of core_clk and an unknown phase. ``link_tx`` is
+therefore a fixed-latency buffer of TX_DEPTH (8) entries. When both sides of
+the link leave reset, the rx side measures the phase once through the
+synchronized write pointer and starts its read pointer a fixed distance behind.
+From then on it reads one word on every rx_clkN edge with no empty check. A word
+written at the end of core cycle x departs on the rx_clkN edge in core cycle
+x + D_TX. The pointer distance is still watched through synchronizers, and a
+drift of more than one entry is reported as TX_DRIFT. The response has no idle
+code, so this is the only way to keep the departure exactly one lag after the
+main core saw the response.
+
+2.3 Replay and compare
+----------------------
+
+The response that enters ``link_tx`` also enters ``pair_cmpq`` as a 78-bit entry
+(address-phase fields, data word and the write data-phase bit), from the first
+record of the trace whose HTRANS is not IDLE. The checker's requests arrive
+through ``link_rx`` and ``link_eb``, and ``pair_cmp`` compares each one with the
+head of the queue. ``link_eb`` is read as soon as a word is visible, so its
+occupancy stays near the synchronizer latency and EB_DEPTH is slack for
+start-up and phase wander. The start-of-trace rule, the compared fields and the
+link faults are in the Goldeye-LSI Interface Specification, section 9.
+
+2.4 Arbiter and crossbar
+------------------------
+
+One 5-bit slot counter indexes three 32-entry tables, one per target. A request
+registered in ``mc_port`` is granted in the next cycle into a register, only in
+a slot that names its core and only when the target is ready. Each table has a
+shadow copy in ``ctl_regs`` that is swapped in whole at the counter's wrap. The
+crossbar issues every beat at the target port as NONSEQ SINGLE with its own
+address, because the beats of one burst reach the target several cycles apart.
+
+2.5 DMA pipeline
+----------------
+
+``dma_pipe`` carries dma_wr_i north to south and dma_rd_i south to north, each
+through exactly two core_clk registers. It has no reset, so the two-cycle
+latency holds through a core reset. Each bus has its first stage near the edge
+where it enters and its second near the edge where it leaves.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below with their SDC names and the tree targets that the
+implementation must meet at both the slow and fast corners.
+
+========== =============== ============ ====================================== ==============================
+Clock      Pin             Period       Relation                               Tree target
+========== =============== ============ ====================================== ==============================
+core_clk   north           7.5 ns       Main clock                             Insertion 2.7 ns, skew 0.6 ns
+                                        (40 ns in ``shift``)
+hclk       north           15 ns        Synchronous 1:2, edge-aligned          Balanced to core_clk insertion
+rx_clkN    west, band N    7.5 ns       Asynchronous to core_clk and each      Insertion 1.2 ns, spread 0.2 ns
+                                        other                                  per lane and 0.5 ns per link
+tx_clkN    west, band N    7.5 ns       Generated on the output port from      Window of section 5.4
+                                        rx_clkN through a clock gate
+========== =============== ============ ====================================== ==============================
+
+Paths between hclk and core_clk are timed as synchronous with no exception,
+which is why the hclk tree is balanced to core_clk's insertion. The macros'
+clock pins are placed about 0.8 ns ahead of the registers around them, on
+purpose (section 5.1). The 0.6 ns skew target therefore applies to flip-flops,
+and the macro offset is measured apart from it.
+
+3.2 Modes
+---------
+
+There are two modes, ``func`` and ``shift``. In ``shift`` test_mode is 1, every
+``clk_tmux`` puts the hclk and rx_clkN domains on core_clk at 25 MHz, every
+``rst_sync`` passes its raw reset pin, and every ``cg_cell`` is enabled by
+scan_en. Every register is then on one clock, and a pattern being shifted
+cannot reset a domain or stop a gated register. Where a chain changes from one
+clock tree to another (rx_clkN, hclk and core_clk branches), a lockup latch
+(sg13g2_dllrq_1) is inserted. No chain ends on the first stage of a
+synchronizer. Every flip-flop is sg13g2_sdfrbpq_1, and the eight chains run
+from scan_in[i] to scan_out[i].
+
+3.3 Resets
+----------
+
+Each domain has its own active-low reset (core_rst_n, hrst_n and rx_rst_nN),
+asserted asynchronously and released through a ``rst_sync`` on its own clock. A
+FIFO that spans two domains (``link_eb``, ``link_tx``) is held in reset while
+either side's reset is asserted. The rx side of link N is reset by
+rx_rst_nN and core_rst_n together, synchronized to rx_clkN, and its core side by
+the same two, synchronized to core_clk. Two units need care in a core reset. A
+target port with an open data phase keeps its address, control and write data
+until the target's HREADY and only then drives IDLE, because the targets are not
+in this block's reset. ``dma_pipe`` has no reset. What every port shows during
+each reset and after it is in the Goldeye-LSI Interface Specification,
+section 3.
+
+3.4 Clock-domain crossings
+--------------------------
+
+Crossings between rx_clkN and core_clk are of four kinds only: Gray pointers
+through ``sync_2ff``, FIFO words qualified by a synchronized pointer, two-flop
+synchronizers of single events (toggle synchronizers for pulses), and reset
+synchronizers. Each crossing is bounded by set_max_delay -ignore_clock_latency
+of 7.5 ns with set_false_path -hold.
+
+EB_DEPTH may be any of 6 to 10, so the pointers use a cyclic Gray sequence of
+2 x EB_DEPTH codes taken symmetrically from the middle of a reflected Gray
+code. Exactly one bit changes at every step, the wrap included. A plain
+reflected counter of 12 or 20 states changes three bits at its wrap, which would
+let the reader see a false occupancy.
+
+4 Floorplan
+===========
+
+4.1 Core area
+-------------
+
+The core is a 1.25 to 1 rectangle whose area is the standard-cell area plus the
+macro area, divided by the utilization of 52%. The cell area is counted with
+scan flip-flops and with 15 to 20% added for the clock trees and repair. The
+derivation from the estimate of section 7 is shown below.
+
+=============================================== ========= ======================
+Item                                            Count     Area (um2)
+=============================================== ========= ======================
+Scan flip-flops, sg13g2_sdfrbpq_1 at 63.5 um2   10,100    641,400
+Other cells, about 11.6 um2 on average          18,000    209,000
+Clock trees and repair, 15 to 20%                         128,000 to 170,000
+Standard cells in all                                     about 1,000,000
+SRAM macros, 702.83 x 136.97 um                 9         866,400
+Placed area                                               about 1,866,400
+Core area at 52%                                          about 3,589,000
+=============================================== ========= ======================
+
+A 1.25 to 1 rectangle of 3.59 mm2 is 2,118 by 1,695 um. Rounded to whole sites
+and rows the core is 2,120 by 1,696 um, at 51.9% utilization. The core is sized
+again from the first synthesis by the same rule.
+
+4.2 Bands and channels
+----------------------
+
+The core is cut into three horizontal bands, one per pair with pair 0 at the
+north, and a south band of 300 um for the arbiter and crossbar. Each pair band
+is therefore (1,696 - 300) / 3 = 465 um tall. Its height is filled as shown
+below, from north to south.
+
+================================ =========== ===================================
+Row                              Height (um) Contents
+================================ =========== ===================================
+Halo on the upper macros' backs  20
+Upper row                        137         Two macros in R0, pins facing down
+Pin halo                         10
+Logic channel                    131         Registers at the DOUT pins, logic
+Pin halo                         10
+Lower row                        137         Third macro in MX, pins facing up
+Halo on the lower macro's back   20
+Band                             465
+================================ =========== ===================================
+
+From west to east a band holds a west strip of 200 um, a macro with 10 um side
+halos (723 um), the DMA channel, a second macro with its halos (723 um) and an
+east strip of 150 um. The DMA channel takes the width that remains, so it is
+2,120 - 200 - 2 x 723 - 150 = 324 um wide.
+
+The DMA channel needs at least 240 um. Its 288 DMA wires run on Metal2 and
+Metal4, whose tracks are at a 0.42 um pitch. At 240 um each layer has 571
+tracks, or 543 after the PDK's 5% routing adjustment, so the DMA wires take 27%
+of the two layers and leave room for the core_clk trunk and the channel's own
+cells. Each end of the channel holds one stage of each bus, 288 flip-flops of
+18,300 um2. At the region ceiling of 65% that needs 28,100 um2, which is 117 um
+of the channel's length at 240 um and 87 um at 324 um. The 288 north DMA pins
+fit the channel's mouth at about 1.1 um each.
+
+4.3 Regions
+-----------
+
+Each unit is guided to one region, and each region is held under about 65% of
+its area before the clock tree. rx-domain logic never crosses the DMA channel.
+The table below gives the regions of one band and the south band, with the
+utilization derived from the estimate of section 7.
+
+==================================== ============ =================================================== ===========
+Region                               Area (um2)   Holds                                               Derived
+==================================== ============ =================================================== ===========
+West strip                           93,000       ``link_rx``, EB storage and write side, the         57%
+                                                  transmit flip-flops and the tx_clkN gate
+Logic channel, west of DMA           95,100       DOUT registers, ECC decode, EB read side,           62%
+                                                  ``link_tx`` FIFO, ``pair_cmp``
+Channel and lower row, east of DMA   215,800      ``pair_cmpq``, ``pair_rec``, ECC encode and the     54%
+                                                  write registers
+East strip, bands 1 and 2            69,750       ``mc_port`` and the flag registers                  15%
+East strip, band 0                   69,750       ``mc_port``, flag registers and ``ctl_regs``        about 120%
+DMA channel                          150,700      ``dma_pipe`` stages at the ends, core_clk trunk     12% at an end
+South band, east of DMA              261,900      ``xbar_arb``, ``xbar``                              24%
+==================================== ============ =================================================== ===========
+
+Two results need attention. The EB read multiplexer is in the logic channel, so
+672 storage outputs of each link cross the west macro. Over the macros only
+Metal5 is free (285 tracks over each macro), and the logic channel adds Metal3
+and Metal5 (about 270 tracks each). With the halo rows the crossing takes more than
+half of the horizontal tracks west of the DMA channel. Placing the multiplexer in the west
+strip instead would send only 84 wires east, but it raises the strip to about
+66%. The choice is made from the global route overflow of the first placement.
+
+By this estimate ``ctl_regs`` (800 flip-flops, 2,800 cells) does not fit band
+0's east strip, whose whole area at 65% is 45,300 um2 against 74,000 um2 for
+``ctl_regs`` alone. The south band east of the DMA channel would hold it at
+about 52%, with its pins kept at the north opening of the east strip and about
+85 control-port wires running down the strip. The control port's internal
+budget (section 5.5 and the Goldeye-LSI Integration Notes, section 4) allows
+that length. The region of ``ctl_regs`` is open until the first synthesis gives
+its real size.
+
+4.4 Pins
+--------
+
+Pins stand on the edge that faces the units they serve. The checker links are
+on the west edge level with their band, and the main-core ports and flags are
+on the east edge level with their band. The target ports are on the south edge
+east of the DMA channel. The control port, clocks, resets and test pins are on
+the north edge. dma_wr_i and dma_rd_o enter and leave north in the DMA channel,
+and dma_wr_o and dma_rd_i leave and enter south in it. North pins stand only at
+the openings (the west strip, the DMA channel and the east strip), because the
+backs of the upper macros leave no room for escapes. Vertical pins use Metal2
+and Metal4, and side pins use Metal3.
+
+4.5 Macros and power grid
+-------------------------
+
+The macros keep a halo of 20 um on their backs and 10 um on their ends and pin
+sides, and their pin sides face the logic channel. The macros block Metal1 to
+Metal4, so west-to-east signals cross them on Metal5 or run along the channel.
+Signals are routed on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+Metal5 straps cross each macro's upright Metal4 supply pins (VDD!, VDDARRAY! and
+VSS!). VDDARRAY! is joined to VDD. The block's supply pins are its TopMetal1
+straps, and TopMetal2 is left to the chip. Static IR drop is at most 3% on each
+rail.
+
+5 Timing budgets
+================
+
+Budgets are taken at the slow corner (1.08 V, 125 C) with 5% OCV on cells and
+nets, 0.2 ns setup and 0.05 ns hold uncertainty. Hold is also met at the fast
+corner. Cell delays below are read from the PDK's Liberty tables at a clock slew
+of about 0.17 ns and a light load.
+
+5.1 SRAM read
+-------------
+
+The macro's clock-to-DOUT is 5.25 to 5.57 ns at the slow corner. The read
+budget from the macro clock to the DOUT register is derived below.
+
+========================================================= ==========
+Term                                                      ns
+========================================================= ==========
+Period                                                    7.50
+Clock-to-DOUT, 5.32 ns with 5% OCV                        -5.59
+Setup of sg13g2_sdfrbpq_1 at DOUT slew                    -0.34
+Setup uncertainty                                         -0.20
+Left for the DOUT wire and the clock's own OCV            1.37
+Macro clocked early                                       +0.80
+Read budget                                               2.17
+========================================================= ==========
+
+The DOUT register sits at its pin, so the wire takes a few picoseconds. With
+about 1 ns of separate clock path on each side, OCV takes about 0.1 ns, which
+leaves about 2.0 ns of slack. At the worst DOUT delay of 5.57 ns the slack is
+about 1.8 ns. Logic between DOUT and its register would be paid from this
+margin, which is why there is none.
+
+5.2 SRAM write and input hold
+-----------------------------
+
+The macro's input hold is 0.85 to 0.98 ns at the slow corner, against a
+clock-to-Q of about 0.35 ns. About 470 macro inputs switch (address, data and
+enables of nine macros), and closing each with delay cells would take about 940
+of them. The early macro clock removes most of this. With 5% OCV the input
+arrives after 0.35 x 0.95 = 0.33 ns, and the macro requires 0.98 - 0.8 + 0.05 =
+0.23 ns, so the offset must be at least about 0.7 ns at the slow corner. At the
+fast corner the hold is at most 0.35 ns, and the offset, built from buffers,
+shrinks to about 0.4 ns, which leaves about 0.15 ns. The write side pays for
+the offset. Its setup constraint is negative (-0.74 to -0.20 ns), so a write
+path has about 7.5 - 0.8 - 0.2 - 0.49 + 0.20 = 6.2 ns, enough to cross the DMA
+channel to the west macros.
+
+5.3 Request capture
+-------------------
+
+The checker's request is valid from 2.2 ns before to 2.2 ns after each rx_clkN
+edge at the pins, so the input delay is 2.2 ns minimum and 5.3 ns maximum
+against the pin. With an insertion I at the capture registers, the margins are
+derived as follows.
+
+========== ============================================== ================================
+Check      Budget                                         With I from 0.7 to 1.2 ns
+========== ============================================== ================================
+Setup      7.5 - 5.3 + 0.95 I - 0.2, for path and setup   2.67 ns at I = 0.7 ns
+Hold       2.2 - 1.05 I - 0.05, plus path and less hold    0.89 ns at I = 1.2 ns
+========== ============================================== ================================
+
+The setup side is loose. The hold side sets the ceiling on insertion, so the
+rx_clkN trees are kept short and matched: 1.2 ns insertion, 0.2 ns spread across
+a lane and 0.5 ns across a link, at both corners. The capture registers need no
+hold repair within these limits.
+
+5.4 Transmit window
+-------------------
+
+Every tx_dataN bit must leave within 0.4 ns of tx_clkN at the pins. Let D be
+the data path from the rx_clkN pin through the transmit flip-flop to its pin,
+and C the echoed clock's path from the rx_clkN pin to the tx_clkN pin. With 5%
+OCV and no credit for common buffers, because the clock is itself the data, the
+two checks are:
+
+* setup side, 1.05 D - 0.95 C <= 0.4 - 0.2
+* hold side, 0.95 D - 1.05 C >= -0.4 + 0.05
+
+A path of 1.2 ns alone costs 0.12 ns of the 0.2 ns on the setup side, so D and
+C are kept short. The 36 transmit flip-flops and the tx_clkN gate share one
+branch right after ``clk_tmux``, at the pins, with an insertion of about 0.7 ns
+and a spread of about 0.05 ns. The two paths at the slow corner are then as
+below.
+
+=========================================== ========== ==========
+Segment                                     D (ns)     C (ns)
+=========================================== ========== ==========
+Common branch from the rx_clkN pin          0.70       0.70
+sg13g2_sdfrbpq_1 clock-to-Q                 0.47
+sg13g2_slgcp_1 CLK to GCLK                             0.29
+Echo delay after the gate                              0.20
+Output buffer to the pin                    0.19       0.19
+Total                                       1.36       1.38
+=========================================== ========== ==========
+
+The clock gate is about 0.18 ns faster than the flip-flops' clock-to-Q. Without
+an echo delay the setup side comes to 0.31 ns against 0.2 ns, so the echo path
+needs between 0.11 and 0.38 ns more at the slow corner. With 0.2 ns the setup
+side is 0.12 ns (0.08 ns margin) and the hold side -0.16 ns (0.19 ns margin). At
+the fast corner every segment is about half as long, which gives margins of
+about 0.14 ns and 0.27 ns. Both sides are checked at both corners, by the
+sign-off's output timing and by the skew report.
+
+5.5 core_clk tree and port registers
+------------------------------------
+
+core_clk has at most 2.7 ns of insertion and 0.6 ns of skew at both corners.
+Port budgets count from the mean clock arrival at the registers, so the
+insertion does not shorten them, but every register on a port path must sit
+close to that mean. The port registers are therefore placed at their pins and
+fed from the same level of the tree. The internal share of each port budget is
+given in the Goldeye-LSI Integration Notes, section 4.
+
+5.6 Scan shift
+--------------
+
+In ``shift`` core_clk runs at 40 ns and every port is budgeted at 50% of the
+period, which leaves 20 ns inside. About 10,100 flip-flops in eight chains give
+about 1,270 per chain, so loading one pattern takes about 51 us.
+
+6 Queue, latency and throughput
+===============================
+
+6.1 Compare queue against the round trip
+----------------------------------------
+
+A checker core consumes response t before it can issue request t + 1, so each
+record waits in ``pair_cmpq`` for one round trip. A record enters the queue
+when its response enters ``link_tx``, and it leaves when its request is
+compared. Its time in the queue is derived below.
+
+=============================================== ==============
+Step                                            Core cycles
+=============================================== ==============
+Response enters ``link_tx`` until it departs    4 (D_TX)
+Checker turnaround, departure to capture edge   1 to TURN_MAX
+Capture edge to the EB read register            4, 5 with a bubble
+Compare, which removes the entry                in that cycle
+=============================================== ==============
+
+One record enters every cycle, so the queue holds turnaround + 8 entries, and
+one more after an elastic-buffer bubble. At the specification's TURN_MAX of 6
+that is 14, or 15 with a bubble, of the 16 entries. The queue fills exactly at
+a turnaround of 8 without a bubble. The checker's share of the round trip (its
+input and output registers and the die flights both ways) must therefore stay
+within 6 rx_clkN cycles.
+
+6.2 Elastic buffer
+------------------
+
+The EB is read as soon as a word is visible, so it holds about the
+synchronizer latency of 3 to 4 words. EB_DEPTH of 8 leaves 4 or more entries for
+start-up and for phase wander of the mesochronous link. The same pointers serve
+any depth from 6 to 10, and the depth is set by the cell count (section 7).
+
+6.3 Flag latency
+----------------
+
+A request captured at rx_clkN edge E0 reaches flag_div in the steps below. Each
+count is the latest core_clk edge after E0 at which the step is done.
+
+=============================================== ==============
+Step                                            Core cycles
+=============================================== ==============
+Capture at E0                                   0
+Write into the EB at E1                         1
+First synchronizer stage of the write pointer   2
+Second synchronizer stage                       3
+EB read register loaded                         4
+Compare registered                              5
+flag_div registered                             6
+=============================================== ==============
+
+The latency is therefore 6 core cycles, and 7 when the pointer is sampled in
+the synchronizer's aperture and one bubble follows. The specification's limit
+is 8. The flag register drives its pin directly, within the 3.0 ns output
+budget.
+
+6.4 Throughput
+--------------
+
+Every enabled pair compares one request per core cycle once its trace has
+started, because the checker sends one request on every rx_clkN edge and rx_clkN
+has the frequency of core_clk. Three pairs at 133.3 MHz give exactly
+3 x 1000 / 7.5 = 400.0 M compares/s. The counting window is defined in the
+Goldeye-LSI Interface Specification, section 14.
+
+7 Size
+======
+
+The first estimate in cells is given below. The requirement's size of about
+32,000 cells is an estimate too. EB_DEPTH (6 to 10, 8 planned) is the sizing
+parameter and is set at the first synthesis to come nearest 32,000. One entry is
+about 500 cells over the three links, so the depth alone moves the count by at
+most about 2,000. If the count is still far off at either end of that range,
+the planned size is corrected, and the design is neither padded nor cut.
+
+=========================================================== =========================== ==============
+Units                                                       Flip-flops (per copy)       Cells in all
+=========================================================== =========================== ==============
+``link_rx``, ``link_eb`` (depth 8), ``link_tx``             84 + 672 + 180 (x3)         8,000
+``pair_rec``, ``pair_dline``, ``pair_cmpq``, ``pair_cmp``   80 + 300 + 1,250 + 10 (x3)  13,000
+``mc_port``                                                 115 (x3)                    1,200
+``xbar_arb``, ``xbar``                                      200, 450                    2,500
+``dma_pipe``                                                576                         700
+``ctl_regs`` with the shadow tables                         800                         2,800
+Total                                                       about 10,100                about 28,000
+=========================================================== =========================== ==============
+
+8 Figures and where they are measured
+=====================================
+
+The main figures are listed below with the specification's target, the value
+derived in this plan and the run that measures it. The skew report, the scan
+shift simulation and the four-state reset simulation are planned and have not
+been run.
+
+=========================== ======================== ============================ ==========================================
+Figure                      Target                   Derived here                 Measured by
+=========================== ======================== ============================ ==========================================
+Compare throughput          400 M compares/s         400.0 (section 6.4)          test=workload, FIGURE mcompares_per_s
+Flag latency                8 core cycles at most    6, 7 with a bubble           test=divergence, FIGURE flag_latency_cycles
+Core utilization            52%                      51.9% (section 4.1)          scripts/check_floorplan.py, runs/
+Region utilization          65% before the tree      section 4.3                  placement runs in runs/
+SRAM read slack             0 ns or more             about 2.0 ns                 sign-off setup at the slow corner
+Transmit window             0.4 ns each side         0.08 ns and 0.19 ns margin   sign-off output timing, ``make skew-report``
+core_clk tree               2.7 ns, 0.6 ns skew      not derived                  ``make skew-report``
+rx_clkN trees               1.2 ns, 0.2 and 0.5 ns   not derived                  ``make skew-report``
+Static IR drop              3% per rail              not derived                  sign-off power grid check
+Cells                       about 32,000             about 28,000                 synthesis, runs/
+=========================== ======================== ============================ ==========================================
