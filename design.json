@@ -9,6 +9,7 @@
     "rtl/sram_2p.sv",
     "rtl/ecc_enc.sv",
     "rtl/ecc_dec.sv",
+    "rtl/eb_ptr.sv",
     "rtl/link_rx.sv",
     "rtl/link_eb.sv",
     "rtl/link_tx.sv",
@@ -25,22 +26,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "hclk", "period_ns": 15.0, "target_ns": 15.0},
-    {"port": "rx_clk0", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "rx_clk1", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "rx_clk2", "period_ns": 7.5, "target_ns": 7.5}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hrst_n", "active": "low", "sync": false},
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false}
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lsi_tb",
-    "files": ["tb/lsi_tb.sv"],
+    "files": [
+      "tb/lsi_ref.sv",
+      "tb/ahb_core.sv",
+      "tb/ahb_target.sv",
+      "tb/link_agent.sv",
+      "tb/lsi_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -62,9 +109,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsi_ref.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/lsi_func.sdc"]},
-  "goal": {"figure": "mcompares_per_s", "claimed": 400},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/lsi_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "mcompares_per_s",
+    "claimed": 400
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

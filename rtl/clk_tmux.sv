@@ -1,0 +1,19 @@
+// ============================================================================
+// clk_tmux.sv : test clock multiplexer from the kit
+// ============================================================================
+
+module clk_tmux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 mux_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule

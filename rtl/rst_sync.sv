@@ -1,0 +1,28 @@
+// ============================================================================
+// rst_sync.sv : reset synchronizer, asynchronous assert
+// ============================================================================
+
+module rst_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1_reg;
+  logic stage2_reg;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_reg <= 1'b0;
+      stage2_reg <= 1'b0;
+    end else begin
+      stage1_reg <= 1'b1;
+      stage2_reg <= stage1_reg;
+    end
+  end
+
+  // test bypass
+  assign rst_n_out = test_mode ? rst_n_in : stage2_reg;
+
+endmodule
