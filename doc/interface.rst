@@ -283,9 +283,13 @@ The response of cycle t is replayed on tx_dataN in core cycle t+L, where L is
 LAGN. Exactly, for a phase p of rx_clkN after core_clk (the delay from a core_clk
 rising edge to the next rx_clkN rising edge, with 0 < p < T), the response of
 cycle t launches on the rx_clkN rising edge at time (t+L)T + p and is held for
-one rx_clkN period. When p lies within about 0.5 ns of 0 or of T, the link's
-start-up (section 9.4) may settle on the edge one period later instead. The
-latency is then fixed until link N resets again.
+one rx_clkN period. The link's start-up (section 9.4) decides the edge once,
+by sampling a core_clk register with an rx_clkN register. Its aperture lies at
+the phase p_a at which the two registers' clock arrivals and clock-to-Q delay
+cancel, which is 0 in zero-delay simulation and is given for the layout in the
+skew report. When p lies within about 0.5 ns of p_a, the start-up may settle on
+the edge one period later instead. The latency is then fixed until link N
+resets again.
 
 The replayed response of cycle t is HRDATA, HREADY and HRESP of the record of
 cycle t, with HRDATA 0 when t is a write data-phase cycle. A cycle t before t0,
@@ -401,7 +405,7 @@ CMP_COUNTN counts every compare.
 9.3 Link faults
 ---------------
 
-Each event below is a link fault of pair N. flag_err[N] is 1 for one cycle per
+Each event below is a link fault of pair N, whether or not the pair is enabled. flag_err[N] is 1 for one cycle per
 cycle with one or more events, and the matching LINK_STATUSN bit is set.
 
 ================ =================================================================
@@ -410,6 +414,8 @@ Bit              Event
 PARITY           A request with a parity error on any lane. It is still compared
                  in order if the compare has started.
 UNDERRUN         A request to compare finds the queue empty. It is not compared.
+                 A start-of-trace request that finds the queue empty still
+                 starts the compare.
 OVERRUN          A record is pushed into a full queue. It is dropped.
 EB_OVERFLOW      A request arrives while the elastic buffer is full. It is dropped.
 TX_DRIFT         The transmit pointer distance moved by more than one entry.
@@ -425,7 +431,11 @@ the pair to start a new trace.
 When both sides of link N are out of reset, the transmit buffer measures the
 phase between core_clk and rx_clkN once and starts reading a fixed distance
 behind its write pointer, so that the latency of section 7.2 holds. tx_clkN
-starts running on the first rx_clkN edge that launches a replayed response.
+starts running on the rx_clkN edge that launches the first response after the
+start-up, which is the response that entered in the first core cycle after the
+core side left reset. The elastic buffer takes requests once its rx side has
+seen the core side out of reset, so requests on the first three or four rx_clkN
+edges after a reset are ignored.
 A phase step of rx_clkN moves the departure time by the step and does not skip or
 repeat a word. A drift of more than one entry is a TX_DRIFT fault.
 

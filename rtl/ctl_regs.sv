@@ -312,7 +312,6 @@ module ctl_regs (
       inj_bit_b_q  <= '0;
       inj_double_q <= 1'b0;
       inj_pair_q   <= '0;
-      inj_req_q    <= '0;
       for (int n = 0; n < 3; n++) begin
         lag_q[n] <= LAG_RESET;
       end
@@ -333,9 +332,6 @@ module ctl_regs (
         inj_pair_q   <= ctl_hwdata[21:20];
       end
       for (int n = 0; n < 3; n++) begin
-        if (index_q == REG_ECC_INJ && ctl_hwdata[31] && ctl_hwdata[21:20] == 2'(n)) begin
-          inj_req_q[n] <= ~inj_req_q[n];
-        end
         if (index_q == REG_LAG0 + 5'(n)) begin
           lag_q[n] <= ctl_hwdata[7:0];
         end
@@ -352,6 +348,20 @@ module ctl_regs (
   assign lag0       = lag_q[0];
   assign lag1       = lag_q[1];
   assign lag2       = lag_q[2];
+  // The injection toggles follow the core reset, as does the delay line that
+  // watches them, so that a control-port reset alone cannot look like a request.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      inj_req_q <= '0;
+    end else if (write_en && index_q == REG_ECC_INJ && ctl_hwdata[31]) begin
+      for (int n = 0; n < 3; n++) begin
+        if (ctl_hwdata[21:20] == 2'(n)) begin
+          inj_req_q[n] <= ~inj_req_q[n];
+        end
+      end
+    end
+  end
+
   assign inj_req    = inj_req_q;
   assign inj_bit_a  = inj_bit_a_q;
   assign inj_bit_b  = inj_bit_b_q;
