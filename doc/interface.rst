@@ -33,7 +33,7 @@ The following parameters are fixed for this release.
 =============== ======= =====================================================
 Parameter       Value   Meaning
 =============== ======= =====================================================
-EB_DEPTH        8       Elastic buffer entries per link (6 to 10 accepted)
+EB_DEPTH        10      Elastic buffer entries per link (6 to 10 accepted)
 CMPQ_DEPTH      16      Compare queue entries per pair
 LAG_MIN         16      Smallest lag in core cycles
 LAG_MAX         240     Largest lag in core cycles
@@ -405,7 +405,9 @@ CMP_COUNTN counts every compare.
 9.3 Link faults
 ---------------
 
-Each event below is a link fault of pair N, whether or not the pair is enabled. flag_err[N] is 1 for one cycle per
+Each event below is a link fault of pair N. PARITY, UNDERRUN and OVERRUN are
+raised only while the pair is enabled and its compare has not been stopped by a
+link reset. Requests in other cycles are discarded with no fault. flag_err[N] is 1 for one cycle per
 cycle with one or more events, and the matching LINK_STATUSN bit is set.
 
 ================ =================================================================
@@ -414,8 +416,8 @@ Bit              Event
 PARITY           A request with a parity error on any lane. It is still compared
                  in order if the compare has started.
 UNDERRUN         A request to compare finds the queue empty. It is not compared.
-                 A start-of-trace request that finds the queue empty still
-                 starts the compare.
+                 A start-of-trace request that finds the queue empty is not
+                 taken as the start, and a later one can still start the compare.
 OVERRUN          A record is pushed into a full queue. It is dropped.
 EB_OVERFLOW      A request arrives while the elastic buffer is full. It is dropped.
 TX_DRIFT         The transmit pointer distance moved by more than one entry.
@@ -441,9 +443,17 @@ repeat a word. A drift of more than one entry is a TX_DRIFT fault.
 
 The checker's turnaround is the number of rx_clkN cycles from the edge on which
 response t departs to the edge on which request t is captured. It must be
-between 1 and 6. A record waits in the queue for the turnaround plus about 8
-cycles, so the queue keeps at least one spare entry at a turnaround of 6. With a
-turnaround of 9 or more it overflows, and each overflow is a link fault.
+between 1 and 6. A record waits in the queue for the turnaround plus 7 cycles,
+one more if the start-up settled on the later edge and one more for an
+elastic-buffer bubble, so the queue keeps at least one spare entry at a
+turnaround of 6. At 8 or 9 it can overflow, depending on the phase, and from 10
+on it always overflows. Each overflow is a link fault.
+
+A new trace must not meet requests of the previous one. After a disable, a pair
+stays disabled for at least 16 core cycles (8 hclk cycles) before it is enabled
+again. After a core reset the lag of at least 16 cycles gives the same for
+turnarounds up to 6. Software enables a pair while both of its cores issue IDLE,
+and restarts the checker core for every new trace.
 
 A request captured at rx_clkN edge E0 is compared, and flag_div of a
 divergence rises, within 7 core cycles of E0 (6 without an elastic-buffer
@@ -542,7 +552,7 @@ W1C clear and a new event in one cycle            The bit stays set.
 Read directly after a write to the same register  One wait state, the written value is returned.
 Request with sot 1 and bad parity in start state  Not taken as start. PARITY fault.
 Request with sot 1 after the start                Compared as usual, sot ignored.
-Request before the first record is queued         UNDERRUN fault, not compared.
+Request before the first record is queued         UNDERRUN fault, not compared, not taken as the start.
 ================================================ ============================================================
 
 13 Test mode

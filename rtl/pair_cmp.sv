@@ -90,7 +90,9 @@ module pair_cmp
     if (!link_rst_n) begin
       running <= 1'b0;
     end else begin
-      running <= ~queue_clear & (running | start);
+      // A start that finds the queue empty is an underrun and is not taken, so
+      // a stale start-of-trace request cannot begin a misaligned compare.
+      running <= ~queue_clear & (running | (start & ~queue_empty));
     end
   end
 
@@ -132,7 +134,7 @@ module pair_cmp
       ev_cause_addr <= queue_pop & diff_addr;
       ev_cause_ctrl <= queue_pop & diff_ctrl;
       ev_cause_data <= queue_pop & diff_data;
-      ev_parity     <= eb_valid & ~parity_ok;
+      ev_parity     <= eb_valid & ~parity_ok & ~queue_clear;
       ev_underrun   <= take & queue_empty;
     end
   end

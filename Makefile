@@ -1,0 +1,40 @@
+# ============================================================================
+# Makefile : build, check and hand-off targets of lsi
+# ============================================================================
+
+SHELL    := /bin/bash
+THREADS  ?= 8
+SIGNOFF  ?= signoff
+CONFIG   := signoff/lsi.toml
+
+.PHONY: all ci bench early model gray-check signoff clean
+
+all: place
+
+# ---- flow stages -------------------------------------------------------------
+include flow/flow.mk
+
+# ---- function ----------------------------------------------------------------
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+model:
+	$(MAKE) -C models model
+
+gray-check:
+	$(MAKE) -C tests/gray check
+
+# ---- early sign-off on the placed database ----------------------------------
+early: build/lsi/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early build/lsi/3_place.odb --out build/signoff/early
+
+# ---- continuous integration --------------------------------------------------
+ci:
+	bash .ci/checks
+
+# ---- full sign-off -------------------------------------------------------------
+signoff: final
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/lsi build/signoff

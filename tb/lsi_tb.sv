@@ -1,0 +1,1798 @@
+// ============================================================================
+// lsi_tb.sv : self-checking top-level testbench of lsi
+// ============================================================================
+`timescale 1ns/1ps
+
+module lsi_tb;
+
+  localparam logic [1:0] IDLE   = 2'd0;
+  localparam logic [1:0] NONSEQ = 2'd2;
+
+  // register offsets
+  localparam logic [11:0] ID           = 12'h000;
+  localparam logic [11:0] CTRL         = 12'h004;
+  localparam logic [11:0] STATUS       = 12'h008;
+  localparam logic [11:0] IRQ_EN       = 12'h00C;
+  localparam logic [11:0] LAG0         = 12'h010;
+  localparam logic [11:0] SLOT_COMMIT  = 12'h020;
+  localparam logic [11:0] SLOT_COUNT   = 12'h024;
+  localparam logic [11:0] ECC_INJ      = 12'h030;
+  localparam logic [11:0] DIV_CAUSE0   = 12'h040;
+  localparam logic [11:0] LINK_STATUS0 = 12'h050;
+  localparam logic [11:0] ECC_COUNT0   = 12'h060;
+  localparam logic [11:0] CMP_COUNT0   = 12'h070;
+  localparam logic [11:0] SLOT0_LO     = 12'h100;
+
+  // LINK_STATUS bits
+  localparam logic [31:0] L_PARITY   = 32'h01;
+  localparam logic [31:0] L_UNDERRUN = 32'h02;
+  localparam logic [31:0] L_OVERRUN  = 32'h04;
+  localparam logic [31:0] L_RESET    = 32'h20;
+
+  // ==========================================================================
+  // Clocks, resets and cycle count
+  // ==========================================================================
+  real   period = 7.5;
+  string test   = "workload";
+
+  logic core_clk   = 1'b0;
+  logic hclk       = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hrst_n     = 1'b0;
+  logic rx_rst_n [3];
+  bit   clocks_go  = 1'b0;
+  int   cycle      = 0;
+  logic core_reset_flag = 1'b1;
+
+  initial begin
+    wait (clocks_go);
+    forever begin
+      #(period / 2.0);
+      core_clk = 1'b1;
+      hclk     = ~hclk;
+      #(period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle           <= cycle + 1;
+    core_reset_flag <= !core_rst_n || !core_up;
+  end
+
+  // ==========================================================================
+  // Design under test and its surroundings
+  // ==========================================================================
+  logic [31:0]  mc_haddr  [3];
+  logic [1:0]   mc_htrans [3];
+  logic         mc_hwrite [3];
+  logic [2:0]   mc_hsize  [3];
+  logic [2:0]   mc_hburst [3];
+  logic [3:0]   mc_hprot  [3];
+  logic [31:0]  mc_hwdata [3];
+  logic [31:0]  mc_hrdata [3];
+  logic         mc_hready [3];
+  logic         mc_hresp  [3];
+
+  logic [31:0]  tgt_haddr  [3];
+  logic [1:0]   tgt_htrans [3];
+  logic         tgt_hwrite [3];
+  logic [2:0]   tgt_hsize  [3];
+  logic [2:0]   tgt_hburst [3];
+  logic [3:0]   tgt_hprot  [3];
+  logic [31:0]  tgt_hwdata [3];
+  logic [31:0]  tgt_hrdata [3];
+  logic         tgt_hready [3];
+  logic         tgt_hresp  [3];
+
+  logic         rx_clk  [3];
+  logic [79:0]  rx_data [3];
+  logic [3:0]   rx_par  [3];
+  logic         tx_clk  [3];
+  logic [35:0]  tx_data [3];
+  logic [2:0]   flag_div;
+  logic [2:0]   flag_err;
+
+  logic [143:0] dma_wr_i = '0;
+  logic [143:0] dma_rd_i = '0;
+  logic [143:0] dma_wr_o;
+  logic [143:0] dma_rd_o;
+
+  logic         ctl_hsel   = 1'b0;
+  logic [11:0]  ctl_haddr  = '0;
+  logic [1:0]   ctl_htrans = IDLE;
+  logic         ctl_hwrite = 1'b0;
+  logic [2:0]   ctl_hsize  = 3'd2;
+  logic [31:0]  ctl_hwdata = '0;
+  logic         ctl_hready;
+  logic         ctl_hreadyout;
+  logic [31:0]  ctl_hrdata;
+  logic         ctl_hresp;
+  logic         ctl_irq;
+  logic [7:0]   scan_out;
+
+  // single slave on the control bus
+  assign ctl_hready = ctl_hreadyout;
+
+  lsi dut (
+    .core_clk      (core_clk),
+    .hclk          (hclk),
+    .core_rst_n    (core_rst_n),
+    .hrst_n        (hrst_n),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_clk0       (rx_clk[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_data0      (rx_data[0]),
+    .rx_data1      (rx_data[1]),
+    .rx_data2      (rx_data[2]),
+    .rx_par0       (rx_par[0]),
+    .rx_par1       (rx_par[1]),
+    .rx_par2       (rx_par[2]),
+    .tx_clk0       (tx_clk[0]),
+    .tx_clk1       (tx_clk[1]),
+    .tx_clk2       (tx_clk[2]),
+    .tx_data0      (tx_data[0]),
+    .tx_data1      (tx_data[1]),
+    .tx_data2      (tx_data[2]),
+    .mc0_haddr     (mc_haddr[0]),
+    .mc1_haddr     (mc_haddr[1]),
+    .mc2_haddr     (mc_haddr[2]),
+    .mc0_htrans    (mc_htrans[0]),
+    .mc1_htrans    (mc_htrans[1]),
+    .mc2_htrans    (mc_htrans[2]),
+    .mc0_hwrite    (mc_hwrite[0]),
+    .mc1_hwrite    (mc_hwrite[1]),
+    .mc2_hwrite    (mc_hwrite[2]),
+    .mc0_hsize     (mc_hsize[0]),
+    .mc1_hsize     (mc_hsize[1]),
+    .mc2_hsize     (mc_hsize[2]),
+    .mc0_hburst    (mc_hburst[0]),
+    .mc1_hburst    (mc_hburst[1]),
+    .mc2_hburst    (mc_hburst[2]),
+    .mc0_hprot     (mc_hprot[0]),
+    .mc1_hprot     (mc_hprot[1]),
+    .mc2_hprot     (mc_hprot[2]),
+    .mc0_hwdata    (mc_hwdata[0]),
+    .mc1_hwdata    (mc_hwdata[1]),
+    .mc2_hwdata    (mc_hwdata[2]),
+    .mc0_hrdata    (mc_hrdata[0]),
+    .mc1_hrdata    (mc_hrdata[1]),
+    .mc2_hrdata    (mc_hrdata[2]),
+    .mc0_hready    (mc_hready[0]),
+    .mc1_hready    (mc_hready[1]),
+    .mc2_hready    (mc_hready[2]),
+    .mc0_hresp     (mc_hresp[0]),
+    .mc1_hresp     (mc_hresp[1]),
+    .mc2_hresp     (mc_hresp[2]),
+    .flag_div      (flag_div),
+    .flag_err      (flag_err),
+    .tgt0_haddr    (tgt_haddr[0]),
+    .tgt1_haddr    (tgt_haddr[1]),
+    .tgt2_haddr    (tgt_haddr[2]),
+    .tgt0_htrans   (tgt_htrans[0]),
+    .tgt1_htrans   (tgt_htrans[1]),
+    .tgt2_htrans   (tgt_htrans[2]),
+    .tgt0_hwrite   (tgt_hwrite[0]),
+    .tgt1_hwrite   (tgt_hwrite[1]),
+    .tgt2_hwrite   (tgt_hwrite[2]),
+    .tgt0_hsize    (tgt_hsize[0]),
+    .tgt1_hsize    (tgt_hsize[1]),
+    .tgt2_hsize    (tgt_hsize[2]),
+    .tgt0_hburst   (tgt_hburst[0]),
+    .tgt1_hburst   (tgt_hburst[1]),
+    .tgt2_hburst   (tgt_hburst[2]),
+    .tgt0_hprot    (tgt_hprot[0]),
+    .tgt1_hprot    (tgt_hprot[1]),
+    .tgt2_hprot    (tgt_hprot[2]),
+    .tgt0_hwdata   (tgt_hwdata[0]),
+    .tgt1_hwdata   (tgt_hwdata[1]),
+    .tgt2_hwdata   (tgt_hwdata[2]),
+    .tgt0_hrdata   (tgt_hrdata[0]),
+    .tgt1_hrdata   (tgt_hrdata[1]),
+    .tgt2_hrdata   (tgt_hrdata[2]),
+    .tgt0_hready   (tgt_hready[0]),
+    .tgt1_hready   (tgt_hready[1]),
+    .tgt2_hready   (tgt_hready[2]),
+    .tgt0_hresp    (tgt_hresp[0]),
+    .tgt1_hresp    (tgt_hresp[1]),
+    .tgt2_hresp    (tgt_hresp[2]),
+    .dma_wr_i      (dma_wr_i),
+    .dma_wr_o      (dma_wr_o),
+    .dma_rd_i      (dma_rd_i),
+    .dma_rd_o      (dma_rd_o),
+    .ctl_hsel      (ctl_hsel),
+    .ctl_haddr     (ctl_haddr),
+    .ctl_htrans    (ctl_htrans),
+    .ctl_hwrite    (ctl_hwrite),
+    .ctl_hsize     (ctl_hsize),
+    .ctl_hwdata    (ctl_hwdata),
+    .ctl_hready    (ctl_hready),
+    .ctl_hreadyout (ctl_hreadyout),
+    .ctl_hrdata    (ctl_hrdata),
+    .ctl_hresp     (ctl_hresp),
+    .ctl_irq       (ctl_irq),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // reference model
+  logic        core_up;
+  logic        mc_hready_p [3];
+  logic        mc_hresp_p  [3];
+  logic [31:0] mc_hrdata_p [3];
+  logic        tgt_addr_p  [3];
+  logic [31:0] tgt_haddr_p [3];
+  logic        tgt_hwrite_p [3];
+  logic [2:0]  tgt_hsize_p [3];
+  logic [3:0]  tgt_hprot_p [3];
+  logic        tgt_wvalid_p [3];
+  logic [31:0] tgt_hwdata_p [3];
+  logic [2:0]  overrun_p;
+  logic [4:0]  slot_p;
+  logic [33:0] dep_resp [3];
+  logic [76:0] dep_req  [3];
+  logic        dep_sot  [3];
+  logic [2:0]  dep_meta [3];
+  logic        hclk_up;
+  logic        ctl_hreadyout_p;
+  logic        ctl_hresp_p;
+  logic [31:0] ctl_hrdata_p;
+  logic [31:0] ctl_hrdata_mask;
+  logic [2:0]  pair_en_p;
+  logic [7:0]  lag_p [3];
+
+  lsi_ref u_ref (
+    .core_clk        (core_clk),
+    .hclk            (hclk),
+    .core_rst_n      (core_rst_n),
+    .hrst_n          (hrst_n),
+    .mc_haddr        (mc_haddr),
+    .mc_htrans       (mc_htrans),
+    .mc_hwrite       (mc_hwrite),
+    .mc_hsize        (mc_hsize),
+    .mc_hburst       (mc_hburst),
+    .mc_hprot        (mc_hprot),
+    .mc_hwdata       (mc_hwdata),
+    .tgt_htrans      (tgt_htrans),
+    .tgt_hready      (tgt_hready),
+    .tgt_hresp       (tgt_hresp),
+    .tgt_hrdata      (tgt_hrdata),
+    .ctl_hsel        (ctl_hsel),
+    .ctl_haddr       (ctl_haddr),
+    .ctl_htrans      (ctl_htrans),
+    .ctl_hwrite      (ctl_hwrite),
+    .ctl_hsize       (ctl_hsize),
+    .ctl_hwdata      (ctl_hwdata),
+    .ctl_hready      (ctl_hready),
+    .core_up         (core_up),
+    .mc_hready_p     (mc_hready_p),
+    .mc_hresp_p      (mc_hresp_p),
+    .mc_hrdata_p     (mc_hrdata_p),
+    .tgt_addr_p      (tgt_addr_p),
+    .tgt_haddr_p     (tgt_haddr_p),
+    .tgt_hwrite_p    (tgt_hwrite_p),
+    .tgt_hsize_p     (tgt_hsize_p),
+    .tgt_hprot_p     (tgt_hprot_p),
+    .tgt_wvalid_p    (tgt_wvalid_p),
+    .tgt_hwdata_p    (tgt_hwdata_p),
+    .overrun         (overrun_p),
+    .slot            (slot_p),
+    .dep_resp        (dep_resp),
+    .dep_req         (dep_req),
+    .dep_sot         (dep_sot),
+    .dep_meta        (dep_meta),
+    .hclk_up         (hclk_up),
+    .ctl_hreadyout_p (ctl_hreadyout_p),
+    .ctl_hresp_p     (ctl_hresp_p),
+    .ctl_hrdata_p    (ctl_hrdata_p),
+    .ctl_hrdata_mask (ctl_hrdata_mask),
+    .pair_en         (pair_en_p),
+    .lag             (lag_p)
+  );
+
+  // main cores, targets and checker links
+  logic checks_on = 1'b0;
+
+  for (genvar n = 0; n < 3; n++) begin : g_pair
+    ahb_core u_core (
+      .clk    (core_clk),
+      .rst_n  (core_rst_n),
+      .id     (2'(n)),
+      .hready (mc_hready[n]),
+      .hresp  (mc_hresp[n]),
+      .hrdata (mc_hrdata[n]),
+      .haddr  (mc_haddr[n]),
+      .htrans (mc_htrans[n]),
+      .hwrite (mc_hwrite[n]),
+      .hsize  (mc_hsize[n]),
+      .hburst (mc_hburst[n]),
+      .hprot  (mc_hprot[n]),
+      .hwdata (mc_hwdata[n])
+    );
+
+    ahb_target u_tgt (
+      .clk        (core_clk),
+      .id         (2'(n)),
+      .core_reset (core_reset_flag),
+      .core_rst_n (core_rst_n),
+      .checks_on  (checks_on),
+      .haddr      (tgt_haddr[n]),
+      .htrans     (tgt_htrans[n]),
+      .hwrite     (tgt_hwrite[n]),
+      .hsize      (tgt_hsize[n]),
+      .hburst     (tgt_hburst[n]),
+      .hprot      (tgt_hprot[n]),
+      .hwdata     (tgt_hwdata[n]),
+      .hready     (tgt_hready[n]),
+      .hresp      (tgt_hresp[n]),
+      .hrdata     (tgt_hrdata[n])
+    );
+
+    link_agent u_link (
+      .core_clk   (core_clk),
+      .cycle      (cycle),
+      .id         (2'(n)),
+      .core_rst_n (core_rst_n),
+      .rx_rst_n   (rx_rst_n[n]),
+      .checks_on  (checks_on),
+      .core_up    (core_up),
+      .dep_resp   (dep_resp[n]),
+      .dep_req    (dep_req[n]),
+      .dep_sot    (dep_sot[n]),
+      .dep_meta   (dep_meta[n]),
+      .rx_clk     (rx_clk[n]),
+      .rx_data    (rx_data[n]),
+      .rx_par     (rx_par[n]),
+      .tx_clk     (tx_clk[n]),
+      .tx_data    (tx_data[n]),
+      .flag_div   (flag_div[n]),
+      .flag_err   (flag_err[n])
+    );
+  end
+
+  // ==========================================================================
+  // Error count
+  // ==========================================================================
+  int unsigned errors = 0;
+  int          print_limit = 40;
+
+  initial
+    void'($value$plusargs("print_limit=%d", print_limit));
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= print_limit)
+      $display("ERROR %0t: %s", $realtime, what);
+  endtask
+
+  function automatic int unsigned all_errors();
+    return errors + g_pair[0].u_tgt.errors + g_pair[1].u_tgt.errors + g_pair[2].u_tgt.errors
+         + g_pair[0].u_link.errors + g_pair[1].u_link.errors + g_pair[2].u_link.errors;
+  endfunction
+
+  // ==========================================================================
+  // Cycle checks against the model
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    if (checks_on) begin
+      for (int n = 0; n < 3; n++)
+        if ({mc_hready[n], mc_hresp[n], mc_hrdata[n]} !== {mc_hready_p[n], mc_hresp_p[n], mc_hrdata_p[n]})
+          fail($sformatf("mc%0d cycle %0d: hready %b hresp %b hrdata %h, expected %b %b %h", n, cycle,
+                         mc_hready[n], mc_hresp[n], mc_hrdata[n],
+                         mc_hready_p[n], mc_hresp_p[n], mc_hrdata_p[n]));
+      for (int k = 0; k < 3; k++)
+        if (core_up && !core_reset_flag) begin
+          if (tgt_htrans[k] !== (tgt_addr_p[k] ? NONSEQ : IDLE))
+            fail($sformatf("tgt%0d cycle %0d: htrans %0d, expected %0d", k, cycle, tgt_htrans[k],
+                           tgt_addr_p[k] ? NONSEQ : IDLE));
+          else if (tgt_addr_p[k] && {tgt_haddr[k], tgt_hwrite[k], tgt_hsize[k], tgt_hprot[k]} !==
+                                    {tgt_haddr_p[k], tgt_hwrite_p[k], tgt_hsize_p[k], tgt_hprot_p[k]})
+            fail($sformatf("tgt%0d cycle %0d: address phase %h %b %0d %h, expected %h %b %0d %h", k, cycle,
+                           tgt_haddr[k], tgt_hwrite[k], tgt_hsize[k], tgt_hprot[k],
+                           tgt_haddr_p[k], tgt_hwrite_p[k], tgt_hsize_p[k], tgt_hprot_p[k]));
+          if (tgt_wvalid_p[k] && tgt_hwdata[k] !== tgt_hwdata_p[k])
+            fail($sformatf("tgt%0d cycle %0d: hwdata %h, expected %h", k, cycle, tgt_hwdata[k], tgt_hwdata_p[k]));
+        end
+      if (!core_up && (flag_div !== 3'b000 || flag_err !== 3'b000))
+        fail($sformatf("flags %b %b while the core domain is in reset", flag_div, flag_err));
+    end
+  end
+
+  // outputs while core_rst_n is low, between clock edges
+  always @(negedge core_clk)
+    if (checks_on && !core_rst_n)
+      for (int n = 0; n < 3; n++)
+        if ({mc_hready[n], mc_hresp[n], mc_hrdata[n]} !== '0)
+          fail($sformatf("mc%0d outputs not 0 in core reset", n));
+
+  always @(negedge core_rst_n) begin
+    #0.2;
+    if (checks_on)
+      for (int n = 0; n < 3; n++)
+        if ({mc_hready[n], mc_hresp[n], mc_hrdata[n]} !== '0 || flag_div[n] !== 1'b0 || flag_err[n] !== 1'b0)
+          fail($sformatf("mc%0d outputs or flags not cleared at once by core_rst_n", n));
+  end
+
+  // control port
+  always @(posedge hclk) begin
+    if (checks_on) begin
+      if (!hclk_up) begin
+        if ({ctl_hreadyout, ctl_hresp, ctl_hrdata, ctl_irq} !== '0)
+          fail("control port outputs not 0 in hclk reset");
+      end else if (ctl_hreadyout !== ctl_hreadyout_p || ctl_hresp !== ctl_hresp_p)
+        fail($sformatf("control port: hreadyout %b hresp %b, expected %b %b (addr %h)",
+                       ctl_hreadyout, ctl_hresp, ctl_hreadyout_p, ctl_hresp_p, ctl_haddr));
+      else if (ctl_hreadyout && ((ctl_hrdata ^ ctl_hrdata_p) & ctl_hrdata_mask) != 0)
+        fail($sformatf("control port read %h, expected %h under mask %h",
+                       ctl_hrdata, ctl_hrdata_p, ctl_hrdata_mask));
+    end
+  end
+
+  always @(negedge hrst_n) begin
+    #0.2;
+    if (checks_on && {ctl_hreadyout, ctl_hresp, ctl_hrdata, ctl_irq} !== '0)
+      fail("control port outputs not cleared at once by hrst_n");
+  end
+
+  // ==========================================================================
+  // DMA buses, checked in every cycle and every reset
+  // ==========================================================================
+  logic [143:0] dma_wr_hist [4];
+  logic [143:0] dma_rd_hist [4];
+  int unsigned  dma_driven  = 0;
+  int unsigned  dma_checked = 0;
+
+  function automatic logic [143:0] random_word();
+    return {$urandom(), $urandom(), $urandom(), $urandom(), 16'($urandom())};
+  endfunction
+
+  always @(posedge core_clk) begin
+    automatic int c = cycle;
+    if (dma_driven >= 3) begin
+      dma_checked++;
+      if (checks_on && (dma_wr_o !== dma_wr_hist[(c - 2) % 4] || dma_rd_o !== dma_rd_hist[(c - 2) % 4]))
+        fail($sformatf("DMA buses in cycle %0d differ from their inputs two cycles earlier", c));
+    end
+    #0.5;
+    dma_wr_i = random_word();
+    dma_rd_i = random_word();
+    dma_wr_hist[(c + 1) % 4] = dma_wr_i;
+    dma_rd_hist[(c + 1) % 4] = dma_rd_i;
+    dma_driven++;
+  end
+
+  // ==========================================================================
+  // Control port master
+  // ==========================================================================
+  int unsigned ctl_last_start = 0;
+  int unsigned ctl_last_end   = 0;
+
+  task automatic ctl_xfer(input logic [11:0] a, input bit write, input logic [31:0] wdata,
+                          input logic [2:0] size, output logic [31:0] rdata, output bit err);
+    @(posedge hclk);
+    #0.5;
+    ctl_last_start = cycle;
+    ctl_hsel   = 1'b1;
+    ctl_haddr  = a;
+    ctl_htrans = NONSEQ;
+    ctl_hwrite = write;
+    ctl_hsize  = size;
+    do @(posedge hclk); while (ctl_hreadyout !== 1'b1);
+    #0.5;
+    ctl_hsel   = 1'b0;
+    ctl_htrans = IDLE;
+    ctl_hwdata = wdata;
+    do @(posedge hclk); while (ctl_hreadyout !== 1'b1);
+    rdata = ctl_hrdata;
+    err   = ctl_hresp;
+    ctl_last_end = cycle + 1;
+  endtask
+
+  task automatic wr(input logic [11:0] a, input logic [31:0] d);
+    logic [31:0] x;
+    bit          e;
+    ctl_xfer(a, 1'b1, d, 3'd2, x, e);
+    if (e)
+      fail($sformatf("write of %h to %h got ERROR", d, a));
+  endtask
+
+  task automatic wr_error(input logic [11:0] a, input logic [31:0] d, input logic [2:0] size = 3'd2);
+    logic [31:0] x;
+    bit          e;
+    ctl_xfer(a, 1'b1, d, size, x, e);
+    if (!e)
+      fail($sformatf("write of %h to %h (size %0d) did not get ERROR", d, a, size));
+  endtask
+
+  task automatic rd(input logic [11:0] a, output logic [31:0] d);
+    bit e;
+    ctl_xfer(a, 1'b0, '0, 3'd2, d, e);
+    if (e)
+      fail($sformatf("read of %h got ERROR", a));
+  endtask
+
+  task automatic rd_error(input logic [11:0] a, input logic [2:0] size = 3'd2);
+    logic [31:0] x;
+    bit          e;
+    ctl_xfer(a, 1'b0, '0, size, x, e);
+    if (!e)
+      fail($sformatf("read of %h (size %0d) did not get ERROR", a, size));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] a, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] d;
+    rd(a, d);
+    if ((d & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, a, d, value, mask));
+  endtask
+
+  // write then read in the next cycle, as one pipelined pair
+  task automatic wr_rd(input logic [11:0] aw, input logic [31:0] d, input logic [11:0] ar,
+                       output logic [31:0] q, output int waits);
+    @(posedge hclk);
+    #0.5;
+    ctl_hsel   = 1'b1;
+    ctl_haddr  = aw;
+    ctl_htrans = NONSEQ;
+    ctl_hwrite = 1'b1;
+    ctl_hsize  = 3'd2;
+    do @(posedge hclk); while (ctl_hreadyout !== 1'b1);
+    #0.5;
+    ctl_haddr  = ar;
+    ctl_hwrite = 1'b0;
+    ctl_hwdata = d;
+    do @(posedge hclk); while (ctl_hreadyout !== 1'b1);
+    #0.5;
+    ctl_hsel   = 1'b0;
+    ctl_htrans = IDLE;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (ctl_hreadyout === 1'b1)
+        break;
+      waits++;
+    end
+    q = ctl_hrdata;
+    if (ctl_hresp)
+      fail($sformatf("read of %h after a write got ERROR", ar));
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic traffic(input bit on, input logic [2:0] targets = 3'b111, input int write_pct = 50,
+                         input int burst_pct = 20, input int gap_max = 2);
+    g_pair[0].u_core.targets   = targets;
+    g_pair[0].u_core.write_pct = write_pct;
+    g_pair[0].u_core.burst_pct = burst_pct;
+    g_pair[0].u_core.gap_max   = gap_max;
+    g_pair[0].u_core.run       = on;
+    g_pair[1].u_core.targets   = targets;
+    g_pair[1].u_core.write_pct = write_pct;
+    g_pair[1].u_core.burst_pct = burst_pct;
+    g_pair[1].u_core.gap_max   = gap_max;
+    g_pair[1].u_core.run       = on;
+    g_pair[2].u_core.targets   = targets;
+    g_pair[2].u_core.write_pct = write_pct;
+    g_pair[2].u_core.burst_pct = burst_pct;
+    g_pair[2].u_core.gap_max   = gap_max;
+    g_pair[2].u_core.run       = on;
+  endtask
+
+  task automatic core_run(input int n, input bit on);
+    case (n)
+      0: g_pair[0].u_core.run = on;
+      1: g_pair[1].u_core.run = on;
+      default: g_pair[2].u_core.run = on;
+    endcase
+  endtask
+
+  task automatic target_waits(input int k, input int lo, input int hi);
+    case (k)
+      0: begin g_pair[0].u_tgt.wait_min = lo; g_pair[0].u_tgt.wait_max = hi; end
+      1: begin g_pair[1].u_tgt.wait_min = lo; g_pair[1].u_tgt.wait_max = hi; end
+      default: begin g_pair[2].u_tgt.wait_min = lo; g_pair[2].u_tgt.wait_max = hi; end
+    endcase
+  endtask
+
+  // per-link settings and results through one place
+  task automatic link_set(input int n, input string what, input int value);
+    case (n)
+      0: case (what)
+        "turn":     g_pair[0].u_link.turn      = value;
+        "div_any":  g_pair[0].u_link.div_any   = value[0];
+        "err_any":  g_pair[0].u_link.err_any   = value[0];
+        "inject":   g_pair[0].u_link.inj_class = value;
+        "noise":    g_pair[0].u_link.noise     = value[0];
+        "sot_off":  g_pair[0].u_link.sot_off   = value[0];
+        "spur_sot": g_pair[0].u_link.spur_sot  = value[0];
+        "late_sot": g_pair[0].u_link.late_sot  = value[0];
+        "par_sot":  g_pair[0].u_link.par_on_sot = value[0];
+        "par_data": g_pair[0].u_link.par_data  = value;
+        "par_lane": g_pair[0].u_link.par_lane  = value;
+        "free":     g_pair[0].u_link.shift_free = value[0];
+        "relax_lo": g_pair[0].u_link.relax_lo  = value;
+        "relax_hi": g_pair[0].u_link.relax_hi  = value;
+        "ue_lo":    begin g_pair[0].u_link.ue_lo = value; g_pair[0].u_link.ue_armed = 1'b1; end
+        "ue_hi":    g_pair[0].u_link.ue_hi     = value;
+        "ue_mask":  g_pair[0].u_link.ue_mask   = 34'(value);
+        default: $fatal(1, "unknown link setting %s", what);
+      endcase
+      1: case (what)
+        "turn":     g_pair[1].u_link.turn      = value;
+        "div_any":  g_pair[1].u_link.div_any   = value[0];
+        "err_any":  g_pair[1].u_link.err_any   = value[0];
+        "inject":   g_pair[1].u_link.inj_class = value;
+        "noise":    g_pair[1].u_link.noise     = value[0];
+        "sot_off":  g_pair[1].u_link.sot_off   = value[0];
+        "spur_sot": g_pair[1].u_link.spur_sot  = value[0];
+        "late_sot": g_pair[1].u_link.late_sot  = value[0];
+        "par_sot":  g_pair[1].u_link.par_on_sot = value[0];
+        "par_data": g_pair[1].u_link.par_data  = value;
+        "par_lane": g_pair[1].u_link.par_lane  = value;
+        "free":     g_pair[1].u_link.shift_free = value[0];
+        "relax_lo": g_pair[1].u_link.relax_lo  = value;
+        "relax_hi": g_pair[1].u_link.relax_hi  = value;
+        "ue_lo":    begin g_pair[1].u_link.ue_lo = value; g_pair[1].u_link.ue_armed = 1'b1; end
+        "ue_hi":    g_pair[1].u_link.ue_hi     = value;
+        "ue_mask":  g_pair[1].u_link.ue_mask   = 34'(value);
+        default: $fatal(1, "unknown link setting %s", what);
+      endcase
+      default: case (what)
+        "turn":     g_pair[2].u_link.turn      = value;
+        "div_any":  g_pair[2].u_link.div_any   = value[0];
+        "err_any":  g_pair[2].u_link.err_any   = value[0];
+        "inject":   g_pair[2].u_link.inj_class = value;
+        "noise":    g_pair[2].u_link.noise     = value[0];
+        "sot_off":  g_pair[2].u_link.sot_off   = value[0];
+        "spur_sot": g_pair[2].u_link.spur_sot  = value[0];
+        "late_sot": g_pair[2].u_link.late_sot  = value[0];
+        "par_sot":  g_pair[2].u_link.par_on_sot = value[0];
+        "par_data": g_pair[2].u_link.par_data  = value;
+        "par_lane": g_pair[2].u_link.par_lane  = value;
+        "free":     g_pair[2].u_link.shift_free = value[0];
+        "relax_lo": g_pair[2].u_link.relax_lo  = value;
+        "relax_hi": g_pair[2].u_link.relax_hi  = value;
+        "ue_lo":    begin g_pair[2].u_link.ue_lo = value; g_pair[2].u_link.ue_armed = 1'b1; end
+        "ue_hi":    g_pair[2].u_link.ue_hi     = value;
+        "ue_mask":  g_pair[2].u_link.ue_mask   = 34'(value);
+        default: $fatal(1, "unknown link setting %s", what);
+      endcase
+    endcase
+  endtask
+
+  function automatic int link_get(input int n, input string what);
+    case (n)
+      0: case (what)
+        "sot_sent":  return g_pair[0].u_link.sot_sent;
+        "injected":  return g_pair[0].u_link.injected;
+        "div_count": return g_pair[0].u_link.div_count;
+        "err_count": return g_pair[0].u_link.err_count;
+        "worst":     return g_pair[0].u_link.worst_latency;
+        "words":     return g_pair[0].u_link.words;
+        "ue_seen":   return g_pair[0].u_link.ue_seen;
+        "par_lane":  return g_pair[0].u_link.par_lane;
+        "inject":    return g_pair[0].u_link.inj_class;
+        "spur_sot":  return g_pair[0].u_link.spur_sot;
+        "late_sot":  return g_pair[0].u_link.late_sot;
+        default:     return -1;
+      endcase
+      1: case (what)
+        "sot_sent":  return g_pair[1].u_link.sot_sent;
+        "injected":  return g_pair[1].u_link.injected;
+        "div_count": return g_pair[1].u_link.div_count;
+        "err_count": return g_pair[1].u_link.err_count;
+        "worst":     return g_pair[1].u_link.worst_latency;
+        "words":     return g_pair[1].u_link.words;
+        "ue_seen":   return g_pair[1].u_link.ue_seen;
+        "par_lane":  return g_pair[1].u_link.par_lane;
+        "inject":    return g_pair[1].u_link.inj_class;
+        "spur_sot":  return g_pair[1].u_link.spur_sot;
+        "late_sot":  return g_pair[1].u_link.late_sot;
+        default:     return -1;
+      endcase
+      default: case (what)
+        "sot_sent":  return g_pair[2].u_link.sot_sent;
+        "injected":  return g_pair[2].u_link.injected;
+        "div_count": return g_pair[2].u_link.div_count;
+        "err_count": return g_pair[2].u_link.err_count;
+        "worst":     return g_pair[2].u_link.worst_latency;
+        "words":     return g_pair[2].u_link.words;
+        "ue_seen":   return g_pair[2].u_link.ue_seen;
+        "par_lane":  return g_pair[2].u_link.par_lane;
+        "inject":    return g_pair[2].u_link.inj_class;
+        "spur_sot":  return g_pair[2].u_link.spur_sot;
+        "late_sot":  return g_pair[2].u_link.late_sot;
+        default:     return -1;
+      endcase
+    endcase
+  endfunction
+
+  task automatic phase_step(input int n, input real s);
+    case (n)
+      0: g_pair[0].u_link.step_pending = s;
+      1: g_pair[1].u_link.step_pending = s;
+      default: g_pair[2].u_link.step_pending = s;
+    endcase
+  endtask
+
+  // slot tables: each owner slot followed by `guards` guard slots
+  function automatic logic [63:0] guarded_table(input int k, input int guards);
+    logic [63:0] t;
+    int          owner_slot = 0;
+    for (int s = 0; s < 32; s++)
+      if (s % (guards + 1) == 0) begin
+        t[2*s +: 2] = 2'((owner_slot + k) % 3);
+        owner_slot++;
+      end else
+        t[2*s +: 2] = 2'd3;
+    return t;
+  endfunction
+
+  // wait until a commit written now lands well clear of the counter's wrap
+  task automatic clear_of_wrap();
+    do @(posedge hclk); while (slot_p < 5'd2 || slot_p > 5'd16);
+  endtask
+
+  task automatic load_tables(input logic [63:0] t0, input logic [63:0] t1, input logic [63:0] t2);
+    wr(SLOT0_LO,       t0[31:0]);
+    wr(SLOT0_LO + 4,   t0[63:32]);
+    wr(SLOT0_LO + 8,   t1[31:0]);
+    wr(SLOT0_LO + 12,  t1[63:32]);
+    wr(SLOT0_LO + 16,  t2[31:0]);
+    wr(SLOT0_LO + 20,  t2[63:32]);
+    clear_of_wrap();
+    wr(SLOT_COMMIT, 32'h7);
+    cycles(40);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit pending after the wrap");
+  endtask
+
+  task automatic guard_tables(input int guards);
+    load_tables(guarded_table(0, guards), guarded_table(1, guards), guarded_table(2, guards));
+  endtask
+
+  task automatic set_lags(input int l0, input int l1, input int l2);
+    wr(LAG0,     l0);
+    wr(LAG0 + 4, l1);
+    wr(LAG0 + 8, l2);
+  endtask
+
+  // enable pairs and wait until each new trace has sent its start request
+  task automatic enable_pairs(input logic [2:0] mask, input logic [2:0] keep = 3'b000);
+    int prior [3];
+    for (int n = 0; n < 3; n++)
+      prior[n] = link_get(n, "sot_sent");
+    wr(CTRL, mask | keep);
+    for (int n = 0; n < 3; n++)
+      if (mask[n] && !keep[n]) begin
+        int guard = 0;
+        while (link_get(n, "sot_sent") == prior[n] && guard < 2000) begin
+          cycles(1);
+          guard++;
+        end
+        if (guard >= 2000)
+          fail($sformatf("pair %0d sent no start-of-trace request", n));
+      end
+    cycles(16);
+  endtask
+
+  task automatic restart_pair(input int n);
+    logic [31:0] c;
+    rd(CTRL, c);
+    wr(CTRL, c & ~(32'd1 << n));
+    cycles(8);
+    enable_pairs(3'(1 << n), 3'(c & ~(32'd1 << n)));
+  endtask
+
+  task automatic read_counts(output logic [31:0] q [3]);
+    rd(CMP_COUNT0,     q[0]);
+    rd(CMP_COUNT0 + 4, q[1]);
+    rd(CMP_COUNT0 + 8, q[2]);
+  endtask
+
+  task automatic expect_link_status(input int n, input logic [31:0] bits, input string what);
+    logic [31:0] d;
+    rd(LINK_STATUS0 + 12'(4 * n), d);
+    if ((d & 32'h3F) !== bits)
+      fail($sformatf("%s: LINK_STATUS%0d %h, expected %h", what, n, d & 32'h3F, bits));
+  endtask
+
+  task automatic clear_status();
+    for (int n = 0; n < 3; n++) begin
+      wr(LINK_STATUS0 + 12'(4 * n), 32'h3F);
+      wr(DIV_CAUSE0 + 12'(4 * n), 32'h7);
+    end
+    wr(STATUS, 32'h7FFF);
+  endtask
+
+  task automatic expect_no_overrun_drift(input string what);
+    logic [31:0] d;
+    rd(STATUS, d);
+    if (d[14:12] !== overrun_p)
+      fail($sformatf("%s: STATUS.OVERRUN %b, model %b", what, d[14:12], overrun_p));
+  endtask
+
+  // wait for a one-shot link request to be taken
+  task automatic wait_taken(input int n, input string what, input int limit = 600);
+    int guard = 0;
+    while (guard < limit) begin
+      if ((what == "par_lane" || what == "inject") && link_get(n, what) < 0)
+        break;
+      if ((what == "spur_sot" || what == "late_sot") && link_get(n, what) == 0)
+        break;
+      cycles(1);
+      guard++;
+    end
+    if (guard >= limit)
+      fail($sformatf("link %0d never took the %s request", n, what));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic start_up();
+    for (int n = 0; n < 3; n++)
+      rx_rst_n[n] = 1'b0;
+    clocks_go = 1'b1;
+    g_pair[0].u_link.clk_go = 1'b1;
+    g_pair[1].u_link.clk_go = 1'b1;
+    g_pair[2].u_link.clk_go = 1'b1;
+    cycles(6);
+    #2.1;
+    hrst_n = 1'b1;
+    #1.3;
+    core_rst_n = 1'b1;
+    cycles(2);
+    #3.3;
+    rx_rst_n[0] = 1'b1;
+    #0.7;
+    rx_rst_n[1] = 1'b1;
+    #1.9;
+    rx_rst_n[2] = 1'b1;
+    cycles(8);
+    checks_on = 1'b1;
+  endtask
+
+  task automatic core_reset(input int hold, input real offset = 2.7);
+    #(offset);
+    core_rst_n = 1'b0;
+    cycles(hold);
+    #(period / 2.0 - 0.4);
+    core_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // workload: sustained three-pair traffic and the compare rate
+  // ==========================================================================
+  task automatic test_workload();
+    logic [31:0] first [3];
+    logic [31:0] last  [3];
+    int          window;
+    longint      compares = 0;
+    real         rate;
+    guard_tables(1);
+    set_lags(16, 24, 32);
+    traffic(1'b1, 3'b111, 40, 25, 1);
+    cycles(20);
+    enable_pairs(3'b111);
+    cycles(40);
+    read_counts(first);
+    window = ctl_last_start;
+    cycles(4000);
+    read_counts(last);
+    window = ctl_last_start - window;
+    for (int n = 0; n < 3; n++) begin
+      automatic longint d = longint'(last[n] - first[n]);
+      compares += d;
+      if (d < window - 1 || d > window + 1)
+        fail($sformatf("pair %0d made %0d compares in %0d cycles", n, d, window));
+    end
+    rate = real'(compares) * 1000.0 / (real'(window) * period);
+    $display("workload: %0d compares in %0d core cycles", compares, window);
+    $display("FIGURE mcompares_per_s %0.1f", rate);
+    traffic(1'b0);
+    cycles(40);
+    expect_no_overrun_drift("workload");
+    expect_reg(STATUS, 32'h0FFF, 32'h0, "workload status");
+  endtask
+
+  // ==========================================================================
+  // divergence: every field class on every pair, flag latency
+  // ==========================================================================
+  task automatic test_divergence();
+    int worst = 0;
+    guard_tables(1);
+    set_lags(16, 20, 24);
+    link_set(0, "turn", 1);
+    link_set(1, "turn", 3);
+    link_set(2, "turn", 6);
+    wr(IRQ_EN, 32'h7);
+    traffic(1'b1, 3'b111, 60, 20, 2);
+    cycles(20);
+    enable_pairs(3'b111);
+    cycles(40);
+    for (int round = 0; round < 2; round++)
+      for (int n = 0; n < 3; n++)
+        for (int cls = 0; cls < 5; cls++) begin
+          automatic int          prior = link_get(n, "div_count");
+          automatic logic [31:0] cause  = cls == 0 ? 32'h1 : cls == 2 ? 32'h4 : cls == 4 ? 32'h5 : 32'h2;
+          logic [31:0] d;
+          link_set(n, "inject", cls);
+          wait_taken(n, "inject", 2000);
+          cycles(24);
+          if (link_get(n, "div_count") != prior + 1)
+            fail($sformatf("pair %0d class %0d: %0d flag_div pulses, expected 1", n, cls,
+                           link_get(n, "div_count") - prior));
+          expect_reg(DIV_CAUSE0 + 12'(4 * n), 32'h7, cause, $sformatf("pair %0d class %0d cause", n, cls));
+          expect_reg(STATUS, 32'h7, 32'(1 << n), $sformatf("pair %0d class %0d STATUS.DIV", n, cls));
+          if (ctl_irq !== 1'b1)
+            fail("ctl_irq low with STATUS.DIV set and enabled");
+          wr(DIV_CAUSE0 + 12'(4 * n), 32'h7);
+          wr(STATUS, 32'h7);
+          expect_reg(DIV_CAUSE0 + 12'(4 * n), 32'h7, 32'h0, "cause after clear");
+          expect_reg(STATUS, 32'h7, 32'h0, "STATUS.DIV after clear");
+          if (ctl_irq !== 1'b0)
+            fail("ctl_irq high after STATUS was cleared");
+        end
+    for (int n = 0; n < 3; n++)
+      if (link_get(n, "worst") > worst)
+        worst = link_get(n, "worst");
+    $display("FIGURE flag_latency_cycles %0d", worst);
+    traffic(1'b0);
+    cycles(40);
+  endtask
+
+  // ==========================================================================
+  // lag_phase: lags 16 and 240, phases near the aperture, phase steps
+  // ==========================================================================
+  task automatic test_lag_phase();
+    guard_tables(1);
+    set_lags(16, 240, 240);
+    for (int n = 0; n < 3; n++)
+      link_set(n, "turn", 3);
+    traffic(1'b1, 3'b111, 50, 20, 2);
+    enable_pairs(3'b111);
+    cycles(200);
+    phase_step(2, 2.5);
+    cycles(120);
+    phase_step(2, 2.5);
+    cycles(120);
+    phase_step(0, -2.0);
+    cycles(120);
+    phase_step(1, -3.0);
+    cycles(200);
+
+    // swap the lags and start new traces
+    wr(CTRL, 32'h0);
+    cycles(10);
+    set_lags(240, 16, 16);
+    enable_pairs(3'b111);
+    cycles(300);
+
+    // new link start-up at the stepped phases
+    for (int n = 0; n < 3; n++) begin
+      link_set(n, "err_any", 1);
+      link_set(n, "free", 0);
+    end
+    #1.7;
+    for (int n = 0; n < 3; n++)
+      rx_rst_n[n] = 1'b0;
+    cycles(6);
+    #2.2;
+    for (int n = 0; n < 3; n++)
+      rx_rst_n[n] = 1'b1;
+    cycles(20);
+    for (int n = 0; n < 3; n++)
+      link_set(n, "err_any", 0);
+    wr(CTRL, 32'h0);
+    cycles(10);
+    enable_pairs(3'b111);
+    cycles(300);
+
+    // a slow checker clock drifts the transmit pointers, a fast one fills the elastic buffer
+    link_set(2, "err_any", 1);
+    link_set(2, "div_any", 1);
+    g_pair[2].u_link.monitor_off = 1'b1;
+    g_pair[2].u_link.period = period + 0.05;
+    cycles(400);
+    g_pair[2].u_link.period = period;
+    expect_reg(LINK_STATUS0 + 8, 32'h10, 32'h10, "TX_DRIFT after a slow checker clock");
+    wr(LINK_STATUS0 + 8, 32'h3F);
+    g_pair[2].u_link.period = period - 0.2;
+    cycles(400);
+    g_pair[2].u_link.period = period;
+    expect_reg(LINK_STATUS0 + 8, 32'h18, 32'h18, "EB_OVERFLOW and TX_DRIFT after a fast checker clock");
+    link_set(2, "free", 1);
+    rx_rst_n[2] = 1'b0;
+    cycles(6);
+    #0.9;
+    g_pair[2].u_link.monitor_off = 1'b0;
+    rx_rst_n[2] = 1'b1;
+    cycles(20);
+    wr(CTRL, 32'h3);
+    cycles(10);
+    link_set(2, "err_any", 0);
+    link_set(2, "div_any", 0);
+    clear_status();
+    enable_pairs(3'b100, 3'b011);
+    cycles(200);
+    expect_link_status(2, 32'h0, "after the drift");
+    traffic(1'b0);
+    cycles(20);
+    clear_status();
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset in traffic, in every phase of a target access
+  // ==========================================================================
+  task automatic test_reset_core();
+    logic [31:0] q [3];
+    target_waits(0, 0, 1);
+    target_waits(1, 3, 3);
+    target_waits(2, 0, 2);
+    guard_tables(4);
+    set_lags(16, 16, 16);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    enable_pairs(3'b111);
+    cycles(100);
+
+    // in mid-traffic, with control reads during the reset
+    fork
+      core_reset(16);
+      begin
+        cycles(2);
+        expect_reg(STATUS, 32'h7FFF, 32'h0, "STATUS in core reset");
+        expect_reg(CMP_COUNT0, 32'hFFFF_FFFF, 32'h0, "CMP_COUNT0 in core reset");
+        expect_reg(CTRL, 32'h7, 32'h7, "CTRL kept in core reset");
+        expect_reg(LAG0, 32'hFF, 32'd16, "LAG0 kept in core reset");
+      end
+    join
+    cycles(120);
+    read_counts(q);
+    for (int n = 0; n < 3; n++)
+      if (q[n] == 0)
+        fail($sformatf("pair %0d did not compare after the core reset", n));
+
+    // each phase of a wait-stated write and read at target 1
+    traffic(1'b0);
+    cycles(30);
+    for (int write = 1; write >= 0; write--)
+      for (int ph = 0; ph <= 4; ph++) begin
+        g_pair[1].u_core.targets   = 3'b010;
+        g_pair[1].u_core.write_pct = write * 100;
+        g_pair[1].u_core.burst_pct = 0;
+        g_pair[1].u_core.gap_max   = 2;
+        g_pair[1].u_core.run       = 1'b1;
+        do begin
+          @(posedge core_clk);
+          #1.0;
+        end while (tgt_htrans[1] !== NONSEQ);
+        repeat (ph) @(posedge core_clk);
+        core_reset(6, 1.5);
+        g_pair[1].u_core.run = 1'b0;
+        cycles(40);
+      end
+
+    // reset shorter than the target's wait states
+    target_waits(1, 8, 8);
+    g_pair[1].u_core.run = 1'b1;
+    do begin
+      @(posedge core_clk);
+      #1.0;
+    end while (tgt_htrans[1] !== NONSEQ);
+    @(posedge core_clk);
+    core_reset(2, 2.0);
+    cycles(60);
+    target_waits(1, 3, 3);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    cycles(200);
+    traffic(1'b0);
+    cycles(30);
+  endtask
+
+  // ==========================================================================
+  // reset_ctl: hclk reset in traffic with a commit pending
+  // ==========================================================================
+  task automatic test_reset_ctl();
+    logic [31:0] prior [3];
+    logic [31:0] later  [3];
+    logic [31:0] id;
+    int          fall;
+    guard_tables(1);
+    set_lags(16, 16, 16);
+    wr(IRQ_EN, 32'h7FFF);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    enable_pairs(3'b111);
+    cycles(60);
+
+    // leave a sticky status bit to be kept
+    link_set(0, "inject", 0);
+    wait_taken(0, "inject");
+    cycles(20);
+    read_counts(prior);
+
+    // a pending commit that the reset must cancel
+    wr(SLOT0_LO, 32'hAAAA_AAAA);
+    wr(SLOT0_LO + 4, 32'hAAAA_AAAA);
+    clear_of_wrap();
+    wr(SLOT_COMMIT, 32'h1);
+    fall = cycle;
+    for (int n = 0; n < 3; n++) begin
+      link_set(n, "relax_lo", fall + 2);
+      link_set(n, "relax_hi", fall + 6);
+    end
+    #1.9;
+    hrst_n = 1'b0;
+    fork
+      begin
+        cycles(12);
+        #(period / 2.0 + 0.3);
+        hrst_n = 1'b1;
+      end
+      begin
+        cycles(3);
+        rd(ID, id);
+        if (id !== 32'h4C53_4901)
+          fail($sformatf("ID read after hclk reset %h", id));
+      end
+    join
+    cycles(40);
+    expect_reg(CTRL, 32'h7, 32'h0, "CTRL after hclk reset");
+    expect_reg(LAG0, 32'hFF, 32'd16, "LAG0 after hclk reset");
+    expect_reg(LAG0 + 8, 32'hFF, 32'd16, "LAG2 after hclk reset");
+    expect_reg(IRQ_EN, 32'h7FFF, 32'h0, "IRQ_EN after hclk reset");
+    expect_reg(SLOT0_LO, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table after hclk reset");
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset");
+    expect_reg(STATUS, 32'h7, 32'h1, "STATUS.DIV kept through hclk reset");
+    read_counts(later);
+    for (int n = 0; n < 3; n++)
+      if (later[n] < prior[n])
+        fail($sformatf("CMP_COUNT%0d went back from %0d to %0d in hclk reset", n, prior[n], later[n]));
+    cycles(60);
+    read_counts(prior);
+    cycles(60);
+    read_counts(later);
+    for (int n = 0; n < 3; n++)
+      if (later[n] != prior[n])
+        fail($sformatf("pair %0d still compares after hclk reset disabled it", n));
+    $display("hclk reset fell in cycle %0d, idle departures taken early: %0d %0d %0d", fall,
+             g_pair[0].u_link.relaxed, g_pair[1].u_link.relaxed, g_pair[2].u_link.relaxed);
+    for (int n = 0; n < 3; n++) begin
+      link_set(n, "relax_lo", -1);
+      link_set(n, "relax_hi", -1);
+    end
+    clear_status();
+    enable_pairs(3'b111);
+    cycles(150);
+    traffic(1'b0);
+    cycles(30);
+  endtask
+
+  // ==========================================================================
+  // reset_link: each link reset alone in traffic
+  // ==========================================================================
+  task automatic test_reset_link();
+    logic [31:0] q0 [3];
+    logic [31:0] q1 [3];
+    guard_tables(1);
+    set_lags(16, 24, 32);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    enable_pairs(3'b111);
+    cycles(80);
+    for (int n = 0; n < 3; n++) begin
+      automatic int prior = link_get(n, "err_count");
+      link_set(n, "err_any", 1);
+      #2.9;
+      rx_rst_n[n] = 1'b0;
+      cycles(8);
+      #1.1;
+      rx_rst_n[n] = 1'b1;
+      cycles(40);
+      if (link_get(n, "err_count") != prior + 1)
+        fail($sformatf("link %0d reset gave %0d flag_err pulses, expected 1", n,
+                       link_get(n, "err_count") - prior));
+      link_set(n, "err_any", 0);
+      expect_link_status(n, L_RESET, "link reset");
+      expect_reg(STATUS, 32'h38, 32'(8 << n), "STATUS.LINK_ERR after link reset");
+      read_counts(q0);
+      cycles(50);
+      read_counts(q1);
+      if (q1[n] != q0[n])
+        fail($sformatf("pair %0d compares again after its link reset without a restart", n));
+      for (int m = 0; m < 3; m++)
+        if (m != n && q1[m] == q0[m])
+          fail($sformatf("pair %0d stopped comparing during link %0d's reset", m, n));
+      restart_pair(n);
+      read_counts(q0);
+      cycles(50);
+      read_counts(q1);
+      if (q1[n] == q0[n])
+        fail($sformatf("pair %0d does not compare after its restart", n));
+      clear_status();
+    end
+
+    // a link reset of a disabled pair is not a fault
+    wr(CTRL, 32'h3);
+    cycles(10);
+    rx_rst_n[2] = 1'b0;
+    cycles(6);
+    #0.6;
+    rx_rst_n[2] = 1'b1;
+    cycles(30);
+    expect_link_status(2, 32'h0, "link reset of a disabled pair");
+    enable_pairs(3'b100, 3'b011);
+    cycles(100);
+    traffic(1'b0);
+    cycles(30);
+  endtask
+
+  // ==========================================================================
+  // parity: every request lane, start-of-trace lane included
+  // ==========================================================================
+  task automatic test_parity();
+    logic [31:0] q0 [3];
+    logic [31:0] q1 [3];
+    guard_tables(1);
+    set_lags(16, 16, 16);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    enable_pairs(3'b111);
+    cycles(40);
+    for (int n = 0; n < 3; n++)
+      for (int lane = 0; lane < 4; lane++) begin
+        automatic int prior = link_get(n, "err_count");
+        link_set(n, "err_any", 1);
+        link_set(n, "par_data", 0);
+        link_set(n, "par_lane", lane);
+        wait_taken(n, "par_lane");
+        cycles(20);
+        if (link_get(n, "err_count") != prior + 1)
+          fail($sformatf("parity error on link %0d lane %0d gave %0d flag_err pulses", n, lane,
+                         link_get(n, "err_count") - prior));
+        link_set(n, "err_any", 0);
+        expect_link_status(n, L_PARITY, $sformatf("parity lane %0d", lane));
+        expect_reg(STATUS, 32'h3F, 32'(8 << n), "STATUS.LINK_ERR after parity error");
+        clear_status();
+      end
+
+    // a flipped address bit: parity fault, still compared in order
+    link_set(1, "err_any", 1);
+    link_set(1, "par_data", 6);
+    link_set(1, "par_lane", 0);
+    wait_taken(1, "par_lane");
+    cycles(20);
+    link_set(1, "err_any", 0);
+    expect_link_status(1, L_PARITY, "flipped address bit");
+    expect_reg(DIV_CAUSE0 + 4, 32'h7, 32'h1, "divergence of the flipped address bit");
+    clear_status();
+
+    // start of trace with bad parity, on the sot lane and on lane 0
+    for (int lane = 3; lane >= 0; lane -= 3) begin
+      wr(CTRL, 32'h3);
+      cycles(10);
+      read_counts(q0);
+      link_set(2, "err_any", 1);
+      link_set(2, "div_any", 1);
+      link_set(2, "par_sot", 1);
+      link_set(2, "par_data", 0);
+      link_set(2, "par_lane", lane);
+      wr(CTRL, 32'h7);
+      cycles(120);
+      read_counts(q1);
+      if (q1[2] != q0[2])
+        fail($sformatf("compare started on a start request with bad parity on lane %0d", lane));
+      expect_link_status(2, L_PARITY | L_OVERRUN, "start request with bad parity");
+      link_set(2, "par_sot", 0);
+      link_set(2, "par_lane", -1);
+      wr(CTRL, 32'h3);
+      cycles(10);
+      link_set(2, "err_any", 0);
+      link_set(2, "div_any", 0);
+      clear_status();
+      enable_pairs(3'b100, 3'b011);
+      cycles(60);
+      expect_link_status(2, 32'h0, "after restart");
+    end
+    traffic(1'b0);
+    cycles(30);
+  endtask
+
+  // ==========================================================================
+  // ecc: single and double errors through ECC_INJ
+  // ==========================================================================
+  task automatic ecc_case(input int n, input int bit_a, input int bit_b, input bit double_error,
+                          input int ce, input int ue);
+    automatic int before_err = link_get(n, "err_count");
+    automatic int before_ue  = link_get(n, "ue_seen");
+    automatic int l          = 32;
+    if (double_error) begin
+      automatic logic [33:0] mask = '0;
+      if (bit_a >= 45 && bit_a <= 76)
+        mask[bit_a - 45] = 1'b1;
+      if (bit_b >= 45 && bit_b <= 76)
+        mask[bit_b - 45] = 1'b1;
+      link_set(n, "ue_mask", int'(mask[31:0]));
+      link_set(n, "err_any", 1);
+    end
+    wr(ECC_INJ, 32'h8000_0000 | (n << 20) | (double_error << 16) | (bit_b << 8) | bit_a);
+    link_set(n, "ue_lo", ctl_last_end - 1 + l);
+    link_set(n, "ue_hi", ctl_last_end + 6 + l);
+    cycles(l + 30);
+    expect_reg(ECC_COUNT0 + 12'(4 * n), 32'hFFFF_FFFF, (ue << 16) | ce, "ECC_COUNT");
+    if (double_error) begin
+      if (link_get(n, "err_count") != before_err + 1)
+        fail($sformatf("double error on pair %0d gave %0d flag_err pulses", n,
+                       link_get(n, "err_count") - before_err));
+      if (link_get(n, "ue_seen") != before_ue + 1)
+        fail($sformatf("double error on pair %0d did not show in the replay", n));
+      link_set(n, "err_any", 0);
+    end
+    link_set(n, "ue_lo", -1);
+    link_set(n, "ue_hi", -1);
+  endtask
+
+  task automatic test_ecc();
+    guard_tables(1);
+    set_lags(32, 32, 32);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    enable_pairs(3'b111);
+    cycles(40);
+    for (int n = 0; n < 3; n++) begin
+      core_run(n, 1'b0);
+      cycles(20);
+      ecc_case(n, 50, 0, 1'b0, 1, 0);
+      expect_reg(STATUS, 32'h0FC0, 32'(64 << n), "STATUS.ECC_CE after a single error");
+      ecc_case(n, 90, 0, 1'b0, 2, 0);
+      ecc_case(n, 83, 0, 1'b0, 3, 0);
+      ecc_case(n, 50, 60, 1'b1, 3, 1);
+      expect_reg(STATUS, 32'h0FC0, 32'(64 << n) | 32'(512 << n), "STATUS.ECC_UE after a double error");
+      ecc_case(n, 47, 92, 1'b1, 3, 2);
+      core_run(n, 1'b1);
+      clear_status();
+    end
+
+    expect_reg(ECC_INJ, 32'h0031_7F7F, 32'h0021_5C2F, "ECC_INJ fields");
+
+    // an injection for a disabled pair waits for its next trace
+    core_run(0, 1'b0);
+    wr(CTRL, 32'h6);
+    cycles(10);
+    link_set(0, "ue_mask", 32'h3);
+    link_set(0, "err_any", 1);
+    wr(ECC_INJ, 32'h8001_2E2D);
+    cycles(60);
+    expect_reg(ECC_COUNT0, 32'hFFFF_0000, 32'h0002_0000, "injection held while disabled");
+    link_set(0, "ue_lo", cycle + 32 - 2);
+    link_set(0, "ue_hi", cycle + 32 + 14);
+    wr(CTRL, 32'h7);
+    cycles(80);
+    expect_reg(ECC_COUNT0, 32'hFFFF_0000, 32'h0003_0000, "injection in the next trace");
+    if (link_get(0, "ue_seen") != 3)
+      fail("held injection did not show in the replay of the next trace");
+    link_set(0, "err_any", 0);
+    core_run(0, 1'b1);
+    cycles(100);
+    traffic(1'b0);
+    cycles(30);
+  endtask
+
+  // ==========================================================================
+  // slots: ownership with wait states, overrun, commits, lag writes
+  // ==========================================================================
+  task automatic test_slots();
+    logic [63:0] t;
+    logic [31:0] d;
+    for (int k = 0; k < 3; k++)
+      target_waits(k, 2, 2);
+    guard_tables(3);
+    set_lags(16, 16, 16);
+    traffic(1'b1, 3'b111, 50, 20, 0);
+    enable_pairs(3'b111);
+    cycles(600);
+    traffic(1'b0);
+    cycles(30);
+    expect_reg(STATUS, 32'h7000, 32'h0, "no overrun with guard slots");
+
+    // no guard slots: overrun
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < 32; s++)
+        t[2*s +: 2] = 2'((s + k) % 3);
+      wr(SLOT0_LO + 12'(8 * k), t[31:0]);
+      wr(SLOT0_LO + 12'(8 * k + 4), t[63:32]);
+    end
+    clear_of_wrap();
+    wr(SLOT_COMMIT, 32'h7);
+    cycles(40);
+    traffic(1'b1, 3'b111, 50, 0, 0);
+    cycles(400);
+    traffic(1'b0);
+    cycles(30);
+    expect_no_overrun_drift("overrun without guard slots");
+    if (overrun_p != 3'b111)
+      $display("note: overrun seen only at targets %b", overrun_p);
+    wr(STATUS, 32'h7000);
+    cycles(4);
+    expect_reg(STATUS, 32'h7000, 32'h0, "OVERRUN after clear");
+
+    // shadow writes in traffic have no effect until commit and wrap
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    t = guarded_table(2, 2);
+    wr(SLOT0_LO + 8, t[31:0]);
+    wr(SLOT0_LO + 12, t[63:32]);
+    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, t[31:0], "shadow table 1 low");
+    expect_reg(SLOT0_LO + 12, 32'hFFFF_FFFF, t[63:32], "shadow table 1 high");
+    cycles(100);
+    clear_of_wrap();
+    wr(SLOT_COMMIT, 32'h2);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h2, "commit pending");
+    cycles(40);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after the wrap");
+    cycles(100);
+
+    // a commit whose data phase ends one cycle before the wrap takes the following one
+    t = guarded_table(0, 1);
+    wr(SLOT0_LO, t[31:0]);
+    wr(SLOT0_LO + 4, t[63:32]);
+    do @(posedge hclk); while (slot_p != 5'd24 && slot_p != 5'd25);
+    wr(SLOT_COMMIT, 32'h1);
+    $display("commit data phase ends in the cycle of slot %0d", slot_p);
+    cycles(60);
+
+    // slot counter read
+    rd(SLOT_COUNT, d);
+    if (((32'(slot_p) - d[4:0]) & 32'h1F) > 8)
+      fail($sformatf("SLOT_COUNT %0d far from the slot counter %0d", d[4:0], slot_p));
+
+    // lag writes while enabled and out of range
+    wr_error(LAG0, 32'd32);
+    wr_error(LAG0 + 8, 32'd200);
+    expect_reg(LAG0, 32'hFF, 32'd16, "LAG0 after an errored write");
+    expect_reg(LAG0 + 8, 32'hFF, 32'd16, "LAG2 after an errored write");
+    wr(CTRL, 32'h0);
+    cycles(8);
+    wr_error(LAG0 + 4, 32'd15);
+    wr_error(LAG0 + 4, 32'd241);
+    expect_reg(LAG0 + 4, 32'hFF, 32'd16, "LAG1 after out-of-range writes");
+    wr(LAG0 + 4, 32'd240);
+    expect_reg(LAG0 + 4, 32'hFF, 32'd240, "LAG1 at its maximum");
+    wr(LAG0 + 4, 32'd16);
+    enable_pairs(3'b111);
+    cycles(100);
+    traffic(1'b0);
+    cycles(30);
+    expect_no_overrun_drift("slots end");
+  endtask
+
+  // ==========================================================================
+  // bursts_errors: bursts through the crossbar, error responses, DMA
+  // ==========================================================================
+  task automatic test_bursts_errors();
+    logic [31:0] d;
+    int          waits;
+    for (int k = 0; k < 3; k++)
+      target_waits(k, 0, 2);
+    set_lags(16, 16, 16);
+    traffic(1'b1, 3'b111, 50, 70, 2);
+    g_pair[0].u_core.unmapped_pct = 5;
+    g_pair[1].u_core.unmapped_pct = 5;
+    g_pair[2].u_core.unmapped_pct = 5;
+    g_pair[0].u_core.error_pct    = 6;
+    g_pair[1].u_core.error_pct    = 6;
+    g_pair[2].u_core.error_pct    = 6;
+    enable_pairs(3'b111);
+    cycles(1500);
+
+    // control-port errors
+    rd_error(12'h01C);
+    wr_error(12'h080, 32'h1);
+    rd_error(12'hFFC);
+    rd_error(ID, 3'd0);
+    wr_error(IRQ_EN, 32'h1, 3'd1);
+    wr(ID, 32'h0);
+    expect_reg(ID, 32'hFFFF_FFFF, 32'h4C53_4901, "ID after a write");
+    wr(CMP_COUNT0, 32'h0);
+
+    // reads right after writes
+    wr_rd(IRQ_EN, 32'h155, IRQ_EN, d, waits);
+    if (d[14:0] !== 15'h155 || waits != 1)
+      fail($sformatf("read after write: %h with %0d wait states", d, waits));
+    wr_rd(SLOT0_LO + 20, 32'hE4E4_E4E4, SLOT0_LO + 16, d, waits);
+    if (waits != 1)
+      fail($sformatf("read after write to another register: %0d wait states", waits));
+    wr(IRQ_EN, 32'h0);
+    cycles(200);
+    traffic(1'b0);
+    cycles(40);
+    expect_no_overrun_drift("bursts");
+
+    for (int n = 0; n < 3; n++)
+      for (int k = 0; k < 3; k++) begin
+        automatic int incr = 0;
+        automatic int wrap = 0;
+        case (n)
+          0: begin incr = g_pair[0].u_core.bursts[k][0]; wrap = g_pair[0].u_core.bursts[k][1]; end
+          1: begin incr = g_pair[1].u_core.bursts[k][0]; wrap = g_pair[1].u_core.bursts[k][1]; end
+          default: begin incr = g_pair[2].u_core.bursts[k][0]; wrap = g_pair[2].u_core.bursts[k][1]; end
+        endcase
+        if (incr == 0 || wrap == 0)
+          fail($sformatf("core %0d made %0d INCR4 and %0d WRAP4 bursts to target %0d", n, incr, wrap, k));
+      end
+    if (dma_checked < 1000)
+      fail("too few DMA words checked");
+  endtask
+
+  // ==========================================================================
+  // start_turn: enable-to-fetch gaps, checker turnaround
+  // ==========================================================================
+  task automatic test_start_turn();
+    logic [31:0] q0 [3];
+    logic [31:0] q1 [3];
+    int          gaps  [4] = '{0, 1, 5, 30};
+    int          turns [3] = '{1, 6, 8};
+    guard_tables(1);
+    set_lags(16, 16, 16);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    core_run(0, 1'b0);
+    enable_pairs(3'b110);
+    g_pair[0].u_core.noise = 1'b1;
+
+    foreach (gaps[i]) begin
+      automatic int gap = gaps[i];
+      automatic int prior = link_get(0, "sot_sent");
+      core_run(0, 1'b0);
+      wr(CTRL, 32'h6);
+      cycles(30);
+      g_pair[0].u_core.gap_left = 0;
+      wr(CTRL, 32'h7);
+      repeat (gap) @(posedge core_clk);
+      core_run(0, 1'b1);
+      cycles(120);
+      if (link_get(0, "sot_sent") != prior + 1)
+        fail($sformatf("gap %0d: no start request", gap));
+      read_counts(q0);
+      cycles(40);
+      read_counts(q1);
+      if (q1[0] - q0[0] < 30)
+        fail($sformatf("gap %0d: pair 0 is not comparing", gap));
+    end
+
+    foreach (turns[i]) begin
+      automatic int turn = turns[i];
+      wr(CTRL, 32'h6);
+      cycles(10);
+      link_set(0, "turn", turn);
+      enable_pairs(3'b001, 3'b110);
+      cycles(150);
+      expect_link_status(0, 32'h0, $sformatf("turnaround %0d", turn));
+    end
+
+    // beyond the queue's reach
+    begin
+      automatic int prior = link_get(0, "err_count");
+      wr(CTRL, 32'h6);
+      cycles(10);
+      link_set(0, "turn", 10);
+      link_set(0, "err_any", 1);
+      link_set(0, "div_any", 1);
+      wr(CTRL, 32'h7);
+      cycles(150);
+      if (link_get(0, "err_count") == prior)
+        fail("turnaround 10 raised no flag_err");
+      expect_link_status(0, L_OVERRUN, "turnaround 10");
+      wr(CTRL, 32'h6);
+      cycles(10);
+      link_set(0, "turn", 2);
+      link_set(0, "err_any", 0);
+      link_set(0, "div_any", 0);
+      clear_status();
+      enable_pairs(3'b001, 3'b110);
+      cycles(100);
+      expect_link_status(0, 32'h0, "after turnaround 10");
+    end
+    traffic(1'b0);
+    cycles(30);
+  endtask
+
+  // ==========================================================================
+  // model_cases: corner cases of the link and replay protocol
+  // ==========================================================================
+  task automatic test_model_cases();
+    logic [31:0] q0 [3];
+    logic [31:0] q1 [3];
+    guard_tables(1);
+    set_lags(16, 20, 24);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    enable_pairs(3'b111);
+    cycles(60);
+
+    // start of trace with bad parity
+    wr(CTRL, 32'h6);
+    cycles(10);
+    link_set(0, "err_any", 1);
+    link_set(0, "par_sot", 1);
+    link_set(0, "par_data", 0);
+    link_set(0, "par_lane", 3);
+    wr(CTRL, 32'h7);
+    cycles(100);
+    expect_link_status(0, L_PARITY | L_OVERRUN, "start of trace with bad parity");
+    link_set(0, "par_sot", 0);
+    link_set(0, "par_lane", -1);
+    restart_pair(0);
+    link_set(0, "err_any", 0);
+    clear_status();
+    cycles(40);
+    expect_link_status(0, 32'h0, "after the bad start");
+
+    // a request prior the first record is queued
+    wr(CTRL, 32'h5);
+    cycles(10);
+    link_set(1, "err_any", 1);
+    link_set(1, "div_any", 1);
+    wr(CTRL, 32'h7);
+    link_set(1, "spur_sot", 1);
+    cycles(80);
+    expect_link_status(1, L_UNDERRUN, "request prior the first record");
+    wr(CTRL, 32'h5);
+    cycles(10);
+    link_set(1, "err_any", 0);
+    link_set(1, "div_any", 0);
+    clear_status();
+    enable_pairs(3'b010, 3'b101);
+    cycles(40);
+    expect_link_status(1, 32'h0, "after the underrun");
+
+    // queue overflow with no start request
+    wr(CTRL, 32'h3);
+    cycles(10);
+    link_set(2, "err_any", 1);
+    link_set(2, "sot_off", 1);
+    wr(CTRL, 32'h7);
+    cycles(100);
+    expect_link_status(2, L_OVERRUN, "queue overflow");
+    link_set(2, "sot_off", 0);
+    wr(CTRL, 32'h3);
+    cycles(10);
+    link_set(2, "err_any", 0);
+    clear_status();
+    enable_pairs(3'b100, 3'b011);
+    cycles(40);
+    expect_link_status(2, 32'h0, "after the overflow");
+
+    // link reset in mid-trace, then disable and enable
+    begin
+      automatic int prior = link_get(0, "err_count");
+      link_set(0, "err_any", 1);
+      #3.1;
+      rx_rst_n[0] = 1'b0;
+      cycles(5);
+      #0.9;
+      rx_rst_n[0] = 1'b1;
+      cycles(30);
+      if (link_get(0, "err_count") != prior + 1)
+        fail("link reset in mid-trace: flag_err did not pulse once");
+      link_set(0, "err_any", 0);
+      expect_link_status(0, L_RESET, "link reset in mid-trace");
+      restart_pair(0);
+      clear_status();
+      read_counts(q0);
+      cycles(40);
+      read_counts(q1);
+      if (q1[0] == q0[0])
+        fail("pair 0 does not compare after the link reset and restart");
+    end
+
+    // disable and enable in mid-traffic, back to back and with a gap
+    begin
+      int waits;
+      logic [31:0] d;
+      wr_rd(CTRL, 32'h5, CTRL, d, waits);
+      wr(CTRL, 32'h7);
+      cycles(80);
+      wr(CTRL, 32'h5);
+      cycles(3);
+      enable_pairs(3'b010, 3'b101);
+      cycles(60);
+    end
+
+    // back-to-back transfers with and without wait states, noise in masked fields
+    for (int n = 0; n < 3; n++)
+      link_set(n, "noise", 1);
+    traffic(1'b1, 3'b111, 70, 10, 0);
+    cycles(300);
+    for (int k = 0; k < 3; k++)
+      target_waits(k, 0, 3);
+    cycles(300);
+
+    // start bit after the start is ignored
+    link_set(2, "late_sot", 1);
+    wait_taken(2, "late_sot");
+    cycles(60);
+    expect_link_status(2, 32'h0, "late start bit");
+    traffic(1'b0);
+    cycles(40);
+    expect_reg(STATUS, 32'h0FFF, 32'h0, "model cases end");
+  endtask
+
+  // ==========================================================================
+  // Test selection, watchdog and verdict
+  // ==========================================================================
+  task automatic set_phases(input real p0, input real p1, input real p2);
+    g_pair[0].u_link.phase = p0;
+    g_pair[1].u_link.phase = p1;
+    g_pair[2].u_link.phase = p2;
+    g_pair[0].u_link.period = period;
+    g_pair[1].u_link.period = period;
+    g_pair[2].u_link.period = period;
+    g_pair[0].u_link.shift_free = p0 < 0.8 || p0 > period - 0.8;
+    g_pair[1].u_link.shift_free = p1 < 0.8 || p1 > period - 0.8;
+    g_pair[2].u_link.shift_free = p2 < 0.8 || p2 > period - 0.8;
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 8);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period));
+    case (test)
+      "divergence": set_phases(0.9, 3.75, 6.6);
+      "lag_phase":  set_phases(0.5, 7.0, 3.75);
+      "reset_core": set_phases(2.5, 4.0, 5.5);
+      "reset_ctl":  set_phases(3.0, 4.5, 6.0);
+      "reset_link": set_phases(2.0, 3.5, 5.0);
+      "parity":     set_phases(1.5, 3.75, 6.0);
+      "ecc":        set_phases(2.0, 4.0, 6.0);
+      "model_cases": set_phases(2.5, 4.5, 6.5);
+      default:      set_phases(2.0, 3.75, 5.5);
+    endcase
+    start_up();
+    case (test)
+      "workload":      test_workload();
+      "divergence":    test_divergence();
+      "lag_phase":     test_lag_phase();
+      "reset_core":    test_reset_core();
+      "reset_ctl":     test_reset_ctl();
+      "reset_link":    test_reset_link();
+      "parity":        test_parity();
+      "ecc":           test_ecc();
+      "slots":         test_slots();
+      "bursts_errors": test_bursts_errors();
+      "start_turn":    test_start_turn();
+      "model_cases":   test_model_cases();
+      default:         fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+  task automatic finish();
+    int words = 0;
+    for (int n = 0; n < 3; n++)
+      words += link_get(n, "words");
+    $display("test %s: %0d cycles, %0d replayed words and %0d DMA words checked",
+             test, cycle, words, dma_checked);
+    if (words == 0)
+      fail("no replayed word was checked");
+    if (all_errors() == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", all_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(400_000.0);
+    fail("watchdog: test did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
