@@ -350,7 +350,7 @@ Run ``pipe_turn8`` shows that the 16-entry queue overflows at turnaround 8. With
 p near T the start-up may settle on the late edge and the EB may run with a
 bubble, so a record stays 7 + 8 + 1 + 1 = 17 cycles in the queue, and the 17th
 push of the trace finds the queue full. The model gives the limits below, which
-replace the sentence "Up to 8 the queue does not overflow" of section 9.4.
+section 9.4 of the interface specification states.
 
 =============== ============================================================
 Turnaround      Queue
