@@ -14,6 +14,9 @@ all: place
 # ---- flow stages -------------------------------------------------------------
 include flow/flow.mk
 
+# ---- own checks: reset, scan shift, skew ------------------------------------
+include tests/own.mk
+
 # ---- function ----------------------------------------------------------------
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -33,7 +33,7 @@ The following parameters are fixed for this release.
 =============== ======= =====================================================
 Parameter       Value   Meaning
 =============== ======= =====================================================
-EB_DEPTH        10      Elastic buffer entries per link (6 to 10 accepted)
+EB_DEPTH        6       Elastic buffer entries per link (6 to 10 accepted)
 CMPQ_DEPTH      16      Compare queue entries per pair
 LAG_MIN         16      Smallest lag in core cycles
 LAG_MAX         240     Largest lag in core cycles

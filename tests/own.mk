@@ -1,0 +1,48 @@
+# ============================================================================
+# own.mk : reset, scan shift and skew checks of lsi
+# ============================================================================
+
+OWN_FLOW   ?= build/lsi
+SKEW_DIR   ?= $(OWN_FLOW)/reports/skew
+OPENROAD   ?= openroad
+
+.PHONY: xcheck scan-sim skew-report
+
+# ---- four-state reset simulation ---------------------------------------------
+xcheck:
+	$(MAKE) -C tests/xcheck check
+	@if [ -f $(OWN_FLOW)/1_synth.v ]; then \
+	  $(MAKE) -C tests/xcheck check-netlist NETLIST=$(abspath $(OWN_FLOW)/1_synth.v); \
+	else \
+	  echo "xcheck: no synthesized netlist, RTL only"; \
+	fi
+
+# ---- scan shift through every chain ------------------------------------------
+scan-sim:
+	$(MAKE) -C tests/scan check FLOW=$(abspath $(OWN_FLOW))
+
+# ---- clock tree and transmit window, slow and fast ---------------------------
+# The database after the clock tree must exist. The routed one is reported too
+# once it does.
+SKEW_STAGES = 4_cts $(basename $(notdir $(firstword $(wildcard $(OWN_FLOW)/6_final.odb $(OWN_FLOW)/5_route.odb))))
+
+skew-report:
+	@test -f $(OWN_FLOW)/4_cts.odb || { echo "SKEW FAIL no database at $(OWN_FLOW)/4_cts.odb"; exit 1; }
+	@mkdir -p $(SKEW_DIR)
+	@failed=0; \
+	for stage in $(SKEW_STAGES); do \
+	  for corner in slow fast; do \
+	    report=$(SKEW_DIR)/$${stage}_$$corner.txt; \
+	    rm -f $$report; \
+	    SKEW_DB=$(OWN_FLOW)/$$stage.odb SKEW_CORNER=$$corner SKEW_REPORT=$$report \
+	      timeout 1800 $(OPENROAD) -no_splash -exit scripts/skew_report.tcl > $(SKEW_DIR)/$${stage}_$$corner.log 2>&1; \
+	    if grep -q '^SKEW PASS' $$report 2>/dev/null; then \
+	      echo "$$stage $$corner: $$(tail -1 $$report)"; \
+	    else \
+	      failed=1; \
+	      echo "$$stage $$corner: $$(tail -1 $$report 2>/dev/null || echo 'no report, see the log')"; \
+	      grep -h 'MISS' $$report 2>/dev/null | grep -v '^  tx_data.\[' ; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
