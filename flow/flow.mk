@@ -1,0 +1,76 @@
+# ============================================================================
+# flow.mk : flow stages of lsi, redone when their inputs' content changes
+# ============================================================================
+
+FLOW_DIR  ?= build/lsi
+STAMPS    := $(FLOW_DIR)/stamps
+LOGS      := $(FLOW_DIR)/logs
+OPENROAD  ?= openroad
+YOSYS     ?= yosys
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS  := flow/settings.tcl
+FLOW_ENV  := LSI_BUILD=$(abspath $(FLOW_DIR))
+
+.PHONY: synth floorplan macros pins scan pdn place report check-floorplan FORCE
+
+synth:     $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+macros:    $(FLOW_DIR)/2_2_macros.odb
+pins:      $(FLOW_DIR)/2_3_pins.odb
+scan:      $(FLOW_DIR)/2_4_scan.odb
+pdn:       $(FLOW_DIR)/2_5_pdn.odb
+place:     $(FLOW_DIR)/3_place.odb
+report:    $(FLOW_DIR)/reports/3_place/summary.txt
+
+# ---- content stamps ----------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+$(STAMPS)/synth:     design.json $(RTL_FILES) flow/synth.tcl $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/floorplan: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/macros:    $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/pins:      $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/scan:      $(FLOW_DIR)/2_3_pins.odb flow/scan.tcl $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/pdn:       $(FLOW_DIR)/2_4_scan.odb flow/pdn.tcl $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/place_gp:  $(FLOW_DIR)/2_5_pdn.odb flow/place.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/place:     $(FLOW_DIR)/3_1_place_gp.odb flow/repair.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/report:    $(FLOW_DIR)/3_place.odb flow/report.tcl constraints/lsi_func.sdc constraints/lsi_shift.sdc $(SETTINGS) FORCE ; $(stamp)
+
+# ---- stages ------------------------------------------------------------------
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
+	$(FLOW_ENV) $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_1_floorplan.log; exit 1; }
+
+$(FLOW_DIR)/2_2_macros.odb: $(STAMPS)/macros
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/macros.tcl > $(LOGS)/2_2_macros.log 2>&1 || { tail -20 $(LOGS)/2_2_macros.log; exit 1; }
+
+$(FLOW_DIR)/2_3_pins.odb: $(STAMPS)/pins
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/pins.tcl > $(LOGS)/2_3_pins.log 2>&1 || { tail -20 $(LOGS)/2_3_pins.log; exit 1; }
+
+$(FLOW_DIR)/2_4_scan.odb: $(STAMPS)/scan
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/scan.tcl > $(LOGS)/2_4_scan.log 2>&1 || { tail -20 $(LOGS)/2_4_scan.log; exit 1; }
+
+$(FLOW_DIR)/2_5_pdn.odb: $(STAMPS)/pdn
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/pdn.tcl > $(LOGS)/2_5_pdn.log 2>&1 || { tail -20 $(LOGS)/2_5_pdn.log; exit 1; }
+
+$(FLOW_DIR)/3_1_place_gp.odb: $(STAMPS)/place_gp
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/place.tcl > $(LOGS)/3_1_place_gp.log 2>&1 || { tail -20 $(LOGS)/3_1_place_gp.log; exit 1; }
+
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/place
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/repair.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
+
+$(FLOW_DIR)/reports/3_place/summary.txt: $(STAMPS)/report
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/report.tcl > $(LOGS)/report.log 2>&1 || { tail -20 $(LOGS)/report.log; exit 1; }
+
+# ---- floorplan and scan targets ------------------------------------------------
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --odb $(FLOW_DIR)/3_place.odb
+
+FORCE:

@@ -1,0 +1,198 @@
+# ============================================================================
+# settings.tcl : modes, corners and stage settings of lsi
+# ============================================================================
+
+# ---- design and kit ----------------------------------------------------------
+set design      lsi
+set root        [file normalize [file join [file dirname [info script]] ..]]
+set build       [expr {[info exists ::env(LSI_BUILD)] ? $::env(LSI_BUILD) : "$root/build/lsi"}]
+set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell   RM_IHPSG13_2P_256x32_c2_bm_bist
+set tech_lef    $platform/lef/sg13g2_tech.lef
+set cell_lef    $platform/lef/sg13g2_stdcell.lef
+set sram_lef    $sram_dir/lef/$sram_cell.lef
+
+# Runs repeat exactly only at a fixed thread count, so it is pinned here.
+set threads     4
+
+# ---- corners -----------------------------------------------------------------
+# The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
+#               name  cells             SRAM
+set corners {
+                {slow  slow_1p08V_125C  slow_1p08V_125C}
+                {typ   typ_1p20V_25C    typ_1p20V_25C}
+                {fast  fast_1p32V_m40C  fast_1p32V_m55C}
+}
+
+proc corner_libs {corner} {
+    foreach entry $::corners {
+        lassign $entry name cells sram
+        if {$name eq $corner} {
+            return [list $::platform/lib/sg13g2_stdcell_$cells.lib \
+                         $::sram_dir/lib/${::sram_cell}_$sram.lib]
+        }
+    }
+    error "unknown corner $corner"
+}
+
+# ---- modes and scenarios -----------------------------------------------------
+#               name   SDC                          period_ns
+set modes {
+                {func   constraints/lsi_func.sdc    7.5}
+                {shift  constraints/lsi_shift.sdc   40.0}
+}
+set checks      {setup hold}
+
+# Every scenario of modes x corners x checks is reported unless dropped here.
+#               mode   corner  check  reason
+set dropped {
+                {*      typ     *      "typical is the power and drop corner; timing is judged at slow and fast"}
+}
+
+# ---- synthesis ---------------------------------------------------------------
+set synth_corner    slow
+set abc_period_ps   7500
+# ABC's area script, which maps for delay, in place of its default script
+set abc_script      "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_driver      sg13g2_buf_4
+set abc_load_ff     10
+set tie_high        {sg13g2_tiehi L_HI}
+set tie_low         {sg13g2_tielo L_LO}
+
+# Every flip-flop is mapped to one cell, which has a scan twin of the same pins.
+set flop_cell       sg13g2_dfrbpq_1
+set scan_flop_cell  sg13g2_sdfrbpq_1
+set dont_use {
+                sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+                sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+                sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+                sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+                sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8
+                sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+}
+# Kit cells that the wrappers instantiate by name
+set wrapper_cells   {sg13g2_slgcp_1 sg13g2_mux2_2}
+
+# ---- floorplan ---------------------------------------------------------------
+# Synthesis with EB_DEPTH 6 gives 789,200 um2 of cells, 943,800 um2 once its
+# 10,652 flip-flops become scan flip-flops. With 17.5% for the trees and
+# repair and 866,400 um2 of macros, (1,108,900 + 866,400) / 0.52 = 3.80 mm2,
+# which is 2,179.1 by 1,743.3 um at 1.25 to 1. The sides are rounded up to
+# whole sites and rows.
+set utilization     0.52
+set aspect          1.25
+set site_width      0.48
+set row_height      3.78
+set core_width      2179.20
+set core_height     1746.36
+# The rows start on a multiple of their height, as the floorplan snaps them.
+set core_x0         10.08
+set core_y0         11.34
+set core_x1         [expr {$core_x0 + $core_width}]
+set core_y1         [expr {$core_y0 + $core_height}]
+set die_width       [expr {$core_x1 + $core_x0}]
+set die_height      [expr {$core_y1 + $core_y0}]
+
+set sram_width      702.83
+set sram_height     136.97
+set halo_back       20.0
+set halo_pins       10.0
+set halo_side       10.0
+
+# Band N holds pair N, band 0 at the north. The south band holds the crossbar.
+# The west strip takes a link's rx_clkN side (about 81,000 um2 placed), the
+# east strip of band 0 the control port over main-core port 0 (57,000 and
+# 17,000 um2), each near 65%. Offsets count from the core's west edge.
+set south_band      300.0
+set band_height     [expr {($core_height - $south_band) / 3.0}]
+set west_strip      260.0
+set dma_channel     240.0
+set dma_west        [expr {$west_strip + $sram_width + 2 * $halo_side}]
+set dma_east        [expr {$dma_west + $dma_channel}]
+set east_strip      [expr {$core_width - $dma_east - $sram_width - 2 * $halo_side}]
+set dma_end         280.0
+set control_share   0.76
+set transmit_size   80.0
+set region_limit    0.65
+
+# ---- pins --------------------------------------------------------------------
+set pin_hor_layer   Metal3
+set pin_ver_layers  {Metal2 Metal4}
+
+# ---- power grid --------------------------------------------------------------
+set rail_width      0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+
+# ---- placement and routing ---------------------------------------------------
+set route_bottom    Metal2
+set route_top       Metal5
+set signal_layers   {Metal1 Metal2 Metal3 Metal4 Metal5}
+set place_density   0.60
+set scan_chains     8
+set lockup_cell     sg13g2_dllrq_1
+set sync_first_stage *stage1_reg
+set place_wns_floor -0.375
+
+# ---- shared steps ------------------------------------------------------------
+proc read_libraries {corner} {
+    foreach lib [corner_libs $corner] { read_liberty $lib }
+}
+
+# Every warning while the SDC is read is taken as a constraint that matches
+# nothing, and stops the run.
+proc read_constraints {sdc} {
+    tee -variable ::sdc_log [list read_sdc $sdc]
+    set misses [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $::sdc_log]
+    if {[llength $misses]} {
+        error "[llength $misses] warnings while reading $sdc"
+    }
+}
+
+proc check_supply_pins {} {
+    set loose 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr loose
+            }
+        }
+    }
+    if {$loose} {
+        error "$loose supply pins are on no net"
+    }
+}
+
+proc stage_done {stage} {
+    write_db $::build/$stage.odb
+    puts "stage $stage written after [expr {([clock milliseconds] - $::stage_start) / 1000}] s"
+}
+set stage_start [clock milliseconds]
+
+# The input port whose clock reaches a clock pin in functional mode. A test
+# clock mux is followed through its functional input A0.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {$master eq "sg13g2_mux2_2"} {
+            set net [[$driver findITerm A0] getNet]
+        } elseif {[$driver findITerm CLK] ne "NULL"} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return ""
+}
