@@ -213,7 +213,9 @@ Each table has a shadow copy in the control port (section 11). Writing 1 to
 bit k of SLOT_COMMIT marks table k pending. At the first wrap of the counter
 (31 to 0) that comes at least two core cycles after the write's data phase, the
 active table takes the whole shadow table and the pending bit clears. A table is
-therefore never used half written.
+therefore never used half written. A core reset returns the active tables to
+their reset value and keeps a pending commit, which lands at the first wrap
+after the reset.
 
 5.2 Grant
 ---------
@@ -377,7 +379,8 @@ The reset value is the idle response with good parity, 0x200020000.
 ------------------
 
 Both streams start at the same bus event, the first record of the trace whose
-HTRANS is not IDLE. Records from that one on are pushed into the pair's compare
+HTRANS is not IDLE (BUSY counts as not IDLE here, in the queue and in the write
+data-phase rule). Records from that one on are pushed into the pair's compare
 queue as they are replayed, one each cycle. Earlier records are replayed but
 not queued. On the request side, requests are discarded until one arrives with
 sot 1 and good parity on all four lanes. That request and every later one are

@@ -20,6 +20,7 @@ module ahb_core (
 );
 
   localparam logic [1:0] IDLE   = 2'd0;
+  localparam logic [1:0] BUSY   = 2'd1;
   localparam logic [1:0] NONSEQ = 2'd2;
   localparam logic [1:0] SEQ    = 2'd3;
   localparam logic [2:0] SINGLE = 3'd0;
@@ -37,11 +38,14 @@ module ahb_core (
   int          size_mix     = 1;
   bit          noise        = 1'b1;
   bit          busy_in_reset = 1'b1;
+  bit          busy_stream  = 1'b0;
+  int          busy_pct     = 90;
 
   // counts, read by the testbench
   int unsigned accepted = 0;
   int unsigned completed = 0;
   int unsigned errors_seen = 0;
+  int unsigned busy_cycles = 0;
   int unsigned bursts [3][2];
 
   logic [31:0] seed;
@@ -122,6 +126,18 @@ module ahb_core (
     beats_left--;
   endtask
 
+  // BUSY or IDLE with every field new in every cycle
+  task automatic busy_cycle();
+    htrans = pick(busy_pct) ? BUSY : IDLE;
+    haddr  = rnd();
+    hwrite = rnd() & 1;
+    hsize  = 3'(rnd());
+    hburst = 3'(rnd());
+    hprot  = 4'(rnd());
+    if (htrans == BUSY)
+      busy_cycles++;
+  endtask
+
   task automatic idle_cycle();
     htrans = IDLE;
     if (noise) begin
@@ -179,6 +195,8 @@ module ahb_core (
         accepted++;
       if (beats_left > 0)
         next_beat();
+      else if (busy_stream)
+        busy_cycle();
       else if (!run)
         idle_cycle();
       else if (gap_left > 0) begin

@@ -53,10 +53,15 @@ module link_agent (
   int  par_data    = 0;
   bit  par_on_sot  = 1'b0;
   bit  spur_sot    = 1'b0;
+  bit  par_any     = 1'b0;
+  bit  sot_early   = 1'b0;
+  int  sot_window  = 0;
+  int  window_mark = 0;
   bit  late_sot    = 1'b0;
   real step_pending = 0.0;
   bit  clk_go       = 1'b0;
   bit  monitor_off  = 1'b0;
+  bit  hold         = 1'b0;
 
   // results
   int unsigned errors     = 0;
@@ -75,6 +80,7 @@ module link_agent (
   int          last_latency  = 0;
   bit          running    = 1'b0;
   int unsigned compared_sent = 0;
+  int          sot_departure = -1;
 
   // state
   logic [33:0] r_resp [RING];
@@ -150,7 +156,7 @@ module link_agent (
     #(period / 2.0 + phase);
     phi = phase;
     forever begin
-      rx_clk = 1'b1;
+      rx_clk = !hold;
       #(period / 2.0);
       rx_clk = 1'b0;
       if (step_pending != 0.0) begin
@@ -236,6 +242,8 @@ module link_agent (
         automatic int          pi;
         running = 1'b1;
         words++;
+        if (r_sot[ring_index(idx)])
+          sot_departure = idx;
         if (!locked) begin
           if (w === encode(expect_now)) begin
             if (expect_now !== expect_alt) begin
@@ -288,12 +296,14 @@ module link_agent (
     automatic logic [3:0]  par;
     automatic logic [2:0]  meta = '0;
     automatic bit          sot  = 1'b0;
+    automatic bit          sot_next = 1'b0;
     if (p_valid[pi]) begin
       automatic int idx = p_cycle[pi] - (p_locked[pi] ? p_shift[pi] : shift);
       p_valid[pi] = 1'b0;
-      r[76:0] = r_req[ring_index(idx)];
-      meta    = r_meta[ring_index(idx)];
-      sot     = r_sot[ring_index(idx)] && !sot_off;
+      r[76:0]  = r_req[ring_index(idx)];
+      meta     = r_meta[ring_index(idx)];
+      sot      = r_sot[ring_index(idx)] && !sot_off;
+      sot_next = r_sot[ring_index(idx + 1)];
     end
 
     // checker fields: haddr, hwdata, htrans, hwrite, hsize, hburst, hprot
@@ -312,6 +322,12 @@ module link_agent (
     if (spur_sot) begin
       sot = 1'b1;
       spur_sot = 1'b0;
+    end
+    if (sot_window > 0 && m > window_mark) begin
+      if (m <= window_mark + sot_window)
+        sot = 1'b1;
+      else
+        sot_window = 0;
     end
     if (late_sot && meta[2]) begin
       sot = 1'b1;
@@ -351,8 +367,14 @@ module link_agent (
     for (int k = 0; k < 4; k++)
       par[k] = ~^r[20*k +: 20];
 
+    // an upset on the sot bit of the request just before the start, parity left as sent
+    if (sot_early && sot_next && !sot) begin
+      r[77] = 1'b1;
+      sot_early = 1'b0;
+    end
+
     // parity error on one lane, with the data bit or the parity bit flipped
-    if (par_lane >= 0 && ((par_on_sot && sot) || (!par_on_sot && meta[2] && (par_data == 0 || meta[1])))) begin
+    if (par_lane >= 0 && (par_any || (par_on_sot && sot) || (!par_on_sot && meta[2] && (par_data == 0 || meta[1])))) begin
       if (par_data > 0) begin
         r[20*par_lane + par_data - 1] = ~r[20*par_lane + par_data - 1];
         inj_edge = m;
@@ -360,6 +382,7 @@ module link_agent (
       end else
         par[par_lane] = ~par[par_lane];
       par_lane = -1;
+      par_any  = 1'b0;
     end
 
     rx_data = r;

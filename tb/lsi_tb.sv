@@ -41,6 +41,9 @@ module lsi_tb;
   logic hrst_n     = 1'b0;
   logic rx_rst_n [3];
   bit   clocks_go  = 1'b0;
+  bit   hclk_hold  = 1'b0;
+  logic test_mode  = 1'b0;
+  logic scan_en    = 1'b0;
   int   cycle      = 0;
   logic core_reset_flag = 1'b1;
 
@@ -49,7 +52,7 @@ module lsi_tb;
     forever begin
       #(period / 2.0);
       core_clk = 1'b1;
-      hclk     = ~hclk;
+      hclk     = hclk_hold ? 1'b0 : ~hclk;
       #(period / 2.0);
       core_clk = 1'b0;
     end
@@ -214,8 +217,8 @@ module lsi_tb;
     .ctl_hrdata    (ctl_hrdata),
     .ctl_hresp     (ctl_hresp),
     .ctl_irq       (ctl_irq),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -439,6 +442,31 @@ module lsi_tb;
       fail("control port outputs not cleared at once by hrst_n");
   end
 
+  // flag_err cycles of each pair, and ctl_irq held high, while a case asks
+  int          err_log  [3][512];
+  int          err_size [3] = '{0, 0, 0};
+  bit          err_logging = 1'b0;
+  bit          irq_watch   = 1'b0;
+
+  always @(posedge core_clk)
+    if (err_logging)
+      for (int n = 0; n < 3; n++)
+        if (flag_err[n] === 1'b1 && err_size[n] < 512) begin
+          err_log[n][err_size[n]] = cycle;
+          err_size[n]++;
+        end
+
+  always @(posedge hclk)
+    if (irq_watch && ctl_irq !== 1'b1)
+      fail("ctl_irq fell while its STATUS bit had an event in every cycle");
+
+  // tx_clk edges, for test mode
+  int unsigned tx_edges [3] = '{0, 0, 0};
+
+  always @(posedge tx_clk[0]) tx_edges[0]++;
+  always @(posedge tx_clk[1]) tx_edges[1]++;
+  always @(posedge tx_clk[2]) tx_edges[2]++;
+
   // ==========================================================================
   // DMA buses, checked in every cycle and every reset
   // ==========================================================================
@@ -563,6 +591,35 @@ module lsi_tb;
       fail($sformatf("read of %h after a write got ERROR", ar));
   endtask
 
+  // one transfer timed by core_clk, for test mode with hclk held still
+  task automatic ctl_xfer_core(input logic [11:0] a, input bit write, input logic [31:0] wdata,
+                               output logic [31:0] rdata, output bit err);
+    int edges = 0;
+    @(posedge core_clk);
+    #0.5;
+    ctl_hsel   = 1'b1;
+    ctl_haddr  = a;
+    ctl_htrans = NONSEQ;
+    ctl_hwrite = write;
+    ctl_hsize  = 3'd2;
+    do begin
+      @(posedge core_clk);
+      edges++;
+    end while (ctl_hreadyout !== 1'b1 && edges < 8);
+    #0.5;
+    ctl_hsel   = 1'b0;
+    ctl_htrans = IDLE;
+    ctl_hwdata = wdata;
+    do begin
+      @(posedge core_clk);
+      edges++;
+    end while (ctl_hreadyout !== 1'b1 && edges < 16);
+    rdata = ctl_hrdata;
+    err   = ctl_hresp;
+    if (edges >= 16)
+      fail($sformatf("test mode: control port gave no ready on core_clk edges for %h", a));
+  endtask
+
   // ==========================================================================
   // Test steps
   // ==========================================================================
@@ -626,6 +683,14 @@ module lsi_tb;
         "ue_lo":    begin g_pair[0].u_link.ue_lo = value; g_pair[0].u_link.ue_armed = 1'b1; end
         "ue_hi":    g_pair[0].u_link.ue_hi     = value;
         "ue_mask":  g_pair[0].u_link.ue_mask   = 34'(value);
+        "par_any":  g_pair[0].u_link.par_any   = value[0];
+        "sot_early": g_pair[0].u_link.sot_early = value[0];
+        "monitor_off": g_pair[0].u_link.monitor_off = value[0];
+        "hold":     g_pair[0].u_link.hold      = value[0];
+        "sot_window": begin
+          g_pair[0].u_link.window_mark = g_pair[0].u_link.edge_count;
+          g_pair[0].u_link.sot_window  = value;
+        end
         default: $fatal(1, "unknown link setting %s", what);
       endcase
       1: case (what)
@@ -646,6 +711,14 @@ module lsi_tb;
         "ue_lo":    begin g_pair[1].u_link.ue_lo = value; g_pair[1].u_link.ue_armed = 1'b1; end
         "ue_hi":    g_pair[1].u_link.ue_hi     = value;
         "ue_mask":  g_pair[1].u_link.ue_mask   = 34'(value);
+        "par_any":  g_pair[1].u_link.par_any   = value[0];
+        "sot_early": g_pair[1].u_link.sot_early = value[0];
+        "monitor_off": g_pair[1].u_link.monitor_off = value[0];
+        "hold":     g_pair[1].u_link.hold      = value[0];
+        "sot_window": begin
+          g_pair[1].u_link.window_mark = g_pair[1].u_link.edge_count;
+          g_pair[1].u_link.sot_window  = value;
+        end
         default: $fatal(1, "unknown link setting %s", what);
       endcase
       default: case (what)
@@ -666,6 +739,14 @@ module lsi_tb;
         "ue_lo":    begin g_pair[2].u_link.ue_lo = value; g_pair[2].u_link.ue_armed = 1'b1; end
         "ue_hi":    g_pair[2].u_link.ue_hi     = value;
         "ue_mask":  g_pair[2].u_link.ue_mask   = 34'(value);
+        "par_any":  g_pair[2].u_link.par_any   = value[0];
+        "sot_early": g_pair[2].u_link.sot_early = value[0];
+        "monitor_off": g_pair[2].u_link.monitor_off = value[0];
+        "hold":     g_pair[2].u_link.hold      = value[0];
+        "sot_window": begin
+          g_pair[2].u_link.window_mark = g_pair[2].u_link.edge_count;
+          g_pair[2].u_link.sot_window  = value;
+        end
         default: $fatal(1, "unknown link setting %s", what);
       endcase
     endcase
@@ -685,6 +766,9 @@ module lsi_tb;
         "inject":    return g_pair[0].u_link.inj_class;
         "spur_sot":  return g_pair[0].u_link.spur_sot;
         "late_sot":  return g_pair[0].u_link.late_sot;
+        "sot_early": return g_pair[0].u_link.sot_early;
+        "sot_dep":   return g_pair[0].u_link.sot_departure;
+        "compared":  return g_pair[0].u_link.compared_sent;
         default:     return -1;
       endcase
       1: case (what)
@@ -699,6 +783,9 @@ module lsi_tb;
         "inject":    return g_pair[1].u_link.inj_class;
         "spur_sot":  return g_pair[1].u_link.spur_sot;
         "late_sot":  return g_pair[1].u_link.late_sot;
+        "sot_early": return g_pair[1].u_link.sot_early;
+        "sot_dep":   return g_pair[1].u_link.sot_departure;
+        "compared":  return g_pair[1].u_link.compared_sent;
         default:     return -1;
       endcase
       default: case (what)
@@ -713,10 +800,21 @@ module lsi_tb;
         "inject":    return g_pair[2].u_link.inj_class;
         "spur_sot":  return g_pair[2].u_link.spur_sot;
         "late_sot":  return g_pair[2].u_link.late_sot;
+        "sot_early": return g_pair[2].u_link.sot_early;
+        "sot_dep":   return g_pair[2].u_link.sot_departure;
+        "compared":  return g_pair[2].u_link.compared_sent;
         default:     return -1;
       endcase
     endcase
   endfunction
+
+  task automatic link_period(input int n, input real p);
+    case (n)
+      0: g_pair[0].u_link.period = p;
+      1: g_pair[1].u_link.period = p;
+      default: g_pair[2].u_link.period = p;
+    endcase
+  endtask
 
   task automatic phase_step(input int n, input real s);
     case (n)
@@ -828,7 +926,7 @@ module lsi_tb;
     while (guard < limit) begin
       if ((what == "par_lane" || what == "inject") && link_get(n, what) < 0)
         break;
-      if ((what == "spur_sot" || what == "late_sot") && link_get(n, what) == 0)
+      if ((what == "spur_sot" || what == "late_sot" || what == "sot_early") && link_get(n, what) == 0)
         break;
       cycles(1);
       guard++;
@@ -871,6 +969,44 @@ module lsi_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // a reset pulse beside the test, so that the test can read registers during it
+  event pulse_start;
+  bit   pulse_busy   = 1'b0;
+  bit   pulse_core   = 1'b1;
+  int   pulse_hold   = 0;
+  real  pulse_offset = 0.0;
+  real  pulse_tail   = 0.0;
+  int   pulse_window = 0;
+
+  always begin
+    @(pulse_start);
+    #(pulse_offset);
+    if (pulse_core)
+      core_rst_n = 1'b0;
+    else
+      hrst_n = 1'b0;
+    cycles(pulse_hold);
+    #(pulse_tail);
+    if (pulse_core)
+      core_rst_n = 1'b1;
+    else
+      hrst_n = 1'b1;
+    for (int n = 0; n < 3; n++)
+      if (pulse_window > 0)
+        link_set(n, "sot_window", pulse_window);
+    pulse_window = 0;
+    pulse_busy   = 1'b0;
+  end
+
+  task automatic reset_pulse(input bit core, input int hold, input real offset, input real tail);
+    pulse_core   = core;
+    pulse_hold   = hold;
+    pulse_offset = offset;
+    pulse_tail   = tail;
+    pulse_busy   = 1'b1;
+    -> pulse_start;
+  endtask
+
   // ==========================================================================
   // workload: sustained three-pair traffic and the compare rate
   // ==========================================================================
@@ -904,6 +1040,46 @@ module lsi_tb;
     cycles(40);
     expect_no_overrun_drift("workload");
     expect_reg(STATUS, 32'h0FFF, 32'h0, "workload status");
+
+    // BUSY and IDLE with new fields in every cycle, so that no request equals the one before
+    busy_phase(400);
+    expect_reg(STATUS, 32'h0FFF, 32'h0, "status after the BUSY stream");
+  endtask
+
+  task automatic busy_all(input bit on, input int pct);
+    g_pair[0].u_core.busy_pct    = pct;
+    g_pair[1].u_core.busy_pct    = pct;
+    g_pair[2].u_core.busy_pct    = pct;
+    g_pair[0].u_core.busy_stream = on;
+    g_pair[1].u_core.busy_stream = on;
+    g_pair[2].u_core.busy_stream = on;
+  endtask
+
+  task automatic busy_phase(input int length);
+    logic [31:0] first [3];
+    logic [31:0] last  [3];
+    int unsigned busy  [3];
+    for (int n = 0; n < 3; n++)
+      link_set(n, "noise", 1);
+    busy[0] = g_pair[0].u_core.busy_cycles;
+    busy[1] = g_pair[1].u_core.busy_cycles;
+    busy[2] = g_pair[2].u_core.busy_cycles;
+    read_counts(first);
+    busy_all(1'b1, 90);
+    cycles(length);
+    busy_all(1'b0, 90);
+    cycles(40);
+    read_counts(last);
+    busy[0] = g_pair[0].u_core.busy_cycles - busy[0];
+    busy[1] = g_pair[1].u_core.busy_cycles - busy[1];
+    busy[2] = g_pair[2].u_core.busy_cycles - busy[2];
+    for (int n = 0; n < 3; n++) begin
+      link_set(n, "noise", 0);
+      if (busy[n] < length / 2)
+        fail($sformatf("core %0d issued only %0d BUSY cycles", n, busy[n]));
+      if (last[n] - first[n] < length)
+        fail($sformatf("pair %0d made %0d compares over the BUSY stream", n, last[n] - first[n]));
+    end
   endtask
 
   // ==========================================================================
@@ -999,37 +1175,70 @@ module lsi_tb;
     enable_pairs(3'b111);
     cycles(300);
 
-    // a slow checker clock drifts the transmit pointers, a fast one fills the elastic buffer
-    link_set(2, "err_any", 1);
-    link_set(2, "div_any", 1);
-    g_pair[2].u_link.monitor_off = 1'b1;
-    g_pair[2].u_link.period = period + 0.05;
-    cycles(400);
-    g_pair[2].u_link.period = period;
-    expect_reg(LINK_STATUS0 + 8, 32'h10, 32'h10, "TX_DRIFT after a slow checker clock");
-    wr(LINK_STATUS0 + 8, 32'h3F);
-    g_pair[2].u_link.period = period - 0.2;
-    cycles(400);
-    g_pair[2].u_link.period = period;
-    expect_reg(LINK_STATUS0 + 8, 32'h18, 32'h18, "EB_OVERFLOW and TX_DRIFT after a fast checker clock");
-    link_set(2, "free", 1);
-    rx_rst_n[2] = 1'b0;
-    cycles(6);
-    #0.9;
-    g_pair[2].u_link.monitor_off = 1'b0;
-    rx_rst_n[2] = 1'b1;
-    cycles(20);
-    wr(CTRL, 32'h3);
-    cycles(10);
-    link_set(2, "err_any", 0);
-    link_set(2, "div_any", 0);
-    clear_status();
-    enable_pairs(3'b100, 3'b011);
-    cycles(200);
-    expect_link_status(2, 32'h0, "after the drift");
+    // a slow checker clock drifts the transmit pointers, a fast one also fills the elastic buffer
+    drift_round(3'b101, 3'b010);
+    drift_round(3'b010, 3'b101);
     traffic(1'b0);
     cycles(20);
     clear_status();
+  endtask
+
+  // slow and fast checker clocks on the links named, the other link left clean
+  task automatic drift_round(input logic [2:0] slow, input logic [2:0] fast);
+    logic [2:0]  moved = slow | fast;
+    int          prior [3];
+    logic [31:0] d;
+    clear_status();
+    for (int n = 0; n < 3; n++) begin
+      prior[n] = link_get(n, "err_count");
+      if (moved[n]) begin
+        link_set(n, "err_any", 1);
+        link_set(n, "div_any", 1);
+        link_set(n, "monitor_off", 1);
+        link_period(n, slow[n] ? period + 0.05 : period - 0.2);
+      end
+    end
+    cycles(400);
+    for (int n = 0; n < 3; n++)
+      link_period(n, period);
+    for (int n = 0; n < 3; n++) begin
+      rd(LINK_STATUS0 + 12'(4 * n), d);
+      if (slow[n] && d[4:3] !== 2'b10)
+        fail($sformatf("slow checker clock on link %0d: LINK_STATUS %h, expected TX_DRIFT alone of 18", n, d));
+      if (fast[n] && d[4:3] !== 2'b11)
+        fail($sformatf("fast checker clock on link %0d: LINK_STATUS %h, expected EB_OVERFLOW and TX_DRIFT", n, d));
+      if (!moved[n] && d[5:0] !== 6'd0)
+        fail($sformatf("link %0d with a steady clock: LINK_STATUS %h", n, d));
+      if (moved[n] && link_get(n, "err_count") == prior[n])
+        fail($sformatf("link %0d drifted with no flag_err", n));
+    end
+    expect_reg(STATUS, 32'h38, 32'(moved) << 3, "STATUS.LINK_ERR after drift");
+
+    // new start-up of the moved links at their new phases
+    for (int n = 0; n < 3; n++)
+      if (moved[n]) begin
+        link_set(n, "free", 1);
+        rx_rst_n[n] = 1'b0;
+      end
+    cycles(6);
+    #0.9;
+    for (int n = 0; n < 3; n++)
+      if (moved[n]) begin
+        link_set(n, "monitor_off", 0);
+        rx_rst_n[n] = 1'b1;
+      end
+    cycles(20);
+    wr(CTRL, 32'(~moved & 3'b111));
+    cycles(10);
+    for (int n = 0; n < 3; n++) begin
+      link_set(n, "err_any", 0);
+      link_set(n, "div_any", 0);
+    end
+    clear_status();
+    enable_pairs(moved, ~moved);
+    cycles(200);
+    for (int n = 0; n < 3; n++)
+      expect_link_status(n, 32'h0, "after the drift");
   endtask
 
   // ==========================================================================
@@ -1037,6 +1246,7 @@ module lsi_tb;
   // ==========================================================================
   task automatic test_reset_core();
     logic [31:0] q [3];
+    logic [63:0] t;
     target_waits(0, 0, 1);
     target_waits(1, 3, 3);
     target_waits(2, 0, 2);
@@ -1047,16 +1257,15 @@ module lsi_tb;
     cycles(100);
 
     // in mid-traffic, with control reads during the reset
-    fork
-      core_reset(16);
-      begin
-        cycles(2);
-        expect_reg(STATUS, 32'h7FFF, 32'h0, "STATUS in core reset");
-        expect_reg(CMP_COUNT0, 32'hFFFF_FFFF, 32'h0, "CMP_COUNT0 in core reset");
-        expect_reg(CTRL, 32'h7, 32'h7, "CTRL kept in core reset");
-        expect_reg(LAG0, 32'hFF, 32'd16, "LAG0 kept in core reset");
-      end
-    join
+    // start requests on the first three rx_clk edges after the release are ignored, with no UNDERRUN
+    pulse_window = 3;
+    reset_pulse(1'b1, 16, 2.7, period / 2.0 - 0.4);
+    cycles(2);
+    expect_reg(STATUS, 32'h7FFF, 32'h0, "STATUS in core reset");
+    expect_reg(CMP_COUNT0, 32'hFFFF_FFFF, 32'h0, "CMP_COUNT0 in core reset");
+    expect_reg(CTRL, 32'h7, 32'h7, "CTRL kept in core reset");
+    expect_reg(LAG0, 32'hFF, 32'd16, "LAG0 kept in core reset");
+    wait (!pulse_busy);
     cycles(120);
     read_counts(q);
     for (int n = 0; n < 3; n++)
@@ -1096,8 +1305,88 @@ module lsi_tb;
     target_waits(1, 3, 3);
     traffic(1'b1, 3'b111, 50, 20, 1);
     cycles(200);
+
+    // a commit pending across a core reset: the reset table holds until the first wrap after it
+    t = guarded_table(1, 4);
+    wr(SLOT0_LO + 8, t[31:0]);
+    wr(SLOT0_LO + 12, t[63:32]);
+    clear_of_wrap();
+    wr(SLOT_COMMIT, 32'h2);
+    reset_pulse(1'b1, 8, 1.2, period / 2.0 - 0.4);
+    cycles(3);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h2, "commit pending in core reset");
+    wait (!pulse_busy);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h2, "commit pending before the first wrap after core reset");
+    cycles(40);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after the first wrap after core reset");
+    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, t[31:0], "shadow table kept through core reset");
+    cycles(200);
     traffic(1'b0);
     cycles(30);
+    expect_no_overrun_drift("reset_core end");
+
+    test_mode_case();
+  endtask
+
+  // test mode with scan_en 0: every domain on core_clk, reset pins without synchronizers
+  task automatic test_mode_case();
+    logic [31:0]  d;
+    bit           e;
+    int unsigned  edges [3];
+    checks_on = 1'b0;
+    #1.3;
+    core_rst_n = 1'b0;
+    hrst_n     = 1'b0;
+    for (int n = 0; n < 3; n++)
+      rx_rst_n[n] = 1'b0;
+    cycles(2);
+    test_mode = 1'b1;
+    hclk_hold = 1'b1;
+    for (int n = 0; n < 3; n++)
+      link_set(n, "hold", 1);
+    cycles(6);
+
+    // core and control resets: outputs ready on the first core_clk edge after the pins rise
+    #2.9;
+    hrst_n     = 1'b1;
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    #0.5;
+    for (int n = 0; n < 3; n++)
+      if (mc_hready[n] !== 1'b1 || mc_hresp[n] !== 1'b0)
+        fail($sformatf("test mode: mc%0d hready %b hresp %b on the first edge after core_rst_n rose",
+                       n, mc_hready[n], mc_hresp[n]));
+    if (ctl_hreadyout !== 1'b1)
+      fail("test mode: ctl_hreadyout not 1 on the first core_clk edge after hrst_n rose");
+
+    // control port on core_clk edges
+    ctl_xfer_core(ID, 1'b0, '0, d, e);
+    if (e || d !== 32'h4C53_4901)
+      fail($sformatf("test mode: ID read %h, error %b", d, e));
+    ctl_xfer_core(LAG0, 1'b1, 32'd37, d, e);
+    if (e)
+      fail("test mode: LAG0 write got ERROR");
+    cycles(1);
+    ctl_xfer_core(LAG0, 1'b0, '0, d, e);
+    if (e || d[7:0] !== 8'd37)
+      fail($sformatf("test mode: LAG0 read %h after writing 37, error %b", d, e));
+
+    // links on core_clk: tx_clk runs once both sides are out of reset
+    cycles(1);
+    #1.1;
+    for (int n = 0; n < 3; n++)
+      rx_rst_n[n] = 1'b1;
+    cycles(12);
+    for (int n = 0; n < 3; n++)
+      edges[n] = tx_edges[n];
+    cycles(20);
+    @(negedge core_clk);
+    for (int n = 0; n < 3; n++) begin
+      if (tx_edges[n] - edges[n] < 18)
+        fail($sformatf("test mode: tx_clk%0d gave %0d edges in 20 core cycles", n, tx_edges[n] - edges[n]));
+      if (^tx_data[n][17:0] !== 1'b1 || ^tx_data[n][35:18] !== 1'b1)
+        fail($sformatf("test mode: tx_data%0d %h has bad parity", n, tx_data[n]));
+    end
   endtask
 
   // ==========================================================================
@@ -1131,21 +1420,13 @@ module lsi_tb;
       link_set(n, "relax_lo", fall + 2);
       link_set(n, "relax_hi", fall + 6);
     end
+    reset_pulse(1'b0, 12, 1.9, period / 2.0 + 0.3);
     #1.9;
-    hrst_n = 1'b0;
-    fork
-      begin
-        cycles(12);
-        #(period / 2.0 + 0.3);
-        hrst_n = 1'b1;
-      end
-      begin
-        cycles(3);
-        rd(ID, id);
-        if (id !== 32'h4C53_4901)
-          fail($sformatf("ID read after hclk reset %h", id));
-      end
-    join
+    cycles(3);
+    rd(ID, id);
+    if (id !== 32'h4C53_4901)
+      fail($sformatf("ID read after hclk reset %h", id));
+    wait (!pulse_busy);
     cycles(40);
     expect_reg(CTRL, 32'h7, 32'h0, "CTRL after hclk reset");
     expect_reg(LAG0, 32'hFF, 32'd16, "LAG0 after hclk reset");
@@ -1381,8 +1662,33 @@ module lsi_tb;
     link_set(0, "err_any", 0);
     core_run(0, 1'b1);
     cycles(100);
+
+    // a single error at every codeword bit of every pair, corrected in traffic
+    clear_status();
+    ecc_sweep();
     traffic(1'b0);
     cycles(30);
+  endtask
+
+  task automatic ecc_sweep();
+    logic [31:0] prior [3];
+    logic [31:0] later [3];
+    for (int n = 0; n < 3; n++)
+      rd(ECC_COUNT0 + 12'(4 * n), prior[n]);
+
+    // BUSY records compare every field, so that a bit left uncorrected shows
+    busy_all(1'b1, 100);
+    for (int b = 0; b < 96; b++)
+      for (int n = 0; n < 3; n++)
+        wr(ECC_INJ, 32'h8000_0000 | 32'(n << 20) | 32'(b));
+    cycles(80);
+    busy_all(1'b0, 90);
+    for (int n = 0; n < 3; n++) begin
+      rd(ECC_COUNT0 + 12'(4 * n), later[n]);
+      if (later[n][15:0] - prior[n][15:0] != 16'd96 || later[n][31:16] != prior[n][31:16])
+        fail($sformatf("pair %0d: 96 single errors moved ECC_COUNT from %h to %h", n, prior[n], later[n]));
+    end
+    expect_reg(STATUS, 32'h0FC0, 32'h01C0, "STATUS.ECC_CE and ECC_UE after the single errors");
   endtask
 
   // ==========================================================================
@@ -1632,40 +1938,48 @@ module lsi_tb;
     cycles(40);
     expect_link_status(0, 32'h0, "after the bad start");
 
-    // a request prior the first record is queued
-    wr(CTRL, 32'h5);
-    cycles(10);
-    link_set(1, "err_any", 1);
-    link_set(1, "div_any", 1);
-    wr(CTRL, 32'h7);
-    link_set(1, "spur_sot", 1);
-    cycles(80);
-    expect_link_status(1, L_UNDERRUN, "request prior the first record");
+    sot_upset_case();
+    new_trace_case();
+    lost_start_case();
+
+    // a start request before the first record is queued: one UNDERRUN, then the real start
+    begin
+      automatic int prior = link_get(1, "err_count");
+      wr(CTRL, 32'h5);
+      cycles(30);
+      read_counts(q0);
+      link_set(1, "err_any", 1);
+      wr(CTRL, 32'h7);
+      link_set(1, "spur_sot", 1);
+      cycles(80);
+      read_counts(q1);
+      if (link_get(1, "err_count") != prior + 1)
+        fail($sformatf("request before the first record: %0d flag_err pulses, expected 1",
+                       link_get(1, "err_count") - prior));
+      if (q1[1] == q0[1])
+        fail("no compare after the start request that found the queue empty");
+      expect_link_status(1, L_UNDERRUN, "request prior the first record");
+    end
     wr(CTRL, 32'h5);
     cycles(10);
     link_set(1, "err_any", 0);
-    link_set(1, "div_any", 0);
     clear_status();
+
+    // bad parity and a start request while the pair is disabled raise nothing
+    cycles(30);
+    link_set(1, "par_any", 1);
+    link_set(1, "par_data", 0);
+    link_set(1, "par_lane", 2);
+    wait_taken(1, "par_lane", 50);
+    link_set(1, "spur_sot", 1);
+    wait_taken(1, "spur_sot", 50);
+    cycles(40);
+    expect_link_status(1, 32'h0, "bad parity and a start request while disabled");
     enable_pairs(3'b010, 3'b101);
     cycles(40);
     expect_link_status(1, 32'h0, "after the underrun");
 
-    // queue overflow with no start request
-    wr(CTRL, 32'h3);
-    cycles(10);
-    link_set(2, "err_any", 1);
-    link_set(2, "sot_off", 1);
-    wr(CTRL, 32'h7);
-    cycles(100);
-    expect_link_status(2, L_OVERRUN, "queue overflow");
-    link_set(2, "sot_off", 0);
-    wr(CTRL, 32'h3);
-    cycles(10);
-    link_set(2, "err_any", 0);
-    clear_status();
-    enable_pairs(3'b100, 3'b011);
-    cycles(40);
-    expect_link_status(2, 32'h0, "after the overflow");
+    overflow_case();
 
     // link reset in mid-trace, then disable and enable
     begin
@@ -1677,8 +1991,18 @@ module lsi_tb;
       #0.9;
       rx_rst_n[0] = 1'b1;
       cycles(30);
+
+      // compare stopped: bad parity and a start request raise nothing, and nothing overflows
+      link_set(0, "par_any", 1);
+      link_set(0, "par_data", 0);
+      link_set(0, "par_lane", 1);
+      wait_taken(0, "par_lane", 100);
+      link_set(0, "spur_sot", 1);
+      wait_taken(0, "spur_sot", 100);
+      cycles(40);
       if (link_get(0, "err_count") != prior + 1)
-        fail("link reset in mid-trace: flag_err did not pulse once");
+        fail($sformatf("link reset in mid-trace: %0d flag_err pulses, expected 1",
+                       link_get(0, "err_count") - prior));
       link_set(0, "err_any", 0);
       expect_link_status(0, L_RESET, "link reset in mid-trace");
       restart_pair(0);
@@ -1703,6 +2027,8 @@ module lsi_tb;
       cycles(60);
     end
 
+    turnaround_case();
+
     // back-to-back transfers with and without wait states, noise in masked fields
     for (int n = 0; n < 3; n++)
       link_set(n, "noise", 1);
@@ -1720,6 +2046,213 @@ module lsi_tb;
     traffic(1'b0);
     cycles(40);
     expect_reg(STATUS, 32'h0FFF, 32'h0, "model cases end");
+  endtask
+
+  // pair 0 disabled with its core idle, so that the next trace starts at a chosen fetch
+  task automatic quiet_pair0();
+    wr(CTRL, 32'h6);
+    core_run(0, 1'b0);
+    cycles(30);
+    g_pair[0].u_core.gap_left = 0;
+  endtask
+
+  // sot upset on the IDLE request just before the start, lane 3 parity left bad
+  task automatic sot_upset_case();
+    logic [31:0] c0;
+    logic [31:0] c1;
+    int          prior_err;
+    int          prior_cmp;
+    int          sent;
+    quiet_pair0();
+    link_set(0, "turn", 3);
+    rd(CMP_COUNT0, c0);
+    prior_err = link_get(0, "err_count");
+    prior_cmp = link_get(0, "compared");
+    link_set(0, "err_any", 1);
+    link_set(0, "sot_early", 1);
+    wr(CTRL, 32'h7);
+    repeat (5) @(posedge core_clk);
+    core_run(0, 1'b1);
+    wait_taken(0, "sot_early", 200);
+    cycles(60);
+    rd(CMP_COUNT0, c1);
+    sent = link_get(0, "compared") - prior_cmp;
+    if (link_get(0, "err_count") != prior_err + 1)
+      fail($sformatf("sot upset before the start: %0d flag_err pulses, expected 1",
+                     link_get(0, "err_count") - prior_err));
+    link_set(0, "err_any", 0);
+    expect_link_status(0, L_PARITY, "sot upset before the start");
+
+    // the requests still in flight lie between a send and its compare
+    if (int'(c1 - c0) > sent || int'(c1 - c0) + 12 < sent)
+      fail($sformatf("sot upset before the start: %0d compares for %0d compared requests sent", c1 - c0, sent));
+    clear_status();
+  endtask
+
+  // enable, disable 14 cycles later, enable again after 16 disabled cycles
+  task automatic new_trace_case();
+    logic [31:0] c0;
+    logic [31:0] c1;
+    int          first;
+    int          off;
+    int          again;
+    quiet_pair0();
+    link_set(0, "turn", 6);
+    g_pair[0].u_core.burst_pct = 0;
+    wr(CTRL, 32'h7);
+    core_run(0, 1'b1);
+    first = cycle;
+    cycles(8);
+    wr(CTRL, 32'h6);
+    core_run(0, 1'b0);
+    off = cycle;
+    cycles(10);
+    g_pair[0].u_core.gap_left = 0;
+    wr(CTRL, 32'h7);
+    core_run(0, 1'b1);
+    again = cycle;
+    if (off - first != 14 || again - off != 16)
+      fail($sformatf("new trace case ran with enable, disable and enable at %0d, %0d, %0d", first, off, again));
+    rd(CMP_COUNT0, c0);
+    cycles(60);
+    rd(CMP_COUNT0, c1);
+    if (c1 == c0)
+      fail("no compare in the trace enabled 16 cycles after a disable");
+    expect_link_status(0, 32'h0, "trace enabled 16 cycles after a disable");
+    g_pair[0].u_core.burst_pct = 20;
+    link_set(0, "turn", 2);
+  endtask
+
+  // start request lost to bad lane 0 parity: OVERRUN from the 17th push until the disable
+  task automatic lost_start_case();
+    logic [31:0] c0;
+    logic [31:0] c1;
+    int          prior_cmp;
+    int          pushes;
+    int          start;
+    quiet_pair0();
+    rd(CMP_COUNT0, c0);
+    prior_cmp = link_get(0, "compared");
+    link_set(0, "err_any", 1);
+    link_set(0, "par_sot", 1);
+    link_set(0, "par_data", 0);
+    link_set(0, "par_lane", 0);
+    err_size[0] = 0;
+    err_logging = 1'b1;
+    wr(CTRL, 32'h7);
+    core_run(0, 1'b1);
+    wait_taken(0, "par_lane", 200);
+    cycles(60);
+    wr(CTRL, 32'h6);
+    cycles(40);
+    err_logging = 1'b0;
+    link_set(0, "par_sot", 0);
+    rd(CMP_COUNT0, c1);
+    pushes = link_get(0, "compared") - prior_cmp;
+    start  = link_get(0, "sot_dep") + 12;
+    if (err_size[0] != pushes - 15)
+      fail($sformatf("lost start: %0d flag_err cycles for %0d pushes, expected %0d",
+                     err_size[0], pushes, pushes - 15));
+    else if (err_log[0][0] >= start || err_log[0][1] < start || err_log[0][1] > start + 2)
+      fail($sformatf("lost start: PARITY flag in cycle %0d and OVERRUN from %0d, the 17th push is in %0d",
+                     err_log[0][0], err_log[0][1], start));
+    else
+      for (int i = 2; i < err_size[0]; i++)
+        if (err_log[0][i] != err_log[0][1] + i - 1) begin
+          fail($sformatf("lost start: flag_err low in cycle %0d before the disable", err_log[0][i - 1] + 1));
+          break;
+        end
+    if (c1 != c0)
+      fail($sformatf("lost start: %0d compares", c1 - c0));
+    link_set(0, "err_any", 0);
+    expect_link_status(0, L_PARITY | L_OVERRUN, "lost start");
+    clear_status();
+    enable_pairs(3'b001, 3'b110);
+    cycles(40);
+    expect_link_status(0, 32'h0, "after the lost start");
+  endtask
+
+  // queue overflow with no start request: one flag_err per push beyond 16, W1C clears in its events
+  task automatic overflow_case();
+    int prior_err;
+    int prior_cmp;
+    int pushes;
+    wr(CTRL, 32'h3);
+    cycles(30);
+    clear_status();
+    wr(IRQ_EN, 32'h20);
+    prior_err = link_get(2, "err_count");
+    prior_cmp = link_get(2, "compared");
+    link_set(2, "err_any", 1);
+    link_set(2, "sot_off", 1);
+    wr(CTRL, 32'h7);
+    cycles(100);
+    irq_watch = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      wr(LINK_STATUS0 + 8, L_OVERRUN);
+      wr(STATUS, 32'h20);
+    end
+    expect_link_status(2, L_OVERRUN, "queue overflow, W1C written during it");
+    expect_reg(STATUS, 32'h3F, 32'h20, "STATUS.LINK_ERR written with 1 during the overflow");
+    irq_watch = 1'b0;
+    link_set(2, "sot_off", 0);
+    wr(CTRL, 32'h3);
+    cycles(40);
+    pushes = link_get(2, "compared") - prior_cmp;
+    if (link_get(2, "err_count") - prior_err != pushes - 16)
+      fail($sformatf("queue overflow: %0d flag_err cycles for %0d pushes, expected %0d",
+                     link_get(2, "err_count") - prior_err, pushes, pushes - 16));
+    wr(IRQ_EN, 32'h0);
+    link_set(2, "err_any", 0);
+    clear_status();
+    enable_pairs(3'b100, 3'b011);
+    cycles(40);
+    expect_link_status(2, 32'h0, "after the overflow");
+  endtask
+
+  // checker turnaround 7 and 10 with rx_clk0 7.3 ns after core_clk
+  task automatic turnaround_case();
+    int start;
+    wr(CTRL, 32'h6);
+    cycles(30);
+    phase_step(0, 7.3 - g_pair[0].u_link.phi);
+    cycles(4);
+    link_set(0, "free", 1);
+    rx_rst_n[0] = 1'b0;
+    cycles(6);
+    #0.7;
+    rx_rst_n[0] = 1'b1;
+    cycles(20);
+    link_set(0, "turn", 7);
+    enable_pairs(3'b001, 3'b110);
+    cycles(200);
+    expect_link_status(0, 32'h0, "turnaround 7 at 7.3 ns");
+
+    wr(CTRL, 32'h6);
+    cycles(30);
+    link_set(0, "turn", 10);
+    link_set(0, "err_any", 1);
+    link_set(0, "div_any", 1);
+    err_size[0] = 0;
+    err_logging = 1'b1;
+    enable_pairs(3'b001, 3'b110);
+    cycles(60);
+    err_logging = 1'b0;
+    start = link_get(0, "sot_dep") + 12;
+    if (err_size[0] == 0)
+      fail("turnaround 10: no flag_err");
+    else if (err_log[0][0] < start || err_log[0][0] > start + 2)
+      fail($sformatf("turnaround 10: first flag_err in cycle %0d, the 17th push is in %0d", err_log[0][0], start));
+    expect_link_status(0, L_OVERRUN, "turnaround 10 at 7.3 ns");
+    wr(CTRL, 32'h6);
+    cycles(30);
+    link_set(0, "turn", 2);
+    link_set(0, "err_any", 0);
+    link_set(0, "div_any", 0);
+    clear_status();
+    enable_pairs(3'b001, 3'b110);
+    cycles(60);
+    expect_link_status(0, 32'h0, "after turnaround 10");
   endtask
 
   // ==========================================================================
@@ -1754,22 +2287,40 @@ module lsi_tb;
     endcase
     start_up();
     case (test)
-      "workload":      test_workload();
-      "divergence":    test_divergence();
-      "lag_phase":     test_lag_phase();
-      "reset_core":    test_reset_core();
-      "reset_ctl":     test_reset_ctl();
-      "reset_link":    test_reset_link();
-      "parity":        test_parity();
-      "ecc":           test_ecc();
-      "slots":         test_slots();
-      "bursts_errors": test_bursts_errors();
-      "start_turn":    test_start_turn();
-      "model_cases":   test_model_cases();
-      default:         fail($sformatf("unknown test %s", test));
+      "workload":      selected = 0;
+      "divergence":    selected = 1;
+      "lag_phase":     selected = 2;
+      "reset_core":    selected = 3;
+      "reset_ctl":     selected = 4;
+      "reset_link":    selected = 5;
+      "parity":        selected = 6;
+      "ecc":           selected = 7;
+      "slots":         selected = 8;
+      "bursts_errors": selected = 9;
+      "start_turn":    selected = 10;
+      "model_cases":   selected = 11;
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish();
+      end
     endcase
-    finish();
   end
+
+  // one process per test, which keeps each compiled coroutine small
+  int selected = -1;
+
+  initial begin wait (selected ==  0); test_workload();       finish(); end
+  initial begin wait (selected ==  1); test_divergence();     finish(); end
+  initial begin wait (selected ==  2); test_lag_phase();      finish(); end
+  initial begin wait (selected ==  3); test_reset_core();     finish(); end
+  initial begin wait (selected ==  4); test_reset_ctl();      finish(); end
+  initial begin wait (selected ==  5); test_reset_link();     finish(); end
+  initial begin wait (selected ==  6); test_parity();         finish(); end
+  initial begin wait (selected ==  7); test_ecc();            finish(); end
+  initial begin wait (selected ==  8); test_slots();          finish(); end
+  initial begin wait (selected ==  9); test_bursts_errors();  finish(); end
+  initial begin wait (selected == 10); test_start_turn();     finish(); end
+  initial begin wait (selected == 11); test_model_cases();    finish(); end
 
   task automatic finish();
     int words = 0;

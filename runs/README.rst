@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. README.rst : table of implementation runs of lsi
+.. ===========================================================================
+
+Runs
+====
+
+Every run that decided something is listed below, failed ones too. Timing is
+at the slow corner with 5% OCV and the uncertainty in, from the flow's own
+reports, with setup and hold apart. A record of each run stands beside this
+file.
+
+===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
+Run   Commit      Stage   WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC      Area         Note
+===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
+R01   ac3db82     synth   --         --        --        --        --       34,477 cells EB_DEPTH 6, 8 and 10 counted
+R02a  (working)   place   -0.509     --        --        --        --       --           EB_DEPTH 10, default regions
+R02b  (working)   place   failed     --        --        --        --       --           DPL-0036, exclusive regions
+R02c  (working)   place   -0.479     --        --        --        --       --           EB_DEPTH 10, units pre-placed
+R02   dcdba58     place   -0.455     -42.47    -0.666    0         --       48.0% util   EB_DEPTH 6; see r02_place.rst
+===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
+
+"(working)" marks runs of an uncommitted working state during the trial
+netlist; their scripts were not kept, only their figures.
