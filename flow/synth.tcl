@@ -44,8 +44,8 @@ puts $handle "set_load [expr {$abc_load_ff / 1000.0}]"
 close $handle
 abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $abc_period_ps -script $abc_script
 
+# Bus ports stay whole, so that the netlist's ports are the RTL's.
 setundef -zero
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
