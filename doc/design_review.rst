@@ -90,7 +90,7 @@ script that has not been made yet.
        and then drives IDLE. ``dma_pipe`` has no reset (plan section 3.3).
      - test=reset_core (a core reset in each phase of a wait-stated target write
        and read, and during continuous DMA traffic with every word checked),
-       ``make xcheck`` (planned)
+       ``make xcheck``
    * - DR-6
      - With full scan the synchronized reset flip-flops are in the chains. A 0
        shifted into core_clk's ``rst_sync`` cleared about 7,000 flip-flops in
@@ -100,8 +100,9 @@ script that has not been made yet.
      - In test mode every ``rst_sync`` passes its raw reset pin, and every
        ``cg_cell`` is sg13g2_slgcp_1 with its test enable on scan_en (plan
        section 3.2).
-     - ``make scan-sim`` on the routed netlist, 0101 and 0011 through every
-       chain (planned), scripts/check_floorplan.py (chain count)
+     - ``make scan-sim``, 0101 and 0011 through every chain, run on the placed
+       netlist and planned on the routed one, scripts/check_floorplan.py
+       (chain count)
    * - DR-7
      - A reflected Gray counter of 12 or 20 states changes three bits at its
        wrap, so at EB depths 6 and 10 the reader could see an occupancy of 14 in
@@ -111,7 +112,7 @@ script that has not been made yet.
        symmetrically from a reflected code (plan section 3.4).
      - ``make gray-check`` (tests/gray/, every depth from 6 to 10), which fails on
        a plain reflected counter with ``make -C tests/gray check-plain``,
-       and ``make model`` at EB_DEPTH 8
+       and ``make model`` at EB_DEPTH 6, 8 and 10
    * - DR-8
      - With the transmit flip-flops at 1.2 ns of insertion, the data path was
        about 1.76 ns, and 5% OCV with no credit for common buffers took about
@@ -130,11 +131,12 @@ script that has not been made yet.
        wires 96% of its vertical tracks, and its north mouth was asked to hold
        4.5 times its area.
      - serious
-     - The core is about 3.6 mm2, the DMA channel at least 240 um, units are
+     - The core is about 3.6 mm2 (3.81 mm2 once sized from the first
+       synthesis), the DMA channel at least 240 um, units are
        redistributed by region under 65% before the tree, and north pins stand
        only at the openings (plan sections 4.1 to 4.4).
      - Floorplan and placement runs with region utilization and global route
-       overflow in runs/ (planned), scripts/check_floorplan.py in CI
+       overflow in runs/ (R02), scripts/check_floorplan.py in CI
    * - DR-10
      - The SRAM input hold of 0.85 to 0.98 ns at the slow corner, against about
        0.37 ns of clock-to-Q on about 470 inputs, would take about 940 delay
@@ -159,7 +161,7 @@ script that has not been made yet.
        response's reset value has good parity.
      - test=parity (every lane, the start-of-trace lane included), tx parity
        during and after each reset in test=reset_core, test=reset_ctl and
-       test=reset_link, ``make xcheck`` (planned)
+       test=reset_link, ``make xcheck``
    * - DR-13
      - The block's own share of the round trip fills about half of the 16
        queue entries, which leaves a bounded share for the checker.
@@ -187,11 +189,11 @@ script that has not been made yet.
      - No change to the plan. The count at the first synthesis decides, and if
        it stays far off, the planned size is corrected, never padded or cut
        (plan section 7).
-     - Cell count of the first synthesis in runs/ (planned)
+     - Cell count of the first synthesis in runs/ (R01)
    * - DR-17
      - The cells limit of 64,000 was read as a relaxed size, twice the estimate.
      - not taken
      - The limit is a ceiling on the synthesized netlist, and synthesis settings
        alone move a count by half. The planned size of about 32,000 is held by
        the project's own cell count and the EB_DEPTH rule.
-     - Cell count in runs/ and in the README (planned)
+     - Cell count in runs/ (R01) and in the README

@@ -507,11 +507,15 @@ Goldeye-LSI Interface Specification, section 14.
 ======
 
 The first estimate in cells is given below. The requirement's size of about
-32,000 cells is an estimate too. EB_DEPTH (6 to 10, 8 planned) is the sizing
+32,000 cells is an estimate too. EB_DEPTH (6 to 10, 8 first planned) is the sizing
 parameter and is set at the first synthesis to come nearest 32,000. One entry is
 about 500 cells over the three links, so the depth alone moves the count by at
 most about 2,000. If the count is still far off at either end of that range,
 the planned size is corrected, and the design is neither padded nor cut.
+
+The first synthesis counted 34,477 cells without buffers at depth 6, 35,183
+at 8 and 37,418 at 10 (run R01), so EB_DEPTH is 6 and the planned size is
+corrected to about 34,500 cells. The estimate below is kept as it was made.
 
 =========================================================== =========================== ==============
 Units                                                       Flip-flops (per copy)       Cells in all
@@ -529,9 +533,9 @@ Total                                                       about 10,100        
 =====================================
 
 The main figures are listed below with the specification's target, the value
-derived in this plan and the run that measures it. The skew report, the scan
-shift simulation and the four-state reset simulation are planned and have not
-been run.
+derived in this plan and the run that measures it. The four-state reset
+simulation and the scan shift simulation of the placed netlist have run; the
+skew report waits for the routed database.
 
 =========================== ======================== ============================ ==========================================
 Figure                      Target                   Derived here                 Measured by
