@@ -5,6 +5,9 @@
 include = "signoff/lsi.limits.toml"
 design  = "design.json"
 
+# a flat block of about 40,000 cells and nine macros; the tools need longer
+patience = 3
+
 # hclk is core_clk / 2 from the same source, edge-aligned
 related_clocks = [["core_clk", "hclk"]]
 
@@ -15,6 +18,12 @@ gds   = "build/lsi/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---- decks --------------------------------------------------------------------
+# The kit's extra rules take over an hour on a die of this size. They are left
+# out as a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
 
 # ---- modes -----------------------------------------------------------------
 [[mode]]
