@@ -10,8 +10,12 @@ YOSYS     ?= yosys
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS  := flow/settings.tcl
 FLOW_ENV  := LSI_BUILD=$(abspath $(FLOW_DIR))
+KLAYOUT   ?= klayout
+PYTHON_EXE ?= python3
+SDC_FILES := constraints/lsi_func.sdc constraints/lsi_shift.sdc
 
 .PHONY: synth floorplan macros pins scan pdn place report check-floorplan FORCE
+.PHONY: cts groute route final gds picture views
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -21,6 +25,13 @@ scan:      $(FLOW_DIR)/2_4_scan.odb
 pdn:       $(FLOW_DIR)/2_5_pdn.odb
 place:     $(FLOW_DIR)/3_place.odb
 report:    $(FLOW_DIR)/reports/3_place/summary.txt
+cts:       $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts/summary.txt
+groute:    $(FLOW_DIR)/5_1_groute.odb $(FLOW_DIR)/reports/5_1_groute/summary.txt
+route:     $(FLOW_DIR)/5_route.odb
+final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final/summary.txt
+gds:       $(FLOW_DIR)/6_final.gds
+picture:   doc/layout.png
+views:     $(FLOW_DIR)/views/lsi.lef
 
 # ---- content stamps ----------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one
@@ -39,7 +50,16 @@ $(STAMPS)/scan:      $(FLOW_DIR)/2_3_pins.odb flow/scan.tcl $(SETTINGS) FORCE ; 
 $(STAMPS)/pdn:       $(FLOW_DIR)/2_4_scan.odb flow/pdn.tcl $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/place_gp:  $(FLOW_DIR)/2_5_pdn.odb flow/place.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/place:     $(FLOW_DIR)/3_1_place_gp.odb flow/repair.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
-$(STAMPS)/report:    $(FLOW_DIR)/3_place.odb flow/report.tcl constraints/lsi_func.sdc constraints/lsi_shift.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/report:    $(FLOW_DIR)/3_place.odb flow/report.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/cts:       $(FLOW_DIR)/3_place.odb flow/cts.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/groute:    $(FLOW_DIR)/4_cts.odb flow/route.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/route:     $(FLOW_DIR)/5_1_groute.odb flow/route.tcl $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/final:     $(FLOW_DIR)/5_route.odb flow/finish.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/gds:       $(FLOW_DIR)/6_final.odb flow/gds.py FORCE ; $(stamp)
+$(STAMPS)/picture:   $(FLOW_DIR)/6_final.gds flow/picture.py FORCE ; $(stamp)
+$(STAMPS)/views:     $(FLOW_DIR)/6_final.odb flow/views.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/report_%:  $(FLOW_DIR)/%.odb flow/report.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
+.PRECIOUS: $(STAMPS)/report_%
 
 # ---- stages ------------------------------------------------------------------
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
@@ -68,6 +88,31 @@ $(FLOW_DIR)/3_place.odb: $(STAMPS)/place
 
 $(FLOW_DIR)/reports/3_place/summary.txt: $(STAMPS)/report
 	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/report.tcl > $(LOGS)/report.log 2>&1 || { tail -20 $(LOGS)/report.log; exit 1; }
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+
+$(FLOW_DIR)/5_1_groute.odb: $(STAMPS)/groute
+	$(FLOW_ENV) ROUTE_STEP=global $(OPENROAD) -no_splash -exit flow/route.tcl > $(LOGS)/5_1_groute.log 2>&1 || { tail -20 $(LOGS)/5_1_groute.log; exit 1; }
+
+$(FLOW_DIR)/5_route.odb: $(STAMPS)/route
+	$(FLOW_ENV) ROUTE_STEP=detail $(OPENROAD) -no_splash -exit flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/final
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
+	$(FLOW_ENV) $(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+doc/layout.png: $(STAMPS)/picture
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds=$(FLOW_DIR)/6_final.gds -rd png=$@ > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+$(FLOW_DIR)/views/lsi.lef: $(STAMPS)/views
+	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
+
+# ---- reports of the later stages -----------------------------------------------
+$(FLOW_DIR)/reports/%/summary.txt: $(STAMPS)/report_%
+	$(FLOW_ENV) REPORT_STAGE=$* $(OPENROAD) -no_splash -exit flow/report.tcl > $(LOGS)/report_$*.log 2>&1 || { tail -20 $(LOGS)/report_$*.log; exit 1; }
 
 # ---- floorplan and scan targets ------------------------------------------------
 check-floorplan: $(FLOW_DIR)/3_place.odb

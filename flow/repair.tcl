@@ -28,8 +28,16 @@ foreach port {test_mode scan_en} {
         -net_name ${port}_buffered
 }
 
+# Synthesis left one tie cell for every constant, so each load gets its own.
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# repair_design passes over nets under case analysis, so scan_en and
+# test_mode are freed while their trees are built.
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose
 

@@ -37,9 +37,24 @@ if {[info exists ::env(REPORT_MODE)]} {
     read_lef $sram_lef
     read_libraries $corner
     read_db $build/$stage.odb
+    # After the tree the SDC measures the port budgets from the built clocks.
+    set ::clock_tree_built [expr {$stage ne "3_place"}]
     read_constraints $root/$sdc
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    switch -glob $stage {
+        5_1_* {
+            estimate_parasitics -global_routing
+            set parasitics "global route estimate, [file tail $platform]/setRC.tcl"
+        }
+        5_route - 6_* {
+            extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+            set parasitics "extracted, [file tail $platform]/IHP_rcx_patterns.rules"
+        }
+        default {
+            estimate_parasitics -placement
+            set parasitics "placement estimate, [file tail $platform]/setRC.tcl"
+        }
+    }
 
     foreach check $checks {
         if {[dropped_reason $mode $corner $check] ne ""} continue
@@ -56,7 +71,7 @@ if {[info exists ::env(REPORT_MODE)]} {
         puts $handle [format "%-12s %s" sdc        $sdc]
         puts $handle [format "%-12s %s" database   $build/$stage.odb]
         puts $handle [format "%-12s %s" liberty    [corner_libs $corner]]
-        puts $handle [format "%-12s %s" parasitics "placement estimate, [file tail $platform]/setRC.tcl"]
+        puts $handle [format "%-12s %s" parasitics $parasitics]
         puts $handle [format "%-12s %.3f ns" worst $worst]
         puts $handle [format "%-12s %.3f ns" tns   $tns]
         puts $handle [string repeat - 78]

@@ -137,6 +137,57 @@ set lockup_cell     sg13g2_dllrq_1
 set sync_first_stage *stage1_reg
 set place_wns_floor -0.375
 
+# ---- clock trees --------------------------------------------------------------
+# Repair sees both timing corners at once.
+set repair_corners      {slow fast}
+set cts_cluster_size    8
+set cts_cluster_diameter 150
+set cts_buffer_distance 300
+set cts_buffers         {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_8
+set split_buffer        sg13g2_buf_8
+
+# transmit and capture branches of each link, and the echo delay after the
+# tx_clkN gate
+set branch_root_buffer  sg13g2_buf_8
+set branch_leaf_buffer  sg13g2_buf_4
+set echo_cell           sg13g2_dlygate4sd1_1
+
+# core_clk leaf nets this far before the latest register get one more buffer
+set skew_trim           0.45
+set skew_buffer         sg13g2_buf_4
+
+# hclk balance, early SRAM clocks and the test clock taps
+set balance_buffer      sg13g2_buf_4
+set balance_tolerance   0.08
+set tap_buffer          sg13g2_buf_8
+set tap_delay           0.15
+set tap_wire_delay      0.0004
+set tap_distance_cost   0.0001
+set tap_rounds          3
+set sram_early          0.8
+
+# repair after the tree
+set setup_margin        0.05
+set hold_margin         0.05
+set repair_passes       100
+
+# ---- routing ------------------------------------------------------------------
+# Detailed routing takes 8 threads, every other stage the 4 above.
+set route_threads       8
+#                       layer   share of tracks withheld
+set route_adjustments {
+                        Metal2  0.65
+                        Metal3  0.50
+                        Metal4  0.15
+                        Metal5  0.15
+}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set antenna_rounds      3
+set route_iterations    64
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # ---- shared steps ------------------------------------------------------------
 proc read_libraries {corner} {
     foreach lib [corner_libs $corner] { read_liberty $lib }
@@ -149,6 +200,22 @@ proc read_constraints {sdc} {
     set misses [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $::sdc_log]
     if {[llength $misses]} {
         error "[llength $misses] warnings while reading $sdc"
+    }
+}
+
+# The transmit window is judged one corner at a time and set by hand at the
+# tree, so repair leaves the transmit flip-flops' output buffers, the echoed
+# clock's and their nets alone.
+proc transmit_untouched {flag} {
+    foreach link {0 1 2} {
+        foreach port [get_ports [list tx_data$link* tx_clk$link]] {
+            set net [[sta::sta_to_db_port $port] getNet]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set buffer [$iterm getInst]
+                foreach object [list $net $buffer [[$buffer findITerm A] getNet]] { $object setDoNotTouch $flag }
+            }
+        }
     }
 }
 
