@@ -3,7 +3,6 @@
 # ============================================================================
 
 SHELL    := /bin/bash
-THREADS  ?= 8
 SIGNOFF  ?= signoff
 CONFIG   := signoff/lsi.toml
 
@@ -36,8 +35,10 @@ ci:
 	bash .ci/checks
 
 # ---- full sign-off -------------------------------------------------------------
-signoff: final
-	$(SIGNOFF) run $(CONFIG)
+# The own checks run whatever the command's verdict, which is kept.
+signoff: final gds views
+	$(SIGNOFF) run $(CONFIG); status=$$?; \
+	$(MAKE) xcheck scan-sim skew-report && exit $$status
 
 clean:
 	rm -rf build/lsi build/signoff

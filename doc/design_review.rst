@@ -100,9 +100,8 @@ script that has not been made yet.
      - In test mode every ``rst_sync`` passes its raw reset pin, and every
        ``cg_cell`` is sg13g2_slgcp_1 with its test enable on scan_en (plan
        section 3.2).
-     - ``make scan-sim``, 0101 and 0011 through every chain, run on the placed
-       netlist and planned on the routed one, scripts/check_floorplan.py
-       (chain count)
+     - ``make scan-sim``, 0101 and 0011 through every chain of the routed
+       netlist (R04), scripts/check_floorplan.py (chain count)
    * - DR-7
      - A reflected Gray counter of 12 or 20 states changes three bits at its
        wrap, so at EB depths 6 and 10 the reader could see an occupancy of 14 in
@@ -123,7 +122,7 @@ script that has not been made yet.
        after ``clk_tmux`` at the pins, and the echoed clock is delayed to track
        clock-to-Q. The two-sided budget is derived in plan section 5.4.
      - Sign-off's output timing of tx_data against tx_clk at the slow and fast
-       corners, ``make skew-report`` for every bit at both corners (planned)
+       corners, ``make skew-report`` for every bit at both corners (R04)
    * - DR-9
      - The die was sized on 0.85 mm2 of cells, but the plan's own flip-flops,
        logic and trees reach about 1.0 mm2. A whole link in a 200 um strip was
@@ -136,15 +135,15 @@ script that has not been made yet.
        redistributed by region under 65% before the tree, and north pins stand
        only at the openings (plan sections 4.1 to 4.4).
      - Floorplan and placement runs with region utilization and global route
-       overflow in runs/ (R02), scripts/check_floorplan.py in CI
+       overflow in runs/ (R02 to R04), scripts/check_floorplan.py in CI
    * - DR-10
      - The SRAM input hold of 0.85 to 0.98 ns at the slow corner, against about
        0.37 ns of clock-to-Q on about 470 inputs, would take about 940 delay
        cells.
      - minor
      - The macros are clocked about 0.8 ns early on purpose (plan section 5.2).
-     - Post-tree timing at both corners with the hold buffer count in runs/
-       (planned)
+     - Post-tree timing at both corners in runs/ (R04), the SRAM clock lead in
+       ``make skew-report``
    * - DR-11
      - A slot table rewritten in two writes could give one core all 32 slots
        between them, and a lag write while enabled would move the read point.
@@ -181,7 +180,7 @@ script that has not been made yet.
      - The plan's SRAM read budget was loose arithmetic.
      - minor
      - The budget is derived term by term (plan section 5.1).
-     - Sign-off's setup report at the slow corner on the routed design (planned)
+     - Sign-off's setup report at the slow corner on the routed design (R04)
    * - DR-16
      - One EB entry is about 500 cells over the three links, so the depth alone
        may not reach the size of 32,000 cells.

@@ -208,26 +208,26 @@ The block's static IR drop is held to 3% of the supply on each rail, measured
 from its TopMetal1 pins. The drop of the chip's grid up to those pins adds to
 it, so the chip's own grid must stay within the chip's total budget less the
 block's 3%. The block's supply current for this analysis comes from the
-sign-off power analysis on the workload's activity, which has not been run.
+sign-off power analysis on the workload's activity (160.9 mW, with a drop of
+0.34% on the worst rail in run R04).
 
 9 Hand-off views
 ================
 
 The views are built from the final routed database in ``build/lsi/`` and are
 never committed. They are listed below with the make target that builds them.
-The ``views`` and ``skew-report`` targets are planned, and none of these views
-has been built yet.
+They were last built in run R04 from a design that is not signed off.
 
 ======================= ============================================== ==============================
 View                    File                                           Make target
 ======================= ============================================== ==============================
-Layout                  build/lsi/6_final.gds                          ``make final``
+Layout                  build/lsi/6_final.gds                          ``make gds``
 Abstract                build/lsi/views/lsi.lef                        ``make views``
 Port timing model       build/lsi/views/lsi_{slow,typ,fast}.lib        ``make views``
 Netlist with scan       build/lsi/views/lsi.v                          ``make views``
-Parasitics              build/lsi/views/lsi_{slow,typ,fast}.spef       ``make views``
+Parasitics              build/lsi/views/lsi.spef                       ``make views``
 Constraints             constraints/lsi_func.sdc, lsi_shift.sdc        committed
-Skew report             build/lsi/views/lsi_skew.rpt                   ``make skew-report``
+Skew report             build/lsi/reports/skew/                        ``make skew-report``
 ======================= ============================================== ==============================
 
 The port timing model holds the block's port arcs and its clock insertion at

@@ -19,6 +19,7 @@ R02b  (working)   place   failed     --        --        --        --       --  
 R02c  (working)   place   -0.479     --        --        --        --       --           EB_DEPTH 10, units pre-placed
 R02   dcdba58     place   -0.455     -42.47    -0.666    0         --       48.0% util   EB_DEPTH 6; see r02_place.rst
 R03   (working)   final   -3.157     --        -0.453    0         0        53.5% util   first whole sign-off; r03
+R04   351735a     final   -1.032     -35.18    -0.194    0         0        53.3% util   rebuilt from synthesis; r04
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state during the trial
