@@ -54,6 +54,13 @@ driven alone. What each reset does, and what every port shows during it and
 after it, is in the Goldeye-LSI Interface Specification, section 3. The DMA
 buses are never reset and keep their two-cycle latency through every reset.
 
+The targets are not in core_rst_n, so a transfer that the arbiter granted in
+the cycle in which core_rst_n falls is still issued and completed. Its write
+data are sampled at the first core_clk edge after the fall. A main core that
+shares core_rst_n must therefore hold HWDATA until that edge, or core_rst_n
+must reach the main cores at least one core_clk cycle after it reaches this
+block. Otherwise the target can be written with the core's reset value.
+
 At power-up the resets are released and the pairs started in the order below.
 
 1. Hold every reset low and start core_clk, hclk and every rx_clkN.
@@ -170,9 +177,9 @@ Slots     Owner      Register values
 
 A table is changed by writing SLOTk_LO and SLOTk_HI and then writing 1 to bit k
 of SLOT_COMMIT. The active table takes the whole shadow table at the next wrap
-of the slot counter that is at least two cycles later. Software must read
-SLOT_COMMIT until bit k is 0 before it writes that shadow table again, to avoid
-committing a half-written table.
+of the slot counter that is at least two cycles later. Until then a write to
+that shadow table gets an ERROR response and changes nothing, so software reads
+SLOT_COMMIT until bit k is 0 before it writes the table again.
 
 6.3 Pair enable
 ---------------

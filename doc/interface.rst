@@ -123,9 +123,11 @@ gives what each reset alone does. The other domains keep running.
 Reset        Effect while asserted, and after release
 ============ =================================================================
 core_rst_n   mcN_hready, mcN_hresp and mcN_hrdata are 0, and no transfer is
-             accepted. A target port whose data phase is open keeps address,
-             control and write data until tgtN_hready is 1, and then drives
-             IDLE. The slot counter, active slot tables, delay lines, compare
+             accepted. The arbiter and the target ports take the reset at the
+             first core_clk edge after the pin falls (see below). A target
+             port in an address phase, or whose data phase is open, keeps
+             address, control and write data until tgtN_hready is 1, and then
+             drives IDLE. The slot counter, active slot tables, delay lines, compare
              queues, flags, counters and sticky status return to their reset
              values. Both sides of every link are held in reset, so rx requests
              are ignored, tx_clkN is low and tx_dataN holds its reset value.
@@ -136,7 +138,8 @@ core_rst_n   mcN_hready, mcN_hresp and mcN_hrdata are 0, and no transfer is
              new trace in the first cycle out of reset (section 7).
 hrst_n       ctl_hreadyout, ctl_hresp, ctl_hrdata and ctl_irq are 0, and no
              transfer is accepted. All configuration registers return to their
-             reset values, so every pair is disabled (section 7.4) and the
+             reset values at the first hclk edge after the pin falls, so every
+             pair is disabled from that edge (section 7.4) and the
              shadow slot tables and pending commits are cleared. The active
              slot tables, counters and sticky status (core_clk domain) keep
              their values. After release, ctl_hreadyout rises at the next hclk
@@ -153,6 +156,21 @@ rx_rst_nN    Link N only. Its capture and elastic buffer are held in reset, so
 
 A FIFO that spans two domains is held in reset while either side's reset is
 asserted. Each side learns of the other side's reset through a synchronizer.
+
+The targets are not in this block's reset, so every register that loads a
+target port changes only on core_clk edges. The mcN request state, the slot
+arbiter and the target ports take a synchronous copy of core_rst_n, which is 0
+from the first core_clk edge after the pin falls. A grant made in the cycle in
+which the pin falls is registered, its address phase is driven in the next
+cycle and the transfer completes at the target. From that edge on, nothing is
+granted, and one edge later the slot counter and the active tables hold their
+reset values. The write data of that last transfer are mcN_hwdata as sampled
+at the first edge after the pin falls, so a main core must keep HWDATA valid
+until that edge when it shares core_rst_n. Likewise the configuration registers of the control
+port, its shadow tables and pending commits take a synchronous copy of hrst_n
+and return to their reset values at the first hclk edge after the pin falls.
+A commit is not offered to the arbiter from that edge, so a shadow write cut
+by the reset never reaches an active table.
 
 4 Main-core ports
 =================
@@ -212,8 +230,12 @@ guard slot.
 Each table has a shadow copy in the control port (section 11). Writing 1 to
 bit k of SLOT_COMMIT marks table k pending. At the first wrap of the counter
 (31 to 0) that comes at least two core cycles after the write's data phase, the
-active table takes the whole shadow table and the pending bit clears. A table is
-therefore never used half written. A core reset returns the active tables to
+active table takes the whole shadow table and the pending bit clears. While
+the pending bit of table k is 1, a write to SLOTk_LO or SLOTk_HI gets an ERROR
+response and changes nothing, so the table that lands is exactly the committed
+one. Software writes both words, then SLOT_COMMIT, and waits for the pending bit
+to clear before it writes the table again. A table is therefore never used half
+written. A core reset returns the active tables to
 their reset value and keeps a pending commit, which lands at the first wrap
 after the reset.
 
@@ -289,9 +311,15 @@ one rx_clkN period. The link's start-up (section 9.4) decides the edge once,
 by sampling a core_clk register with an rx_clkN register. Its aperture lies at
 the phase p_a at which the two registers' clock arrivals and clock-to-Q delay
 cancel, which is 0 in zero-delay simulation and is given for the layout in the
-skew report. When p lies within about 0.5 ns of p_a, the start-up may settle on
-the edge one period later instead. The latency is then fixed until link N
-resets again.
+skew report (0.7 to 1.7 ns over the corners). Away from p_a every start-up
+settles on this edge. Only when p lies inside the sampling register's aperture
+around p_a, its setup and hold window widened by the clocks' jitter (some tens
+of picoseconds), can a start-up settle on the edge one period later, so two link
+resets at that phase can give latencies one period apart. The latency is then
+fixed until link N resets again, and tx_clkN starts one period later with the
+same first response, so the stream counted from the first tx_clkN edge is the
+same. No phase measurement made once can remove this window, because the
+departure edge must step by one period somewhere as p goes round the cycle.
 
 The replayed response of cycle t is HRDATA, HREADY and HRESP of the record of
 cycle t, with HRDATA 0 when t is a write data-phase cycle. A cycle t before t0,
@@ -440,7 +468,9 @@ starts running on the rx_clkN edge that launches the first response after the
 start-up, which is the response that entered in the first core cycle after the
 core side left reset. The elastic buffer takes requests once its rx side has
 seen the core side out of reset, so requests on the first three or four rx_clkN
-edges after a reset are ignored.
+edges after a reset are ignored. The buffer therefore starts empty after a
+reset of either side alone, and the flag latency and queue occupancy are the
+same as after a reset of both.
 A phase step of rx_clkN moves the departure time by the step and does not skip or
 repeat a word. A drift of more than one entry is a TX_DRIFT fault.
 
@@ -550,7 +580,11 @@ SLOT_COMMIT within two cycles of a wrap           Takes effect at the following 
 LAG written while the pair is enabled             ERROR response, no change.
 CTRL disables a pair during traffic               From the next cycle responses are idle, compares stop, and
                                                   the queue is emptied.
-Transfer in the cycle in which core_rst_n falls   Not accepted.
+Address phase in the cycle in which core_rst_n    Not accepted.
+falls
+Grant in the cycle in which core_rst_n falls      Issued in the next cycle and completed at the target.
+                                                  Nothing is granted after it until the reset ends.
+Shadow table written while its commit is pending  ERROR response, no change (section 5.1).
 W1C clear and a new event in one cycle            The bit stays set.
 Read directly after a write to the same register  One wait state, the written value is returned.
 Request with sot 1 and bad parity in start state  Not taken as start. PARITY fault.

@@ -5,6 +5,7 @@
 module ctl_regs (
   input  logic         hclk,
   input  logic         hrst_n,
+  input  logic         hrst_sync_n,
   input  logic         clk,
   input  logic         rst_n,
 
@@ -129,6 +130,10 @@ module ctl_regs (
   logic [1:0]  lag_pair;
   logic        lag_value_ok;
   logic        lag_error;
+  logic        shadow_write;
+  logic [1:0]  shadow_table;
+  logic        shadow_error;
+  logic        data_error;
   logic        write_en;
   logic        w1c_write;
   logic [2:0]  commit_set;
@@ -227,7 +232,7 @@ module ctl_regs (
   end
 
   // ==========================================================================
-  // Lag check in the data phase
+  // Write checks in the data phase
   // ==========================================================================
 
   // The value is known only in the data phase, so the first ERROR cycle of a
@@ -239,14 +244,21 @@ module ctl_regs (
   assign lag_value_ok = (ctl_hwdata >= 32'(LAG_MIN)) & (ctl_hwdata <= 32'(LAG_MAX));
   assign lag_error    = lag_write & (pair_en_q[lag_pair] | ~lag_value_ok);
 
-  assign write_en = write_q & ~lag_error;
+  // A shadow table with a commit pending refuses writes, so that the table
+  // copied at the wrap is the one that was committed.
+  assign shadow_write = write_q & (index_q >= REG_SLOT0_LO) & (index_q <= REG_SLOT0_LO + 5'd5);
+  assign shadow_table = 2'((index_q - REG_SLOT0_LO) >> 1);
+  assign shadow_error = shadow_write & pending_q[shadow_table];
+  assign data_error   = lag_error | shadow_error;
+
+  assign write_en = write_q & ~data_error;
 
   // ==========================================================================
   // Bus response
   // ==========================================================================
 
-  assign ctl_hreadyout = ready_q & ~lag_error;
-  assign ctl_hresp     = resp_q | lag_error;
+  assign ctl_hreadyout = ready_q & ~data_error;
+  assign ctl_hresp     = resp_q | data_error;
   assign ctl_hrdata    = rdata_q;
 
   assign accept = ctl_hsel & ctl_hready & ctl_htrans[1] & ctl_hreadyout;
@@ -271,7 +283,7 @@ module ctl_regs (
         ready_q <= 1'b1;
         resp_q  <= 1'b0;
         rdata_q <= read_data;
-      end else if (lag_error) begin
+      end else if (data_error) begin
         ready_q <= 1'b1;
         resp_q  <= 1'b1;
       end else if (accept && access_error) begin
@@ -304,8 +316,10 @@ module ctl_regs (
   // Configuration registers
   // ==========================================================================
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  // The pair enables and the slot tables reach core_clk logic that is not in
+  // this reset, so they take the synchronous copy and change only on edges.
+  always_ff @(posedge hclk) begin
+    if (!hrst_sync_n) begin
       pair_en_q    <= '0;
       irq_en_q     <= '0;
       inj_bit_a_q  <= '0;
@@ -381,8 +395,8 @@ module ctl_regs (
   assign commit_set   = {3{write_en && index_q == REG_SLOT_COMMIT}} & ctl_hwdata[2:0];
   assign commit_clear = slot_commit_now | (slot_commit_q & ~commit_written_q);
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  always_ff @(posedge hclk) begin
+    if (!hrst_sync_n) begin
       pending_q        <= '0;
       commit_written_q <= '0;
     end else begin
@@ -391,7 +405,9 @@ module ctl_regs (
     end
   end
 
-  assign slot_pending = pending_q;
+  // A shadow write that met the reset pin at its edge may have landed in part,
+  // so no commit is offered from that edge until the reset clears the tables.
+  assign slot_pending = pending_q & {3{hrst_sync_n}};
 
   // ==========================================================================
   // W1C strobe towards the core domain

@@ -213,7 +213,9 @@ module lsi
   logic       hclk_int;
   logic [2:0] rx_clk_int;
   logic       core_rst_int_n;
+  logic       core_rst_sync_n;
   logic       hrst_int_n;
+  logic       hrst_sync_n;
   logic [2:0] link_core_rst_n;
   logic [2:0] link_rx_rst_n;
 
@@ -226,16 +228,18 @@ module lsi
 
   rst_sync u_core_rst_sync (
     .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_int_n)
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_int_n),
+    .rst_n_sync (core_rst_sync_n)
   );
 
   rst_sync u_hrst_sync (
     .clk       (hclk_int),
-    .rst_n_in  (hrst_n),
-    .test_mode (test_mode),
-    .rst_n_out (hrst_int_n)
+    .rst_n_in   (hrst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (hrst_int_n),
+    .rst_n_sync (hrst_sync_n)
   );
 
   // Each side of a link is held in reset while either domain's reset pin is
@@ -251,16 +255,18 @@ module lsi
 
     rst_sync u_core_side_rst (
       .clk       (core_clk),
-      .rst_n_in  (core_rst_n & rx_rst_pin_n[n]),
-      .test_mode (test_mode),
-      .rst_n_out (link_core_rst_n[n])
+      .rst_n_in   (core_rst_n & rx_rst_pin_n[n]),
+      .test_mode  (test_mode),
+      .rst_n_out  (link_core_rst_n[n]),
+      .rst_n_sync ()
     );
 
     rst_sync u_rx_side_rst (
       .clk       (rx_clk_int[n]),
-      .rst_n_in  (rx_rst_pin_n[n] & core_rst_n),
-      .test_mode (test_mode),
-      .rst_n_out (link_rx_rst_n[n])
+      .rst_n_in   (rx_rst_pin_n[n] & core_rst_n),
+      .test_mode  (test_mode),
+      .rst_n_out  (link_rx_rst_n[n]),
+      .rst_n_sync ()
     );
 
   end
@@ -299,6 +305,7 @@ module lsi
   ctl_regs u_ctl_regs (
     .hclk            (hclk_int),
     .hrst_n          (hrst_int_n),
+    .hrst_sync_n     (hrst_sync_n),
     .clk             (core_clk),
     .rst_n           (core_rst_int_n),
     .ctl_hsel        (ctl_hsel),
@@ -376,6 +383,7 @@ module lsi
     mc_port u_mc_port (
       .clk        (core_clk),
       .rst_n      (core_rst_int_n),
+      .rst_sync_n (core_rst_sync_n),
       .mc_haddr   (mc_haddr[n]),
       .mc_htrans  (mc_htrans[n]),
       .mc_hwrite  (mc_hwrite[n]),
@@ -412,7 +420,7 @@ module lsi
 
   xbar_arb u_xbar_arb (
     .clk             (core_clk),
-    .rst_n           (core_rst_int_n),
+    .rst_n           (core_rst_sync_n),
     .req_valid       (req_valid),
     .req_target      (req_target),
     .tgt_hready      ({tgt2_hready, tgt1_hready, tgt0_hready}),
@@ -431,7 +439,7 @@ module lsi
 
   xbar u_xbar (
     .clk            (core_clk),
-    .rst_n          (core_rst_int_n),
+    .rst_n          (core_rst_sync_n),
     .req_haddr      (req_haddr),
     .req_hwrite     (req_hwrite),
     .req_hsize      (req_hsize),

@@ -5,6 +5,7 @@
 module mc_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
 
   // main-core pins
   input  logic [31:0] mc_haddr,
@@ -113,55 +114,80 @@ module mc_port (
   // Transfer state and output register
   // ==========================================================================
 
+  logic [1:0]  state_next;
+  logic        hready_next;
+  logic        hresp_next;
+  logic [31:0] hrdata_next;
+
+  always_comb begin
+    state_next  = state_q;
+    hready_next = hready_q;
+    hresp_next  = hresp_q;
+    hrdata_next = hrdata_q;
+    case (state_q)
+      IDLE: begin
+        hrdata_next = '0;
+        if (accept && mapped) begin
+          state_next  = REQUEST;
+          hready_next = 1'b0;
+          hresp_next  = 1'b0;
+        end else if (accept) begin
+          state_next  = ERROR;
+          hready_next = 1'b0;
+          hresp_next  = 1'b1;
+        end else begin
+          hready_next = 1'b1;
+          hresp_next  = 1'b0;
+        end
+      end
+
+      REQUEST: begin
+        if (grant) begin
+          state_next = DATA;
+        end
+      end
+
+      DATA: begin
+        if (rsp_valid) begin
+          hready_next = rsp_hready;
+          hresp_next  = rsp_hresp;
+          if (rsp_hready && !req_hwrite) begin
+            hrdata_next = rsp_hrdata;
+          end
+          if (rsp_hready) begin
+            state_next = IDLE;
+          end
+        end
+      end
+
+      default: begin
+        state_next  = IDLE;
+        hready_next = 1'b1;
+        hresp_next  = 1'b1;
+      end
+    endcase
+  end
+
+  // The request state feeds the arbiter, which loads the target ports, so it
+  // takes the synchronous copy of the reset. The core's pins take the
+  // asynchronous one and go to 0 as soon as the reset pin falls.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      state_q <= IDLE;
+    end else begin
+      state_q <= state_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q  <= IDLE;
       hready_q <= 1'b0;
       hresp_q  <= 1'b0;
       hrdata_q <= '0;
     end else begin
-      case (state_q)
-        IDLE: begin
-          hrdata_q <= '0;
-          if (accept && mapped) begin
-            state_q  <= REQUEST;
-            hready_q <= 1'b0;
-            hresp_q  <= 1'b0;
-          end else if (accept) begin
-            state_q  <= ERROR;
-            hready_q <= 1'b0;
-            hresp_q  <= 1'b1;
-          end else begin
-            hready_q <= 1'b1;
-            hresp_q  <= 1'b0;
-          end
-        end
-
-        REQUEST: begin
-          if (grant) begin
-            state_q <= DATA;
-          end
-        end
-
-        DATA: begin
-          if (rsp_valid) begin
-            hready_q <= rsp_hready;
-            hresp_q  <= rsp_hresp;
-            if (rsp_hready && !req_hwrite) begin
-              hrdata_q <= rsp_hrdata;
-            end
-            if (rsp_hready) begin
-              state_q <= IDLE;
-            end
-          end
-        end
-
-        default: begin
-          state_q  <= IDLE;
-          hready_q <= 1'b1;
-          hresp_q  <= 1'b1;
-        end
-      endcase
+      hready_q <= hready_next;
+      hresp_q  <= hresp_next;
+      hrdata_q <= hrdata_next;
     end
   end
 

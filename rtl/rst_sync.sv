@@ -6,11 +6,13 @@ module rst_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sync
 );
 
   logic stage1_reg;
   logic stage2_reg;
+  logic sync_reg;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -22,7 +24,15 @@ module rst_sync (
     end
   end
 
+  // Synchronous copy for logic that must change only on clock edges. It
+  // asserts on the first edge after the pin falls and releases with
+  // stage2_reg, because both sample stage1_reg.
+  always_ff @(posedge clk) begin
+    sync_reg <= stage1_reg;
+  end
+
   // test bypass
-  assign rst_n_out = test_mode ? rst_n_in : stage2_reg;
+  assign rst_n_out  = test_mode ? rst_n_in : stage2_reg;
+  assign rst_n_sync = test_mode ? rst_n_in : sync_reg;
 
 endmodule

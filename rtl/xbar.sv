@@ -4,9 +4,7 @@
 
 module xbar (
   input  logic        clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
-  /* verilator lint_on SYNCASYNCNET */
 
   // requests, core n in slice n
   input  logic [95:0] req_haddr,
@@ -99,8 +97,9 @@ module xbar (
 
   // A port that drives an address phase, or whose data phase waits, keeps
   // its registers through a core reset, because the targets are not in this
-  // block's reset. The synchronized reset clears them only once the port is
-  // free, so these registers must not take the asynchronous reset.
+  // block's reset. The synchronous copy of the reset clears them only once
+  // the port is free, and no register here takes the asynchronous reset, so
+  // the target never samples a port that is changing between edges.
   assign stall = data_phase_q & ~hready;
   assign hold  = addr_phase_q | stall;
 
@@ -161,7 +160,7 @@ module xbar (
       data_phase_q[k] <= hold[k];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         routed_q[k] <= 1'b0;
       end else if (tgt_load[k]) begin

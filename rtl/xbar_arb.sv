@@ -29,6 +29,11 @@ module xbar_arb (
   output logic [4:0]   slot_count
 );
 
+  // The reset is the synchronous copy, so the counter, the tables and the
+  // grant that load the target ports never change between clock edges. A
+  // target port that loaded on a partly cleared grant would drive a mixed
+  // address to a target that is not in this reset.
+
   // entry s = s mod 4
   localparam logic [63:0] TABLE_RESET = 64'hE4E4_E4E4_E4E4_E4E4;
 
@@ -46,7 +51,7 @@ module xbar_arb (
   // Slot counter
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
     end else begin
@@ -62,7 +67,7 @@ module xbar_arb (
 
   // A commit needs the pending bit in this cycle and the one before, so the
   // SLOT_COMMIT write ended at least two cycles before the wrap edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_seen_q <= '0;
       slot_commit_q  <= '0;
@@ -76,7 +81,7 @@ module xbar_arb (
   assign slot_commit_now = wrap & slot_pending & pending_seen_q;
 
   for (genvar k = 0; k < 3; k++) begin : tables
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         table_q[k] <= TABLE_RESET;
       end else if (slot_commit_now[k]) begin
@@ -104,7 +109,7 @@ module xbar_arb (
       end
     end
 
-    assign grant[k]         = owner_waiting[k] & ready[k];
+    assign grant[k]         = owner_waiting[k] & ready[k] & rst_n;
     assign tgt_sel[2*k +: 2] = owner[k];
   end
 
@@ -121,7 +126,7 @@ module xbar_arb (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_q        <= '0;
       ev_overrun_tgt <= '0;

@@ -6,7 +6,7 @@ OWN_FLOW   ?= build/lsi
 SKEW_DIR   ?= $(OWN_FLOW)/reports/skew
 OPENROAD   ?= openroad
 
-.PHONY: xcheck scan-sim skew-report
+.PHONY: xcheck scan-sim skew-report tgt-cone
 
 # ---- four-state reset simulation ---------------------------------------------
 xcheck:
@@ -16,6 +16,10 @@ xcheck:
 	else \
 	  echo "xcheck: no synthesized netlist, RTL only"; \
 	fi
+
+# ---- target ports loaded only from edge-timed registers ----------------------
+tgt-cone:
+	$(MAKE) -C tests/tgt_cone check
 
 # ---- scan shift through every chain ------------------------------------------
 scan-sim:
