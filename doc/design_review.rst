@@ -196,3 +196,81 @@ script that has not been made yet.
        alone move a count by half. The planned size of about 32,000 is held by
        the project's own cell count and the EB_DEPTH rule.
      - Cell count in runs/ (R01) and in the README
+
+3 Second review
+===============
+
+A second reading of the plan and the requirements gave the four cases below.
+Each held for the plan as written. The table gives the case, the state of the
+design when it was checked, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - SR-1
+     - A target is not in core_rst_n, while the asynchronous reset cleared
+       registers that decide a target port's load between clock edges. The
+       target ports themselves take no asynchronous reset and hold an address
+       phase already driven, so that part of the case was already handled. But
+       the grant was decoded from the arbiter's counter and tables and from the
+       ``mc_port`` request state, all of which the pin cleared at once. A reset
+       falling just before the grant edge could load part of a new address
+       into a port that then drove NONSEQ, and zero-delay simulation and static
+       timing both miss it.
+     - fixed
+     - The ``mc_port`` request state, the arbiter and the target ports take a
+       synchronous copy of core_rst_n from ``rst_sync``, so every register that
+       loads a target port changes only on core_clk edges. A grant made in the
+       cycle of the fall completes, none follows. The control port's enables,
+       shadow tables and commits take a synchronous copy of hrst_n likewise.
+       The rule for a main core's HWDATA is in the integration notes.
+     - ``make tgt-cone`` (no register within one cycle of a target port has an
+       asynchronous reset; fails on the earlier RTL with nine such registers),
+       test=reset_core (twenty core resets falling mid-cycle or 0.3 ns before
+       an edge, in the grant cycle, a slot wait, the address phase and the data
+       phase with and without wait states, every target transfer checked whole)
+   * - SR-2
+     - The transmit start-up decides the departure edge once, through a
+       synchronizer. With rx_clkN's edge inside the sampling register's
+       aperture, two link resets at one phase can settle one period apart.
+     - still open
+     - The departure edge must step by one period somewhere as the phase goes
+       round the cycle, so any measurement made once has such a window. A
+       measurement on both core_clk edges moves the window but cannot remove
+       it. The specification now gives the edge for every phase and the width
+       of the window (section 7.2), and tx_clkN starts with the same response
+       either way. The window stays as a listed weakness.
+     - test=reset_link (link 0 at a phase of 0.05 ns and link 2 at 7.45 ns,
+       each reset alone three times, every word on its edge). Zero-delay
+       simulation cannot show a register resolving inside its aperture.
+   * - SR-3
+     - After a reset of the checker's side alone, words written before the
+       core side reads would stay in the elastic buffer and add two cycles to
+       the flag latency and the queue occupancy.
+     - already handled
+     - The rx side writes only once it has seen the core side out of reset,
+       so the buffer starts empty after a reset of either side alone
+       (specification section 9.4). Note that rx_rst_nN resets both sides of
+       the link, which release within one period of each other.
+     - test=reset_link (checker requests from its first allowed edge after
+       its own reset, flag latency 6 cycles after it as after a reset of both
+       sides). Because both sides release together, the test would not catch
+       a buffer that wrote before seeing the core side.
+   * - SR-4
+     - With a shadow copied at every wrap and no commit, a wrap between the two
+       writes of a table made a half-written table active.
+     - already handled, hole fixed
+     - Tables are copied only at the first wrap after SLOT_COMMIT. A shadow
+       write while its commit was still pending could still change the table
+       that lands, so such a write now gets an ERROR response and changes
+       nothing (specification section 5.1).
+     - test=slots (every grant checked against the expected active table, the
+       half-written table, refused writes while a commit is pending, a write
+       after the pending bit clears, hrst_n during a pending commit and during
+       a shadow write)

@@ -138,7 +138,7 @@ core_rst_n   mcN_hready, mcN_hresp and mcN_hrdata are 0, and no transfer is
              new trace in the first cycle out of reset (section 7).
 hrst_n       ctl_hreadyout, ctl_hresp, ctl_hrdata and ctl_irq are 0, and no
              transfer is accepted. All configuration registers return to their
-             reset values at the first hclk edge after the pin falls, so every
+             reset values at the second hclk edge after the pin falls, so every
              pair is disabled from that edge (section 7.4) and the
              shadow slot tables and pending commits are cleared. The active
              slot tables, counters and sticky status (core_clk domain) keep
@@ -167,10 +167,12 @@ granted, and one edge later the slot counter and the active tables hold their
 reset values. The write data of that last transfer are mcN_hwdata as sampled
 at the first edge after the pin falls, so a main core must keep HWDATA valid
 until that edge when it shares core_rst_n. Likewise the configuration registers of the control
-port, its shadow tables and pending commits take a synchronous copy of hrst_n
-and return to their reset values at the first hclk edge after the pin falls.
-A commit is not offered to the arbiter from that edge, so a shadow write cut
-by the reset never reaches an active table.
+port, its shadow tables and pending commits take a synchronous copy of hrst_n,
+which is 0 from the first hclk edge after the pin falls, and hold their reset
+values from the second. No commit is offered to the arbiter after the first
+edge, so a shadow write cut by the reset never reaches an active table. A
+control-port write whose data phase ends on that edge is lost, because the bus
+side is in reset from the fall.
 
 4 Main-core ports
 =================

@@ -106,7 +106,8 @@ link faults are in the Goldeye-LSI Interface Specification, section 9.
 One 5-bit slot counter indexes three 32-entry tables, one per target. A request
 registered in ``mc_port`` is granted in the next cycle into a register, only in
 a slot that names its core and only when the target is ready. Each table has a
-shadow copy in ``ctl_regs`` that is swapped in whole at the counter's wrap. The
+shadow copy in ``ctl_regs`` that is swapped in whole at the first wrap after a
+commit, and refuses writes while its commit is pending. The
 crossbar issues every beat at the target port as NONSEQ SINGLE with its own
 address, because the beats of one burst reach the target several cycles apart.
 
@@ -169,7 +170,13 @@ rx_rst_nN and core_rst_n together, synchronized to rx_clkN, and its core side by
 the same two, synchronized to core_clk. Two units need care in a core reset. A
 target port with an open data phase keeps its address, control and write data
 until the target's HREADY and only then drives IDLE, because the targets are not
-in this block's reset. ``dma_pipe`` has no reset. What every port shows during
+in this block's reset. For the same reason every register that loads a target
+port changes only on a clock edge. The ``mc_port`` request state, the arbiter
+and the target ports take a synchronous copy of core_rst_n from ``rst_sync``
+(one more register that samples its first stage), and the control port's
+configuration, shadow tables and commits a synchronous copy of hrst_n. A grant
+made in the cycle in which the pin falls therefore completes whole, and none
+follows. ``dma_pipe`` has no reset. What every port shows during
 each reset and after it is in the Goldeye-LSI Interface Specification,
 section 3.
 

@@ -40,6 +40,7 @@ module ahb_core (
   bit          busy_in_reset = 1'b1;
   bit          busy_stream  = 1'b0;
   int          busy_pct     = 90;
+  bit          tag          = 1'b0;
 
   // counts, read by the testbench
   int unsigned accepted = 0;
@@ -87,6 +88,8 @@ module ahb_core (
     else
       base = target_base();
     offset = {16'd0, rnd() & 32'h0000_FFFF};
+    if (tag)
+      offset[25:24] = id;
     if (pick(error_pct))
       offset[27:20] = 8'hEE;
     htrans = NONSEQ;
@@ -165,12 +168,17 @@ module ahb_core (
     hwdata     = '0;
   end
 
+  // A reset pin that falls after an edge acts from the next edge, so HWDATA
+  // is held until the first edge after the fall, as a core that shares
+  // core_rst_n with the block must hold it.
   always begin
     logic ready;
+    logic up;
     @(posedge clk);
     ready = hready;
+    up    = rst_n;
     #0.5;
-    if (!rst_n) begin
+    if (!up) begin
       // the block drops every transfer in reset, so restart with a single
       d_active   = 1'b0;
       beats_left = 0;

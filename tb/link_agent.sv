@@ -40,8 +40,6 @@ module link_agent (
   bit  div_any    = 1'b0;
   bit  err_any    = 1'b0;
   bit  sot_off    = 1'b0;
-  int  relax_lo   = -1;
-  int  relax_hi   = -1;
   int  ue_lo      = -1;
   int  ue_hi      = -1;
   logic [33:0] ue_mask = '0;
@@ -62,6 +60,7 @@ module link_agent (
   bit  clk_go       = 1'b0;
   bit  monitor_off  = 1'b0;
   bit  hold         = 1'b0;
+  bit  chatter      = 1'b0;
 
   // results
   int unsigned errors     = 0;
@@ -75,12 +74,13 @@ module link_agent (
   int unsigned sot_sent   = 0;
   int unsigned injected   = 0;
   int unsigned ue_seen    = 0;
-  int unsigned relaxed    = 0;
   int          worst_latency = 0;
   int          last_latency  = 0;
   bit          running    = 1'b0;
   int unsigned compared_sent = 0;
   int          sot_departure = -1;
+  int unsigned starts       = 0;
+  int          first_index  = -1;
 
   // state
   logic [33:0] r_resp [RING];
@@ -240,6 +240,12 @@ module link_agent (
         automatic logic [33:0] expect_now = r_resp[ring_index(idx)];
         automatic logic [33:0] expect_alt = r_resp[ring_index(idx - 1)];
         automatic int          pi;
+
+        // first departure after a start-up
+        if (!running) begin
+          starts++;
+          first_index = idx;
+        end
         running = 1'b1;
         words++;
         if (r_sot[ring_index(idx)])
@@ -259,9 +265,7 @@ module link_agent (
           end else if (checks_on)
             fail($sformatf("word %h matches neither departure %0d nor %0d", w, idx, idx - 1));
         end else if (w !== encode(expect_now)) begin
-          if (idx >= relax_lo && idx <= relax_hi && w === encode(RESP_IDLE))
-            relaxed++;
-          else if (idx >= ue_lo && idx <= ue_hi && w === encode(expect_now ^ ue_mask) && ue_armed) begin
+          if (idx >= ue_lo && idx <= ue_hi && w === encode(expect_now ^ ue_mask) && ue_armed) begin
             ue_seen++;
             ue_armed = 1'b0;
           end
@@ -304,6 +308,11 @@ module link_agent (
       meta     = r_meta[ring_index(idx)];
       sot      = r_sot[ring_index(idx)] && !sot_off;
       sot_next = r_sot[ring_index(idx + 1)];
+    end else if (chatter) begin
+      // a checker that sends from its first edge, with no departure to echo yet
+      r[31:0]  = rnd();
+      r[63:32] = rnd();
+      r[76:64] = 13'(rnd());
     end
 
     // checker fields: haddr, hwdata, htrans, hwrite, hsize, hburst, hprot

@@ -68,6 +68,7 @@ module lsi_ref (
   // ==========================================================================
   logic core_sync;
   logic hclk_sync;
+  logic core_copy;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -78,6 +79,13 @@ module lsi_ref (
       core_up   <= core_sync;
     end
 
+  // the arbiter, the request state and the target ports change only on edges
+  initial
+    core_copy = 1'b0;
+
+  always @(posedge core_clk)
+    core_copy <= core_sync;
+
   always_ff @(posedge hclk or negedge hrst_n)
     if (!hrst_n) begin
       hclk_sync <= 1'b0;
@@ -86,6 +94,15 @@ module lsi_ref (
       hclk_sync <= 1'b1;
       hclk_up   <= hclk_sync;
     end
+
+  // configuration registers and commits follow a copy taken on hclk edges
+  logic hclk_copy;
+
+  initial
+    hclk_copy = 1'b0;
+
+  always @(posedge hclk)
+    hclk_copy <= hclk_sync;
 
   // ==========================================================================
   // Core cycle count, also read by the control port model
@@ -98,7 +115,7 @@ module lsi_ref (
   // ==========================================================================
   // Control port registers
   // ==========================================================================
-  typedef enum int {K_NONE, K_WRITE, K_READ, K_READ_WAIT, K_ERR1, K_ERR2, K_LAG} kind_t;
+  typedef enum int {K_NONE, K_WRITE, K_READ, K_READ_WAIT, K_ERR1, K_ERR2, K_LAG, K_SLOT} kind_t;
 
   kind_t       dp_kind;
   logic        hreadyout_r;
@@ -131,6 +148,16 @@ module lsi_ref (
     return a == 12'h010 || a == 12'h014 || a == 12'h018;
   endfunction
 
+  function automatic bit is_shadow(input logic [11:0] a);
+    return a >= 12'h100 && a <= 12'h114;
+  endfunction
+
+  // a shadow write is refused while its table's commit is pending
+  function automatic bit slot_refused(input logic [11:0] a);
+    automatic int k = int'(a - 12'h100) >> 3;
+    return commit_req[k] != commit_ack[k];
+  endfunction
+
   // read value and mask of the fields that the model predicts
   function automatic logic [63:0] read_value(input logic [11:0] a);
     case (a)
@@ -150,17 +177,25 @@ module lsi_ref (
     endcase
   endfunction
 
-  always @(posedge hclk or negedge hclk_up) begin
-    if (!hclk_up) begin
-      dp_kind         <= K_NONE;
-      dp_addr         <= '0;
-      pair_en         <= '0;
-      irq_en          <= '0;
+  // The copy is 0 from the first hclk edge after the pin falls, so the
+  // configuration registers keep their values on that edge and hold their
+  // reset values from the second. The control port is already in reset on the
+  // first edge, so a write whose data phase ends there is lost.
+  always @(posedge hclk)
+    if (!hclk_copy) begin
+      pair_en <= '0;
+      irq_en  <= '0;
       for (int n = 0; n < 3; n++)
         lag[n] <= 8'd16;
       for (int i = 0; i < 6; i++)
         shadow[i] <= 32'hE4E4_E4E4;
-      commit_req      <= commit_ack;
+      commit_req <= commit_ack;
+    end
+
+  always @(posedge hclk or negedge hclk_up) begin
+    if (!hclk_up) begin
+      dp_kind         <= K_NONE;
+      dp_addr         <= '0;
       hreadyout_r     <= 1'b0;
       hresp_r         <= 1'b0;
       ctl_hrdata_p    <= '0;
@@ -172,7 +207,8 @@ module lsi_ref (
       automatic logic [63:0] rv;
 
       // write of the data phase that ends here
-      if (dp_kind == K_WRITE || (dp_kind == K_LAG && lag_ok(ctl_hwdata))) begin
+      if (hclk_sync && (dp_kind == K_WRITE || (dp_kind == K_LAG && lag_ok(ctl_hwdata)) ||
+                        (dp_kind == K_SLOT && !slot_refused(dp_addr)))) begin
         wrote = 1'b1;
         case (dp_addr)
           12'h004: begin pair_en <= ctl_hwdata[2:0]; en = ctl_hwdata[2:0]; end
@@ -202,7 +238,8 @@ module lsi_ref (
       end
 
       // next data phase
-      if (dp_kind == K_ERR1 || (dp_kind == K_LAG && !lag_ok(ctl_hwdata)))
+      if (dp_kind == K_ERR1 || (dp_kind == K_LAG && !lag_ok(ctl_hwdata)) ||
+          (dp_kind == K_SLOT && slot_refused(dp_addr)))
         next_kind = K_ERR2;
       else if (dp_kind == K_READ_WAIT)
         next_kind = K_READ;
@@ -212,6 +249,8 @@ module lsi_ref (
           next_kind = K_ERR1;
         else if (ctl_hwrite && is_lag(ctl_haddr))
           next_kind = en[(ctl_haddr - 12'h010) >> 2] ? K_ERR1 : K_LAG;
+        else if (ctl_hwrite && is_shadow(ctl_haddr))
+          next_kind = K_SLOT;
         else if (ctl_hwrite)
           next_kind = K_WRITE;
         else if (wrote)
@@ -233,10 +272,11 @@ module lsi_ref (
     end
   end
 
-  // a lag write is decided on its write data, inside the data phase
+  // lag and shadow writes are decided inside the data phase
   logic lag_error_now;
 
-  assign lag_error_now   = dp_kind == K_LAG && !lag_ok(ctl_hwdata);
+  assign lag_error_now   = (dp_kind == K_LAG && !lag_ok(ctl_hwdata)) ||
+                           (dp_kind == K_SLOT && slot_refused(dp_addr));
   assign ctl_hreadyout_p = hreadyout_r && !lag_error_now;
   assign ctl_hresp_p     = hresp_r || lag_error_now;
 
@@ -271,6 +311,19 @@ module lsi_ref (
   logic        pa_cap   [3];
   logic [1:0]  table_a  [3][32];
   logic        status_clr_seen;
+  logic        mr_hready [3];
+  logic        mr_hresp  [3];
+  logic [31:0] mr_hrdata [3];
+  logic        gr_write  [3];
+  logic [31:0] gr_wdata  [3];
+
+  // the core's pins go to 0 as soon as the reset pin falls
+  always_comb
+    for (int n = 0; n < 3; n++) begin
+      mc_hready_p[n] = core_up && mr_hready[n];
+      mc_hresp_p[n]  = core_up && mr_hresp[n];
+      mc_hrdata_p[n] = core_up ? mr_hrdata[n] : '0;
+    end
 
   function automatic logic [1:0] decode(input logic [3:0] top);
     case (top)
@@ -281,23 +334,20 @@ module lsi_ref (
     endcase
   endfunction
 
-  always @(posedge core_clk or negedge core_up) begin
-    if (!core_up) begin
+  // The grant of the cycle in which the pin falls is still registered on the
+  // first edge after it, and the arbiter's state is reset from the second.
+  always @(posedge core_clk) begin
+    if (!core_copy) begin
       for (int n = 0; n < 3; n++) begin
-        st[n]          <= S_IDLE;
-        pa_cap[n]      <= 1'b0;
-        mc_hready_p[n] <= 1'b0;
-        mc_hresp_p[n]  <= 1'b0;
-        mc_hrdata_p[n] <= '0;
+        st[n]     <= S_IDLE;
+        pa_cap[n] <= 1'b0;
       end
       for (int k = 0; k < 3; k++) begin
-        tgt_addr_p[k]   <= 1'b0;
-        tgt_wvalid_p[k] <= 1'b0;
+        tgt_addr_p[k] <= 1'b0;
         for (int s = 0; s < 32; s++)
           table_a[k][s] <= 2'(s % 4);
       end
       slot            <= '0;
-      overrun         <= '0;
       status_clr_seen <= status_clr_tog;
     end else begin
       automatic state_t      nst   [3];
@@ -317,9 +367,9 @@ module lsi_ref (
           pa_wdata[n] <= mc_hwdata[n];
           pa_cap[n]   <= 1'b0;
         end
-        mc_hready_p[n] <= 1'b0;
-        mc_hresp_p[n]  <= 1'b0;
-        mc_hrdata_p[n] <= '0;
+        mr_hready[n] <= 1'b0;
+        mr_hresp[n]  <= 1'b0;
+        mr_hrdata[n] <= '0;
         case (st[n])
           S_IDLE:
             if (mc_hready_p[n] && mc_htrans[n][1]) begin
@@ -331,25 +381,25 @@ module lsi_ref (
               pa_cap[n]   <= 1'b1;
               if (decode(mc_haddr[n][31:28]) == 2'd3) begin
                 nst[n] = S_UNMAP;
-                mc_hresp_p[n] <= 1'b1;
+                mr_hresp[n] <= 1'b1;
               end else
                 nst[n] = S_WAIT;
             end else
-              mc_hready_p[n] <= 1'b1;
+              mr_hready[n] <= 1'b1;
           S_UNMAP: begin
             nst[n] = S_IDLE;
-            mc_hready_p[n] <= 1'b1;
-            mc_hresp_p[n]  <= 1'b1;
+            mr_hready[n] <= 1'b1;
+            mr_hresp[n]  <= 1'b1;
           end
           S_ADDR:
             nst[n] = S_DATA;
           S_DATA: begin
-            mc_hresp_p[n] <= tgt_hresp[pa_tgt[n]];
+            mr_hresp[n] <= tgt_hresp[pa_tgt[n]];
             if (tgt_hready[pa_tgt[n]]) begin
               nst[n] = S_IDLE;
-              mc_hready_p[n] <= 1'b1;
+              mr_hready[n] <= 1'b1;
               if (!pa_write[n])
-                mc_hrdata_p[n] <= tgt_hrdata[pa_tgt[n]];
+                mr_hrdata[n] <= tgt_hrdata[pa_tgt[n]];
             end
           end
           default: ;
@@ -372,30 +422,23 @@ module lsi_ref (
             tgt_hwrite_p[k] <= pa_write[owner];
             tgt_hsize_p[k]  <= pa_size[owner];
             tgt_hprot_p[k]  <= pa_prot[owner];
+            gr_write[k]     <= pa_write[owner];
+            gr_wdata[k]     <= wdata[owner];
           end else
             ovr[k] = 1'b1;
         end
       end
       overrun <= ovr;
 
-      // write data expected during each target data phase
-      for (int k = 0; k < 3; k++) begin
-        tgt_wvalid_p[k] <= 1'b0;
-        for (int n = 0; n < 3; n++)
-          if (nst[n] == S_DATA && pa_tgt[n] == 2'(k) && pa_write[n]) begin
-            tgt_wvalid_p[k] <= 1'b1;
-            tgt_hwdata_p[k] <= wdata[n];
-          end
-      end
-
       for (int n = 0; n < 3; n++)
         st[n] <= nst[n];
 
-      // slot counter and table commits at the wrap
+      // Table commits are taken at the wrap, and none from the first hclk edge
+      // of a control port reset, because a cut shadow write may have landed.
       slot <= slot + 5'd1;
       if (slot == 5'd31)
         for (int k = 0; k < 3; k++)
-          if (commit_req[k] != commit_ack[k] && int'(mcyc + 1 - commit_cycle[k]) >= 2) begin
+          if (hclk_copy && commit_req[k] != commit_ack[k] && int'(mcyc + 1 - commit_cycle[k]) >= 2) begin
             for (int s = 0; s < 16; s++) begin
               table_a[k][s]      <= shadow[2*k][2*s +: 2];
               table_a[k][s + 16] <= shadow[2*k + 1][2*s +: 2];
@@ -403,7 +446,40 @@ module lsi_ref (
             commit_ack[k] <= commit_req[k];
           end
     end
+
+    if (!core_up) begin
+      for (int n = 0; n < 3; n++) begin
+        mr_hready[n] <= 1'b0;
+        mr_hresp[n]  <= 1'b0;
+        mr_hrdata[n] <= '0;
+      end
+      overrun <= '0;
+    end
   end
+
+  // write data expected in each target data phase, kept through a core reset
+  initial
+    for (int k = 0; k < 3; k++)
+      tgt_wvalid_p[k] = 1'b0;
+
+  always @(posedge core_clk)
+    for (int k = 0; k < 3; k++)
+      if (tgt_addr_p[k] && tgt_hready[k]) begin
+        tgt_wvalid_p[k] <= gr_write[k];
+        tgt_hwdata_p[k] <= gr_wdata[k];
+      end else if (tgt_hready[k])
+        tgt_wvalid_p[k] <= 1'b0;
+
+  // whether the request of core n waits in this cycle, and whether it is granted
+  function automatic bit waiting(input int n);
+    return st[n] == S_WAIT;
+  endfunction
+
+  function automatic bit grant_due(input int n);
+    automatic int k = pa_tgt[n];
+    return core_copy && st[n] == S_WAIT && k < 3 && table_a[k][slot] == 2'(n) &&
+           !tgt_addr_p[k] && !(dopen[k] && !tgt_hready[k]);
+  endfunction
 
   initial begin
     commit_req     = '0;

@@ -58,9 +58,22 @@ module lsi_tb;
     end
   end
 
+  // The target ports take a synchronous copy of core_rst_n, 0 from the first
+  // edge after the pin falls. An address phase that a target samples is in
+  // reset when the copy was 0 in the cycle of its grant.
+  logic core_stage = 1'b0;
+  logic core_copy  = 1'b0;
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_stage <= 1'b0;
+    else
+      core_stage <= 1'b1;
+
   always @(posedge core_clk) begin
     cycle           <= cycle + 1;
-    core_reset_flag <= !core_rst_n || !core_up;
+    core_copy       <= core_stage;
+    core_reset_flag <= !core_copy;
   end
 
   // ==========================================================================
@@ -388,8 +401,7 @@ module lsi_tb;
           fail($sformatf("mc%0d cycle %0d: hready %b hresp %b hrdata %h, expected %b %b %h", n, cycle,
                          mc_hready[n], mc_hresp[n], mc_hrdata[n],
                          mc_hready_p[n], mc_hresp_p[n], mc_hrdata_p[n]));
-      for (int k = 0; k < 3; k++)
-        if (core_up && !core_reset_flag) begin
+      for (int k = 0; k < 3; k++) begin
           if (tgt_htrans[k] !== (tgt_addr_p[k] ? NONSEQ : IDLE))
             fail($sformatf("tgt%0d cycle %0d: htrans %0d, expected %0d", k, cycle, tgt_htrans[k],
                            tgt_addr_p[k] ? NONSEQ : IDLE));
@@ -406,12 +418,14 @@ module lsi_tb;
     end
   end
 
-  // outputs while core_rst_n is low, between clock edges
-  always @(negedge core_clk)
+  // outputs while core_rst_n is low, between clock edges, clear of a pin that falls on the edge
+  always @(negedge core_clk) begin
+    #0.1;
     if (checks_on && !core_rst_n)
       for (int n = 0; n < 3; n++)
         if ({mc_hready[n], mc_hresp[n], mc_hrdata[n]} !== '0)
           fail($sformatf("mc%0d outputs not 0 in core reset", n));
+  end
 
   always @(negedge core_rst_n) begin
     #0.2;
@@ -466,6 +480,87 @@ module lsi_tb;
   always @(posedge tx_clk[0]) tx_edges[0]++;
   always @(posedge tx_clk[1]) tx_edges[1]++;
   always @(posedge tx_clk[2]) tx_edges[2]++;
+
+  // ==========================================================================
+  // Transfers of core 1 as it drove them, and as target 1 took them
+  // ==========================================================================
+  typedef struct packed {
+    logic [31:0] addr;
+    logic        write;
+    logic [2:0]  size;
+    logic [3:0]  prot;
+    logic [31:0] wdata;
+  } xfer_t;
+
+  xfer_t sb_core [$];
+  int    sb_core_cycle [$];
+  xfer_t sb_tgt [$];
+  int    sb_tgt_cycle [$];
+  bit    sb_on        = 1'b0;
+  bit    sb_core_open = 1'b0;
+  bit    sb_tgt_open  = 1'b0;
+  xfer_t sb_core_now;
+  xfer_t sb_tgt_now;
+  int    sb_core_at;
+
+  always @(posedge core_clk) begin
+    automatic int c = cycle;
+
+    // the core's write data, as sampled in the first cycle of its data phase
+    if (sb_core_open) begin
+      if (sb_core_now.write)
+        sb_core_now.wdata = mc_hwdata[1];
+      sb_core.push_back(sb_core_now);
+      sb_core_cycle.push_back(sb_core_at);
+      sb_core_open = 1'b0;
+    end
+    if (sb_on && mc_hready[1] === 1'b1 && mc_htrans[1][1]) begin
+      sb_core_now  = '{mc_haddr[1], mc_hwrite[1], mc_hsize[1], mc_hprot[1], 32'd0};
+      sb_core_at   = c;
+      sb_core_open = 1'b1;
+    end
+
+    // the target's write data, as sampled when its data phase ends
+    if (sb_tgt_open && tgt_hready[1] === 1'b1) begin
+      if (sb_tgt_now.write)
+        sb_tgt_now.wdata = tgt_hwdata[1];
+      sb_tgt.push_back(sb_tgt_now);
+      sb_tgt_open = 1'b0;
+    end
+    if (sb_on && tgt_htrans[1] == NONSEQ && tgt_hready[1] === 1'b1) begin
+      sb_tgt_now  = '{tgt_haddr[1], tgt_hwrite[1], tgt_hsize[1], tgt_hprot[1], 32'd0};
+      sb_tgt_open = 1'b1;
+      sb_tgt_cycle.push_back(c);
+    end
+  end
+
+  // ==========================================================================
+  // Grants against the active tables, with each core's id in HADDR[25:24]
+  // ==========================================================================
+  logic [1:0]  owner_table  [3][32];
+  bit          owner_check  [3] = '{0, 0, 0};
+  int unsigned owner_grants [3][4];
+  logic [4:0]  grant_slot = '0;
+
+  always @(posedge core_clk) begin
+    for (int k = 0; k < 3; k++)
+      if (owner_check[k] && tgt_htrans[k] == NONSEQ) begin
+        automatic logic [1:0] owner = tgt_haddr[k][25:24];
+        owner_grants[k][owner]++;
+        if (owner_table[k][grant_slot] !== owner)
+          fail($sformatf("target %0d granted core %0d in slot %0d, whose entry is %0d", k, owner,
+                         grant_slot, owner_table[k][grant_slot]));
+      end
+    grant_slot <= slot_p;
+  end
+
+  task automatic expect_owners(input int k, input logic [63:0] t);
+    for (int s = 0; s < 32; s++)
+      owner_table[k][s] = t[2*s +: 2];
+    for (int o = 0; o < 4; o++)
+      owner_grants[k][o] = 0;
+    owner_check[k] = 1'b1;
+  endtask
 
   // ==========================================================================
   // DMA buses, checked in every cycle and every reset
@@ -678,8 +773,6 @@ module lsi_tb;
         "par_data": g_pair[0].u_link.par_data  = value;
         "par_lane": g_pair[0].u_link.par_lane  = value;
         "free":     g_pair[0].u_link.shift_free = value[0];
-        "relax_lo": g_pair[0].u_link.relax_lo  = value;
-        "relax_hi": g_pair[0].u_link.relax_hi  = value;
         "ue_lo":    begin g_pair[0].u_link.ue_lo = value; g_pair[0].u_link.ue_armed = 1'b1; end
         "ue_hi":    g_pair[0].u_link.ue_hi     = value;
         "ue_mask":  g_pair[0].u_link.ue_mask   = 34'(value);
@@ -687,6 +780,8 @@ module lsi_tb;
         "sot_early": g_pair[0].u_link.sot_early = value[0];
         "monitor_off": g_pair[0].u_link.monitor_off = value[0];
         "hold":     g_pair[0].u_link.hold      = value[0];
+        "chatter":  g_pair[0].u_link.chatter   = value[0];
+        "worst":    g_pair[0].u_link.worst_latency = value;
         "sot_window": begin
           g_pair[0].u_link.window_mark = g_pair[0].u_link.edge_count;
           g_pair[0].u_link.sot_window  = value;
@@ -706,8 +801,6 @@ module lsi_tb;
         "par_data": g_pair[1].u_link.par_data  = value;
         "par_lane": g_pair[1].u_link.par_lane  = value;
         "free":     g_pair[1].u_link.shift_free = value[0];
-        "relax_lo": g_pair[1].u_link.relax_lo  = value;
-        "relax_hi": g_pair[1].u_link.relax_hi  = value;
         "ue_lo":    begin g_pair[1].u_link.ue_lo = value; g_pair[1].u_link.ue_armed = 1'b1; end
         "ue_hi":    g_pair[1].u_link.ue_hi     = value;
         "ue_mask":  g_pair[1].u_link.ue_mask   = 34'(value);
@@ -715,6 +808,8 @@ module lsi_tb;
         "sot_early": g_pair[1].u_link.sot_early = value[0];
         "monitor_off": g_pair[1].u_link.monitor_off = value[0];
         "hold":     g_pair[1].u_link.hold      = value[0];
+        "chatter":  g_pair[1].u_link.chatter   = value[0];
+        "worst":    g_pair[1].u_link.worst_latency = value;
         "sot_window": begin
           g_pair[1].u_link.window_mark = g_pair[1].u_link.edge_count;
           g_pair[1].u_link.sot_window  = value;
@@ -734,8 +829,6 @@ module lsi_tb;
         "par_data": g_pair[2].u_link.par_data  = value;
         "par_lane": g_pair[2].u_link.par_lane  = value;
         "free":     g_pair[2].u_link.shift_free = value[0];
-        "relax_lo": g_pair[2].u_link.relax_lo  = value;
-        "relax_hi": g_pair[2].u_link.relax_hi  = value;
         "ue_lo":    begin g_pair[2].u_link.ue_lo = value; g_pair[2].u_link.ue_armed = 1'b1; end
         "ue_hi":    g_pair[2].u_link.ue_hi     = value;
         "ue_mask":  g_pair[2].u_link.ue_mask   = 34'(value);
@@ -743,6 +836,8 @@ module lsi_tb;
         "sot_early": g_pair[2].u_link.sot_early = value[0];
         "monitor_off": g_pair[2].u_link.monitor_off = value[0];
         "hold":     g_pair[2].u_link.hold      = value[0];
+        "chatter":  g_pair[2].u_link.chatter   = value[0];
+        "worst":    g_pair[2].u_link.worst_latency = value;
         "sot_window": begin
           g_pair[2].u_link.window_mark = g_pair[2].u_link.edge_count;
           g_pair[2].u_link.sot_window  = value;
@@ -769,6 +864,8 @@ module lsi_tb;
         "sot_early": return g_pair[0].u_link.sot_early;
         "sot_dep":   return g_pair[0].u_link.sot_departure;
         "compared":  return g_pair[0].u_link.compared_sent;
+        "starts":    return g_pair[0].u_link.starts;
+        "first_index": return g_pair[0].u_link.first_index;
         default:     return -1;
       endcase
       1: case (what)
@@ -786,6 +883,8 @@ module lsi_tb;
         "sot_early": return g_pair[1].u_link.sot_early;
         "sot_dep":   return g_pair[1].u_link.sot_departure;
         "compared":  return g_pair[1].u_link.compared_sent;
+        "starts":    return g_pair[1].u_link.starts;
+        "first_index": return g_pair[1].u_link.first_index;
         default:     return -1;
       endcase
       default: case (what)
@@ -803,6 +902,8 @@ module lsi_tb;
         "sot_early": return g_pair[2].u_link.sot_early;
         "sot_dep":   return g_pair[2].u_link.sot_departure;
         "compared":  return g_pair[2].u_link.compared_sent;
+        "starts":    return g_pair[2].u_link.starts;
+        "first_index": return g_pair[2].u_link.first_index;
         default:     return -1;
       endcase
     endcase
@@ -888,7 +989,7 @@ module lsi_tb;
     logic [31:0] c;
     rd(CTRL, c);
     wr(CTRL, c & ~(32'd1 << n));
-    cycles(8);
+    cycles(10);
     enable_pairs(3'(1 << n), 3'(c & ~(32'd1 << n)));
   endtask
 
@@ -1292,6 +1393,13 @@ module lsi_tb;
         cycles(40);
       end
 
+    // sub-cycle offsets of the reset pin around single transfers of core 1
+    for (int write = 1; write >= 0; write--)
+      for (int ph = 0; ph <= 4; ph++) begin
+        reset_in_phase(write, ph, period / 2.0);
+        reset_in_phase(write, ph, period - 0.3);
+      end
+
     // reset shorter than the target's wait states
     target_waits(1, 8, 8);
     g_pair[1].u_core.run = 1'b1;
@@ -1326,6 +1434,124 @@ module lsi_tb;
     expect_no_overrun_drift("reset_core end");
 
     test_mode_case();
+  endtask
+
+  function automatic bit has_cycle(input int q [$], input int c);
+    foreach (q[i])
+      if (q[i] == c)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One core reset whose pin falls at `offset` into a chosen cycle of a transfer
+  // of core 1 at target 1. Phases: 0 the cycle of its grant, 1 a cycle in which
+  // it waits for its slot, 2 its address phase at the target, 3 its data phase
+  // with no wait state, 4 a wait state of its data phase.
+  task automatic reset_in_phase(input bit write, input int phase, input real offset);
+    string names [5] = '{"grant cycle", "slot wait", "address phase", "data phase", "wait state"};
+    string kind      = write ? "write" : "read";
+    bit    complete  = phase != 1;
+    bit    found     = 1'b0;
+    bit    matched [$];
+    int    guard     = 0;
+    int    fall;
+    int    rise;
+    int    victim;
+    int    j         = 0;
+    int    first_after = -1;
+    int    errors_before = all_errors();
+
+    target_waits(1, phase == 4 ? 3 : 0, phase == 4 ? 3 : 0);
+    sb_core.delete();
+    sb_core_cycle.delete();
+    sb_tgt.delete();
+    sb_tgt_cycle.delete();
+    sb_on = 1'b1;
+    g_pair[1].u_core.targets   = 3'b010;
+    g_pair[1].u_core.write_pct = write * 100;
+    g_pair[1].u_core.burst_pct = 0;
+    g_pair[1].u_core.gap_max   = 1;
+    g_pair[1].u_core.run       = 1'b1;
+    cycles(4);
+
+    // find the cycle, 1 ns after its edge
+    while (!found && guard < 400) begin
+      @(posedge core_clk);
+      #1.0;
+      guard++;
+      case (phase)
+        0: found = u_ref.grant_due(1);
+        1: found = u_ref.waiting(1) && !u_ref.grant_due(1);
+        2: found = tgt_htrans[1] == NONSEQ;
+        default:
+          if (tgt_htrans[1] == NONSEQ) begin
+            repeat (phase - 2) @(posedge core_clk);
+            #1.0;
+            found = 1'b1;
+          end
+      endcase
+    end
+    if (!found) begin
+      fail($sformatf("core reset in the %s of a %s: the cycle never came", names[phase], kind));
+      g_pair[1].u_core.run = 1'b0;
+      sb_on = 1'b0;
+      return;
+    end
+
+    #(offset - 1.0);
+    fall   = cycle;
+    victim = sb_core.size() + int'(sb_core_open) - 1;
+    core_rst_n = 1'b0;
+    cycles(3);
+    #(period / 2.0 - 0.4);
+    core_rst_n = 1'b1;
+    rise = cycle;
+    cycles(40);
+    g_pair[1].u_core.run = 1'b0;
+    cycles(40);
+    sb_on = 1'b0;
+
+    // no address phase from the one of the fall cycle's grant until the reset ends
+    foreach (sb_tgt_cycle[i])
+      if (sb_tgt_cycle[i] >= fall + 2 && sb_tgt_cycle[i] <= rise + 2)
+        fail($sformatf("core reset in the %s of a %s: address phase at target 1 in cycle %0d, reset from %0d to %0d",
+                       names[phase], kind, sb_tgt_cycle[i], fall, rise));
+    if (phase == 0 && !has_cycle(sb_tgt_cycle, fall + 1))
+      fail($sformatf("core reset in the grant cycle of a %s: no address phase in cycle %0d", kind, fall + 1));
+
+    // every target transfer is one that the core made, whole and in order
+    foreach (sb_core[i])
+      matched.push_back(1'b0);
+    foreach (sb_tgt[i]) begin
+      while (j < sb_core.size() && sb_core[j] !== sb_tgt[i])
+        j++;
+      if (j == sb_core.size()) begin
+        fail($sformatf("core reset in the %s of a %s: target 1 took %h %b %0d %h data %h, which core 1 never drove",
+                       names[phase], kind, sb_tgt[i].addr, sb_tgt[i].write, sb_tgt[i].size, sb_tgt[i].prot,
+                       sb_tgt[i].wdata));
+        break;
+      end
+      matched[j] = 1'b1;
+      j++;
+    end
+    foreach (sb_core[i]) begin
+      if (i == victim && matched[i] != complete)
+        fail($sformatf("core reset in the %s of a %s: the transfer %s at the target, expected %s",
+                       names[phase], kind, matched[i] ? "completed" : "was dropped",
+                       complete ? "completed" : "dropped"));
+      else if (i != victim && !matched[i])
+        fail($sformatf("core reset in the %s of a %s: transfer to %h accepted in cycle %0d never reached the target",
+                       names[phase], kind, sb_core[i].addr, sb_core_cycle[i]));
+      if (first_after < 0 && sb_core_cycle[i] > rise)
+        first_after = sb_core_cycle[i];
+    end
+    if (first_after != rise + 3)
+      fail($sformatf("core reset in the %s of a %s: first access after the reset accepted in cycle %0d, expected %0d",
+                     names[phase], kind, first_after, rise + 3));
+    $display("reset_core: %s, pin fell %0.2f ns into the %s (cycle %0d), rose in cycle %0d: %0d core and %0d target transfers, cut transfer %s, first access in cycle %0d, %s",
+             kind, offset, names[phase], fall, rise, sb_core.size(), sb_tgt.size(),
+             victim >= 0 && matched[victim] ? "completed" : "dropped", first_after,
+             all_errors() == errors_before ? "as specified" : "MISMATCH");
   endtask
 
   // test mode with scan_en 0: every domain on core_clk, reset pins without synchronizers
@@ -1398,8 +1624,9 @@ module lsi_tb;
     logic [31:0] id;
     int          fall;
     guard_tables(1);
-    set_lags(16, 16, 16);
+    set_lags(16, 24, 40);
     wr(IRQ_EN, 32'h7FFF);
+    wr(ECC_INJ, 32'h0021_5C2F);
     traffic(1'b1, 3'b111, 50, 20, 1);
     enable_pairs(3'b111);
     cycles(60);
@@ -1416,10 +1643,6 @@ module lsi_tb;
     clear_of_wrap();
     wr(SLOT_COMMIT, 32'h1);
     fall = cycle;
-    for (int n = 0; n < 3; n++) begin
-      link_set(n, "relax_lo", fall + 2);
-      link_set(n, "relax_hi", fall + 6);
-    end
     reset_pulse(1'b0, 12, 1.9, period / 2.0 + 0.3);
     #1.9;
     cycles(3);
@@ -1430,7 +1653,9 @@ module lsi_tb;
     cycles(40);
     expect_reg(CTRL, 32'h7, 32'h0, "CTRL after hclk reset");
     expect_reg(LAG0, 32'hFF, 32'd16, "LAG0 after hclk reset");
+    expect_reg(LAG0 + 4, 32'hFF, 32'd16, "LAG1 after hclk reset");
     expect_reg(LAG0 + 8, 32'hFF, 32'd16, "LAG2 after hclk reset");
+    expect_reg(ECC_INJ, 32'h0031_7F7F, 32'h0, "ECC_INJ after hclk reset");
     expect_reg(IRQ_EN, 32'h7FFF, 32'h0, "IRQ_EN after hclk reset");
     expect_reg(SLOT0_LO, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table after hclk reset");
     expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset");
@@ -1446,12 +1671,7 @@ module lsi_tb;
     for (int n = 0; n < 3; n++)
       if (later[n] != prior[n])
         fail($sformatf("pair %0d still compares after hclk reset disabled it", n));
-    $display("hclk reset fell in cycle %0d, idle departures taken early: %0d %0d %0d", fall,
-             g_pair[0].u_link.relaxed, g_pair[1].u_link.relaxed, g_pair[2].u_link.relaxed);
-    for (int n = 0; n < 3; n++) begin
-      link_set(n, "relax_lo", -1);
-      link_set(n, "relax_hi", -1);
-    end
+    $display("reset_ctl: hclk reset fell in cycle %0d, pairs disabled from the second hclk edge after it", fall);
     clear_status();
     enable_pairs(3'b111);
     cycles(150);
@@ -1502,6 +1722,10 @@ module lsi_tb;
       clear_status();
     end
 
+    link_restarts(0, 0.05);
+    link_restarts(2, period - 0.05);
+    checker_reset_latency(1);
+
     // a link reset of a disabled pair is not a fault
     wr(CTRL, 32'h3);
     cycles(10);
@@ -1515,6 +1739,124 @@ module lsi_tb;
     cycles(100);
     traffic(1'b0);
     cycles(30);
+  endtask
+
+  function automatic real link_phase(input int n);
+    case (n)
+      0: return g_pair[0].u_link.phi;
+      1: return g_pair[1].u_link.phi;
+      default: return g_pair[2].u_link.phi;
+    endcase
+  endfunction
+
+  // Three resets of link n alone with rx_clk at phase p. Away from the aperture
+  // every start-up must settle on the departure edge (t+L)T + p, and tx_clk must
+  // start with the response that entered in the first core cycle after the
+  // link's core side left reset, four cycles before it departs.
+  task automatic link_restarts(input int n, input real p);
+    int  offsets [3];
+    real step;
+    link_set(n, "err_any", 1);
+    link_set(n, "free", 0);
+    for (int i = 0; i < 3; i++) begin
+      automatic int prior  = link_get(n, "starts");
+      automatic int errors_prior = all_errors();
+      automatic int rise;
+      @(posedge core_clk);
+      #2.3;
+      rx_rst_n[n] = 1'b0;
+      if (i == 0) begin
+        step = p - link_phase(n);
+        if (step < -period / 2.0 + 0.2)
+          step += period;
+        phase_step(n, step);
+      end
+      cycles(6);
+      #2.3;
+      rx_rst_n[n] = 1'b1;
+      rise = cycle;
+      cycles(40);
+      offsets[i] = link_get(n, "first_index") - rise;
+      if (link_get(n, "starts") != prior + 1)
+        fail($sformatf("link %0d restart %0d at phase %0.2f ns: tx_clk started %0d times", n, i,
+                       p, link_get(n, "starts") - prior));
+      if (offsets[i] != 6)
+        fail($sformatf("link %0d restart %0d at phase %0.2f ns: first departure in cycle %0d after the pin rose, expected 6",
+                       n, i, p, offsets[i]));
+      if (i > 0 && offsets[i] != offsets[0])
+        fail($sformatf("link %0d at phase %0.2f ns: restarts gave streams %0d and %0d cycles after the pin rose",
+                       n, p, offsets[0], offsets[i]));
+      $display("reset_link: link %0d restart %0d at phase %0.2f ns, first departure %0d cycles after the pin rose, %s",
+               n, i, link_phase(n), offsets[i],
+               all_errors() == errors_prior ? "every word on its (t+L)T + p edge" : "MISMATCH");
+    end
+    link_set(n, "err_any", 0);
+    clear_status();
+    restart_pair(n);
+    cycles(40);
+    expect_link_status(n, 32'h0, "after the restarts at one phase");
+  endtask
+
+  // worst flag latency of four divergences on pair n
+  task automatic latency_round(input int n, output int worst);
+    link_set(n, "worst", 0);
+    for (int cls = 0; cls < 4; cls++) begin
+      automatic int prior = link_get(n, "div_count");
+      link_set(n, "inject", cls);
+      wait_taken(n, "inject", 2000);
+      cycles(24);
+      if (link_get(n, "div_count") != prior + 1)
+        fail($sformatf("pair %0d class %0d: %0d flag_div pulses, expected 1", n, cls,
+                       link_get(n, "div_count") - prior));
+    end
+    worst = link_get(n, "worst");
+    clear_status();
+  endtask
+
+  // A reset of the checker's side alone, while the checker sends on every edge,
+  // must leave the elastic buffer as empty as a reset of both sides does.
+  task automatic checker_reset_latency(input int n);
+    int both;
+    int alone;
+    link_set(n, "chatter", 1);
+
+    // both sides: core_rst_n with the link's own reset
+    for (int m = 0; m < 3; m++)
+      link_set(m, "err_any", 1);
+    #1.7;
+    core_rst_n   = 1'b0;
+    rx_rst_n[n]  = 1'b0;
+    cycles(6);
+    #2.9;
+    core_rst_n   = 1'b1;
+    rx_rst_n[n]  = 1'b1;
+    cycles(80);
+    for (int m = 0; m < 3; m++)
+      link_set(m, "err_any", 0);
+    clear_status();
+    latency_round(n, both);
+
+    // checker side alone, in mid-traffic
+    link_set(n, "err_any", 1);
+    #2.2;
+    rx_rst_n[n] = 1'b0;
+    cycles(6);
+    #1.4;
+    rx_rst_n[n] = 1'b1;
+    cycles(40);
+    link_set(n, "err_any", 0);
+    expect_link_status(n, L_RESET, "checker reset alone");
+    clear_status();
+    restart_pair(n);
+    cycles(20);
+    latency_round(n, alone);
+    expect_link_status(n, 32'h0, "divergences after a checker reset alone");
+    link_set(n, "chatter", 0);
+    if (alone > 8 || alone > both)
+      fail($sformatf("pair %0d: flag latency %0d cycles after a checker reset alone, %0d after a reset of both sides",
+                     n, alone, both));
+    $display("reset_link: pair %0d flag latency %0d cycles after a reset of both sides, %0d after the checker's alone",
+             n, both, alone);
   endtask
 
   // ==========================================================================
@@ -1776,6 +2118,131 @@ module lsi_tb;
     traffic(1'b0);
     cycles(30);
     expect_no_overrun_drift("slots end");
+
+    half_written_case();
+  endtask
+
+  // wait for an hclk edge early in the slot count, so that a commit has time before the wrap
+  task automatic early_in_slots();
+    do @(posedge hclk); while (slot_p < 5'd2 || slot_p > 5'd5);
+  endtask
+
+  task automatic tag_cores(input bit on);
+    g_pair[0].u_core.tag = on;
+    g_pair[1].u_core.tag = on;
+    g_pair[2].u_core.tag = on;
+  endtask
+
+  task automatic expect_spread(input int k, input logic [63:0] t, input string what);
+    for (int o = 0; o < 3; o++)
+      if (owner_grants[k][o] == 0)
+        fail($sformatf("%s: no grant of core %0d at target %0d", what, o, k));
+    $display("slots: %s, grants at target %0d by core: %0d %0d %0d", what, k,
+             owner_grants[k][0], owner_grants[k][1], owner_grants[k][2]);
+    expect_owners(k, t);
+  endtask
+
+  // Shadow tables written in halves, refused while pending, and cut by hrst_n
+  task automatic half_written_case();
+    logic [63:0] a [3];
+    logic [63:0] b;
+    logic [63:0] c;
+    logic [31:0] d;
+    bit          e;
+    for (int k = 0; k < 3; k++)
+      a[k] = guarded_table(k, 3);
+    b = guarded_table(2, 3);
+    c = guarded_table(0, 3);
+    tag_cores(1'b1);
+    load_tables(a[0], a[1], a[2]);
+    for (int k = 0; k < 3; k++)
+      expect_owners(k, a[k]);
+    traffic(1'b1, 3'b111, 50, 20, 0);
+    cycles(80);
+
+    // low word, a wrap, then the high word, with no commit: the active table stays
+    wr(SLOT0_LO + 8, b[31:0]);
+    cycles(40);
+    wr(SLOT0_LO + 12, b[63:32]);
+    cycles(80);
+    expect_spread(1, a[1], "table 1 written without a commit");
+
+    // a write to a table with its commit pending is refused, and the committed table lands whole
+    early_in_slots();
+    wr(SLOT_COMMIT, 32'h2);
+    owner_check[1] = 1'b0;
+    wr_error(SLOT0_LO + 8, c[31:0]);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h2, "commit pending after a refused shadow write");
+    cycles(40);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after the wrap");
+    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, b[31:0], "shadow table 1 low after a refused write");
+    expect_owners(1, b);
+    early_in_slots();
+    wr(SLOT_COMMIT, 32'h2);
+    wr_error(SLOT0_LO + 12, c[63:32]);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h2, "second commit pending after a refused shadow write");
+    cycles(40);
+    expect_reg(SLOT0_LO + 12, 32'hFFFF_FFFF, b[63:32], "shadow table 1 high after a refused write");
+    cycles(60);
+    expect_spread(1, b, "table 1 after its commit");
+
+    // accepted once the pending bit is clear
+    wr(SLOT0_LO + 8, c[31:0]);
+    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, c[31:0], "shadow write after the commit landed");
+    wr(SLOT0_LO + 12, c[63:32]);
+
+    // hrst_n with a commit pending: the active tables keep their values
+    // the pairs are disabled first, so that only the tables are under test here
+    wr(CTRL, 32'h0);
+    early_in_slots();
+    wr(SLOT_COMMIT, 32'h2);
+    reset_pulse(1'b0, 6, 1.1, period / 2.0 + 0.3);
+    wait (!pulse_busy);
+    cycles(4);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset");
+    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table 1 after hclk reset");
+    cycles(80);
+    expect_spread(1, b, "table 1 after hclk reset with its commit pending");
+
+    // hrst_n one hclk edge ahead of the wrap that would take a pending commit
+    wr(SLOT0_LO + 8, c[31:0]);
+    wr(SLOT0_LO + 12, c[63:32]);
+    early_in_slots();
+    wr(SLOT_COMMIT, 32'h2);
+    do begin
+      @(posedge hclk);
+      #0.1;
+    end while (slot_p != 5'd28 && slot_p != 5'd29);
+    reset_pulse(1'b0, 6, 1.0, period / 2.0 + 0.3);
+    wait (!pulse_busy);
+    cycles(4);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset ahead of its wrap");
+    cycles(80);
+    expect_spread(1, b, "table 1 after hclk reset ahead of its wrap");
+
+    // hrst_n in the data phase of a shadow write, with a commit of table 1 pending
+    wr(SLOT0_LO + 8, c[31:0]);
+    wr(SLOT0_LO + 12, c[63:32]);
+    early_in_slots();
+    wr(SLOT_COMMIT, 32'h2);
+    @(posedge hclk);
+    reset_pulse(1'b0, 8, 2.0 * 2.0 * period + 5.0, 3.1);
+    ctl_xfer(SLOT0_LO + 16, 1'b1, c[31:0], 3'd2, d, e);
+    wait (!pulse_busy);
+    cycles(4);
+    expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset in a shadow write");
+    expect_reg(SLOT0_LO + 16, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table 2 after hclk reset in its write");
+    cycles(80);
+    expect_spread(1, b, "table 1 after hclk reset in a shadow write");
+    expect_spread(2, a[2], "table 2 after hclk reset in its own write");
+    expect_spread(0, a[0], "table 0 through the case");
+
+    traffic(1'b0);
+    cycles(30);
+    for (int k = 0; k < 3; k++)
+      owner_check[k] = 1'b0;
+    tag_cores(1'b0);
+    expect_no_overrun_drift("half-written tables");
   endtask
 
   // ==========================================================================
@@ -1810,6 +2277,9 @@ module lsi_tb;
     // reads right after writes
     wr_rd(IRQ_EN, 32'h155, IRQ_EN, d, waits);
     if (d[14:0] !== 15'h155 || waits != 1)
+      fail($sformatf("read after write: %h with %0d wait states", d, waits));
+    wr_rd(IRQ_EN, 32'h2AAA, IRQ_EN, d, waits);
+    if (d[14:0] !== 15'h2AAA || waits != 1)
       fail($sformatf("read after write: %h with %0d wait states", d, waits));
     wr_rd(SLOT0_LO + 20, 32'hE4E4_E4E4, SLOT0_LO + 16, d, waits);
     if (waits != 1)
@@ -2265,9 +2735,10 @@ module lsi_tb;
     g_pair[0].u_link.period = period;
     g_pair[1].u_link.period = period;
     g_pair[2].u_link.period = period;
-    g_pair[0].u_link.shift_free = p0 < 0.8 || p0 > period - 0.8;
-    g_pair[1].u_link.shift_free = p1 < 0.8 || p1 > period - 0.8;
-    g_pair[2].u_link.shift_free = p2 < 0.8 || p2 > period - 0.8;
+    // in zero-delay simulation the aperture lies at the core edge, with no width
+    g_pair[0].u_link.shift_free = p0 < 0.05 || p0 > period - 0.05;
+    g_pair[1].u_link.shift_free = p1 < 0.05 || p1 > period - 0.05;
+    g_pair[2].u_link.shift_free = p2 < 0.05 || p2 > period - 0.05;
   endtask
 
   initial begin
