@@ -49,6 +49,14 @@ proc registers_behind {net {depth 0}} {
 }
 
 # ============================================================================
+# Tie cells
+# ============================================================================
+
+# Placement left one tie cell for every constant pin. They are shared before
+# the tree, and the gaps are taken by the tree and repair buffers.
+share_ties
+
+# ============================================================================
 # Clock pins held out of the tree builder
 # ============================================================================
 
@@ -106,7 +114,18 @@ foreach name [list u_hclk_tmux.mux_cell {*}[lmap link {0 1 2} {string cat "g_lin
 # take 8 sinks at most.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -apply_ndr none
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -apply_ndr none {*}$cts_options
+
+# The port drives the root net across half the die, so a strong buffer
+# stands at the core_clk pin.
+set clock_port [$block findBTerm core_clk]
+set port_box   [$clock_port getBBox]
+set port_x     [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y     [expr {min([$port_box yMin] / double($dbu), $core_y1 - $row_height)}]
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell $clock_pin_buffer -location [list $port_x $port_y] \
+    -buffer_name core_clk_pin_buffer -net_name core_clk_pin_net
+set pin_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+[[$pin_buffer findITerm X] getNet] setSigType CLOCK
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -186,8 +205,8 @@ estimate_parasitics -placement
 # ============================================================================
 
 # Leaf nets whose registers are clocked well before the latest get one more
-# buffer, in up to two rounds.
-for {set round 0} {$round < 2} {incr round} {
+# buffer, round by round.
+for {set round 0} {$round < $skew_rounds} {incr round} {
     set by_net [dict create]
     set latest 0.0
     foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
@@ -203,7 +222,10 @@ for {set round 0} {$round < 2} {incr round} {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         if {$mean > $latest - $skew_trim} continue
         set net    [$block findNet $name]
-        set loads  [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        # A clock gate on the same net stays ahead of the new buffer, or its
+        # whole branch would be delayed with the registers.
+        set loads  [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal]
+            && [[$iterm getInst] findITerm GCLK] eq "NULL" ? $iterm : [continue]}}]
         foreach pin $loads { $pin disconnect }
         set output [new_buffer $skew_buffer skew_${round}_$delayed {*}[pin_place $loads] $net]
         foreach pin $loads { $pin connect $output }
@@ -234,7 +256,9 @@ proc tree_taps {} {
             set time  [arrival $driver]
             set place [pin_place [list $driver]]
         }
-        if {[llength $loads] < $::cts_cluster_size} {
+        # The root nets span the die, and a tap there would lengthen them.
+        if {[llength $loads] < $::cts_cluster_size && $driver ne ""
+            && [$driver getInst] ne $::pin_buffer} {
             lappend taps [list $net $time {*}$place]
             dict set ::tap_loads [$net getName] [llength $loads]
         }

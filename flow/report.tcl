@@ -37,24 +37,36 @@ if {[info exists ::env(REPORT_MODE)]} {
     read_lef $sram_lef
     read_libraries $corner
     read_db $build/$stage.odb
-    # After the tree the SDC measures the port budgets from the built clocks.
-    set ::clock_tree_built [expr {$stage ne "3_place"}]
-    read_constraints $root/$sdc
     source $platform/setRC.tcl
+
+    # Parasitics come before the SDC, whose port budgets count from the mean
+    # clock arrival that they give. The nominal extraction is shared by the
+    # sessions and scaled for each corner.
     switch -glob $stage {
         5_1_* {
             estimate_parasitics -global_routing
             set parasitics "global route estimate, [file tail $platform]/setRC.tcl"
         }
-        5_route - 6_* {
-            extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-            set parasitics "extracted, [file tail $platform]/IHP_rcx_patterns.rules"
+        5_route - 5_3_* - 6_* {
+            set spef $reports/extracted.spef
+            if {![file exists $spef]} {
+                extract_parasitics -ext_model_file $rcx_rules
+                write_spef $spef.new
+                file rename -force $spef.new $spef
+            }
+            read_extracted $spef [list $corner] 0
+            set parasitics [format "extracted, %s, capacitance x %.2f" [file tail $rcx_rules] \
+                [dict get $corner_cap_scale $corner]]
         }
         default {
             estimate_parasitics -placement
             set parasitics "placement estimate, [file tail $platform]/setRC.tcl"
         }
     }
+
+    # After the tree the SDC measures the port budgets from the built clocks.
+    set ::clock_tree_built [expr {$stage ne "3_place"}]
+    read_constraints $root/$sdc
 
     foreach check $checks {
         if {[dropped_reason $mode $corner $check] ne ""} continue

@@ -140,6 +140,11 @@ set place_wns_floor -0.375
 # ---- clock trees --------------------------------------------------------------
 # Repair sees both timing corners at once.
 set repair_corners      {slow fast}
+# The clock gates form the builder's macro tree. Its default clusters of 4
+# gates span the die and called for 0.8 ns of delay buffers at the register
+# tree's root; clusters of 8 within 300 um need a third of them.
+set cts_options         {-macro_clustering_size 8 -macro_clustering_max_diameter 300}
+set clock_pin_buffer    sg13g2_buf_16
 set cts_cluster_size    8
 set cts_cluster_diameter 150
 set cts_buffer_distance 300
@@ -155,6 +160,7 @@ set echo_cell           sg13g2_dlygate4sd1_1
 
 # core_clk leaf nets this far before the latest register get one more buffer
 set skew_trim           0.45
+set skew_rounds         2
 set skew_buffer         sg13g2_buf_4
 
 # hclk balance, early SRAM clocks and the test clock taps
@@ -187,6 +193,36 @@ set antenna_margin      30
 set antenna_rounds      3
 set route_iterations    64
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---- parasitics ---------------------------------------------------------------
+# The kit's extraction rules hold one nominal corner. Sign-off takes their
+# capacitance 12% up at the slow corner and 12% down at the fast one, and so
+# does every extracted timing of the flow.
+set rcx_rules           $platform/IHP_rcx_patterns.rules
+#                       corner  capacitance scale
+set corner_cap_scale {
+                        slow    1.12
+                        typ     1.00
+                        fast    0.88
+}
+
+# ---- repair after routing --------------------------------------------------------
+set eco_rounds          2
+set eco_setup_margin    0.05
+set eco_hold_margin     0.07
+set eco_buffer_percent  5
+# percent of the slew and load limits held back on the nets that repair sees
+set eco_design_margin   10
+set eco_detour_buffer   sg13g2_buf_8
+# clock pins slower than this at the slow corner get a stronger leaf buffer,
+# for the 150 ps limit at the typical corner
+set eco_clock_slew      0.15
+
+# ---- tie cells ----------------------------------------------------------------
+# A tie cell serves up to 8 loads of one bin of this size, in place of one
+# tie cell a load.
+set tie_loads           8
+set tie_bin             50.0
 
 # ---- shared steps ------------------------------------------------------------
 proc read_libraries {corner} {
@@ -231,6 +267,76 @@ proc check_supply_pins {} {
     if {$loose} {
         error "$loose supply pins are on no net"
     }
+}
+
+# Nominal extraction is written once, and each corner reads a copy whose
+# capacitance unit carries its scale. Without named corners the session's
+# only corner is given.
+proc read_extracted {spef corners {named 1}} {
+    foreach corner $corners {
+        set scale [dict get $::corner_cap_scale $corner]
+        set copy  [file rootname $spef].$corner.spef
+        exec sed -e "0,/^\\*C_UNIT/s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $copy
+        if {$named} {
+            read_spef -corner $corner $copy
+        } else {
+            read_spef $copy
+        }
+        file delete $copy
+    }
+}
+
+# Loads of one tie master are binned by place, and each group of up to
+# tie_loads loads keeps the tie cell of its first load. The other tie cells
+# and their nets are removed. Returns the names of the nets whose wires no
+# longer fit.
+proc share_ties {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDefUnits]
+    set bin    [expr {int($::tie_bin * $dbu)}]
+    set stale  {}
+    set before 0
+    set after  0
+    foreach {master pin} [concat $::tie_high $::tie_low] {
+        set bins [dict create]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            incr before
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] ok x y
+                if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+                dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y $iterm $inst]
+            }
+        }
+        foreach key [dict keys $bins] {
+            set loads [lsort -integer -index 1 [lsort -integer -index 0 [dict get $bins $key]]]
+            for {set first 0} {$first < [llength $loads]} {incr first $::tie_loads} {
+                set group [lrange $loads $first [expr {$first + $::tie_loads - 1}]]
+                set keeper [lindex $group 0 3]
+                set shared [[$keeper findITerm $pin] getNet]
+                incr after
+                foreach load $group {
+                    lassign $load x y iterm tie
+                    if {$tie eq $keeper} continue
+                    set old [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $shared
+                    if {[llength [lmap other [$old getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]] == 0} {
+                        odb::dbInst_destroy $tie
+                        odb::dbNet_destroy $old
+                    } else {
+                        lappend stale [$old getName]
+                    }
+                }
+                lappend stale [$shared getName]
+            }
+        }
+    }
+    puts "tie cells $before before sharing, $after after"
+    return [lmap name [lsort -unique $stale] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
 }
 
 proc stage_done {stage} {

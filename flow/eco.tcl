@@ -1,0 +1,315 @@
+# ============================================================================
+# eco.tcl : repair on extracted parasitics and incremental route
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+
+# ============================================================================
+# Helper session: nominal extraction
+# ============================================================================
+
+# Extraction drops the router's patches, so it runs in a session of its own
+# that writes no database.
+if {$step eq "extract"} {
+    read_db $::env(ECO_DB)
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $::env(ECO_SPEF)
+    exit
+}
+
+# ============================================================================
+# Routed database and its parasitics
+# ============================================================================
+
+set stage 5_3_eco
+
+# Each round's routed database is extracted in a helper session and its
+# corners read here.
+proc load_parasitics {database spef} {
+    set ::env(ECO_STEP) extract
+    set ::env(ECO_DB)   $database
+    set ::env(ECO_SPEF) $spef
+    exec openroad -no_splash -exit [info script] > [file rootname $spef].log 2>@1
+    unset ::env(ECO_STEP)
+    read_extracted $spef $::repair_corners
+    puts "parasitics of [file tail $database] read after [expr {([clock milliseconds] - $::stage_start) / 1000}] s"
+}
+
+proc slack_line {label} {
+    puts [format "%-28s setup %.3f ns, hold %.3f ns, setup tns %.3f ns" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+read_db $build/5_route.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
+set_dont_use [concat $dont_use $wrapper_cells]
+set block [ord::get_db_block]
+
+load_parasitics $build/5_route.odb $build/$stage.0.spef
+file delete $build/$stage.0.spef
+# Nets that repair changes are estimated from placement, the rest keep their
+# extracted parasitics.
+est::set_parasitics_src placement
+
+# The SDC is read after the parasitics, so that the port budgets count from
+# the extracted mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $root/constraints/lsi_func.sdc
+slack_line "routed, extracted"
+
+# With both corners loaded, tx_clkN's latency mixes them, and its bits read
+# 0.7 ns off in either direction. The transmit window is set at the tree and
+# judged one corner at a time, so its paths are left out of this session.
+set_false_path -to [get_ports tx_data*]
+slack_line "transmit paths left out"
+
+remove_fillers
+
+proc pins_of {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+# Repair sees placement estimates on the nets that it changes, and those read
+# lighter than their routed wires, so a second round repairs against the
+# wires of the first.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+
+    # ---- state before the edits ----------------------------------------------
+    # Each cell's master and place, to tell new, resized and moved cells apart.
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set net_pins [$net getName] [pins_of $net]
+    }
+    global_route -start_incremental
+
+    # ========================================================================
+    # Tie cells and clock pin slew, first round
+    # ========================================================================
+
+    set stale {}
+    if {$round == 1} {
+        set stale [share_ties]
+
+        # Repair passes over clock nets, so a leaf buffer whose registers see
+        # a slow edge is swapped for the next stronger one by hand. Macro
+        # clock pins are left to their taps.
+        set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        set upsized {}
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            if {[get_property $pin slew_max] < $eco_clock_slew} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} continue
+            foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[$driver getName] in $upsized} continue
+                set size [lsearch -exact $buffer_sizes [[$driver getMaster] getName]]
+                if {$size < 0} {
+                    puts [format "%s slew %.3f ns, its driver %s is left as it is" [get_full_name $pin] \
+                        [get_property $pin slew_max] [[$driver getMaster] getName]]
+                    continue
+                }
+                # A strongest buffer shares its loads with a twin on its input.
+                # Where that input net is full already, the far half of the
+                # loads gets a buffer of its own behind the driver.
+                set feed [[$driver findITerm A] getNet]
+                set fed  [llength [lmap load [$feed getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+                if {$size == [llength $buffer_sizes] - 1 && $fed >= $cts_cluster_size} {
+                    set loads  [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+                    set sorted [lsort -real -index 1 [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
+                    set moved  [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
+                    lassign [lrange [[lindex $moved 0] getAvgXY] 1 2] x y
+                    insert_buffer -buffer_cell [[$driver getMaster] getName] \
+                        -load_pins [lmap load $moved {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}] \
+                        -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+                        -buffer_name [$driver getName]_far -net_name [$driver getName]_far_net
+                    puts [format "%s slew %.3f ns, %d loads of %s move behind a buffer" [get_full_name $pin] \
+                        [get_property $pin slew_max] [llength $moved] [$driver getName]]
+                    lappend upsized [$driver getName]
+                    continue
+                }
+                if {$size == [llength $buffer_sizes] - 1} {
+                    set loads  [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+                    set sorted [lsort -real -index 1 [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
+                    set moved  [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
+                    set twin   [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
+                    set output [odb::dbNet_create $block [$driver getName]_twin_net]
+                    $output setSigType CLOCK
+                    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+                    [$twin findITerm X] connect $output
+                    foreach load $moved {
+                        $load disconnect
+                        $load connect $output
+                    }
+                    lassign [lrange [[lindex $moved 0] getAvgXY] 1 2] x y
+                    $twin setLocation $x $y
+                    $twin setPlacementStatus PLACED
+                    puts [format "%s slew %.3f ns, %d loads of %s move to a twin" [get_full_name $pin] \
+                        [get_property $pin slew_max] [llength $moved] [$driver getName]]
+                    lappend upsized [$driver getName]
+                    continue
+                }
+                puts [format "%s slew %.3f ns, %s becomes %s" [get_full_name $pin] [get_property $pin slew_max] \
+                    [$driver getName] [lindex $buffer_sizes [expr {$size + 1}]]]
+                replace_cell [$driver getName] [lindex $buffer_sizes [expr {$size + 1}]]
+                lappend upsized [$driver getName]
+            }
+        }
+        puts "[llength $upsized] clock buffers made stronger"
+    }
+
+    # The transmit window was set by hand at the tree and is left alone.
+    transmit_untouched 1
+
+    # ========================================================================
+    # Routed detours
+    # ========================================================================
+
+    # repair_design judges a net that it changes by its placement estimate,
+    # which misses the detours of the routed wire (172 fF estimated where
+    # 501 fF were extracted), so it leaves such nets as they are. A driver over
+    # its slew or load limit on the extracted wires gets a strong buffer beside
+    # it that takes the whole net.
+    tee -quiet -variable limit_log {report_check_types -max_capacitance -max_slew -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $limit_log] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net   [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal] && $candidate ni $drivers} { lappend drivers $candidate }
+        }
+    }
+    set dbu [$block getDefUnits]
+    set inserted {}
+    foreach driver $drivers {
+        lassign [lrange [$driver getAvgXY] 1 2] x y
+        set net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+        insert_buffer -net [get_full_name $net] -buffer_cell $eco_detour_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name detour${round}_[llength $inserted] -net_name detour${round}_[llength $inserted]_net
+        lappend inserted $net
+    }
+    puts "round $round: [llength $drivers] drivers over their limits on routed wires get a buffer"
+
+    # ========================================================================
+    # Repair
+    # ========================================================================
+
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    slack_line "round $round, repair_design"
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_passes
+    slack_line "round $round, setup repair"
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+    slack_line "round $round, hold repair"
+    transmit_untouched 0
+
+    # ========================================================================
+    # Legal places for new and resized cells
+    # ========================================================================
+
+    # Every other cell is locked while the legalizer runs, then freed again.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    # ========================================================================
+    # Incremental route
+    # ========================================================================
+
+    # Wires go from every net whose pins changed or whose cells moved or
+    # changed.
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            dict set moved $name 1
+        }
+    }
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pins_of $net]
+                           || $name in $stale}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
+            }
+        }
+        if {$changed} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    puts "round $round: [dict size $moved] cells new, moved or resized; wires of $touched nets removed"
+    global_route -end_incremental -congestion_report_file $build/$stage.congestion.rpt
+
+    global_connect
+    check_supply_pins
+    set_thread_count $route_threads
+    detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+    # Rerouted nets can break the antenna rule again.
+    for {set pass 0} {$pass < $antenna_rounds} {incr pass} {
+        tee -variable antenna_log {check_antennas -report_file $build/$stage.antenna.rpt}
+        if {![regexp {Found (\d+) net violations} $antenna_log -> violations] || $violations == 0} break
+        repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+        detailed_placement
+        global_connect
+        detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    }
+    set_thread_count $threads
+
+    # ---- timing on the new wires ---------------------------------------------
+    write_db $build/$stage.$round.odb
+    load_parasitics $build/$stage.$round.odb $build/$stage.$round.spef
+    file delete $build/$stage.$round.odb $build/$stage.$round.spef
+    slack_line "round $round, routed"
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup >= 0 && $hold >= 0} break
+}
+
+# ============================================================================
+# Fill and the database
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+check_placement -verbose
+
+stage_done $stage
+
+# Nominal parasitics for the views and the skew report, written after the
+# database because extraction drops the router's patches.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/$stage.spef
