@@ -113,6 +113,15 @@ module pair_dline
   // Read side
   // ==========================================================================
 
+  // The lag crosses the die from the control port, so it is copied here
+  // first. LAG changes only while the pair is disabled, and an enable lands
+  // at least one hclk cycle after a LAG write, so the copy is never late.
+  logic [7:0] lag_q;
+
+  always_ff @(posedge clk) begin
+    lag_q <= lag;
+  end
+
   // fill counts the cycles since the trace started, saturating. The record
   // due for reading was written in this trace once fill + 9 reaches L.
   logic [7:0] fill;
@@ -129,12 +138,12 @@ module pair_dline
       end else if (fill != 8'hFF) begin
         fill <= fill + 8'h01;
       end
-      rd_en_q <= trace_en & ({1'b0, fill} + FILL_OFFSET >= {1'b0, lag});
+      rd_en_q <= trace_en & ({1'b0, fill} + FILL_OFFSET >= {1'b0, lag_q});
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_addr_q <= address_count - lag + READ_OFFSET;
+    rd_addr_q <= address_count - lag_q + READ_OFFSET;
   end
 
   // macros, codeword bits 32k+31:32k in macro k
@@ -198,7 +207,7 @@ module pair_dline
   logic             record_bad;
   logic [REC_W-1:0] replayed;
 
-  assign expected_tag = address_count - lag + TAG_OFFSET;
+  assign expected_tag = address_count - lag_q + TAG_OFFSET;
   assign tag_ok       = data_fixed[87:80] == expected_tag;
   assign record_bad   = uncorrectable | ~tag_ok;
   assign replayed     = record_bad ? data_raw[REC_W - 1:0] : data_fixed[REC_W - 1:0];
