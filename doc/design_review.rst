@@ -229,7 +229,10 @@ design when it was checked, the fix and what covers it.
        loads a target port changes only on core_clk edges. A grant made in the
        cycle of the fall completes, none follows. The control port's enables,
        shadow tables and commits take a synchronous copy of hrst_n likewise.
-       The rule for a main core's HWDATA is in the integration notes.
+       The rule for a main core's HWDATA is in the integration notes. The
+       copy samples the synchronizer's first stage, which the sign-off's
+       reset-crossing rule forbids (R05), so it must move to stage 2 or a
+       synchronizer of its own; that item is open.
      - ``make tgt-cone`` (no register within one cycle of a target port has an
        asynchronous reset; fails on the earlier RTL with nine such registers),
        test=reset_core (twenty core resets falling mid-cycle or 0.3 ns before

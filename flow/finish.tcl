@@ -28,6 +28,41 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $build/6_final.$net.rpt
 }
 
+# A net that the repair rounds built can be left without a route guide by the
+# incremental global router. Each such net gets a guide over its pins on
+# Metal1 to Metal3 and is routed here.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted $net }
+}
+if {[llength $unrouted]} {
+    puts "[llength $unrouted] nets without wires are routed again"
+    set tech [[ord::get_db] getTech]
+    set guide_pad [expr {3 * [$block getDefUnits]}]
+    foreach net $unrouted {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set box [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] - $guide_pad}] \
+                               [expr {[tcl::mathfunc::min {*}$ys] - $guide_pad}] \
+                               [expr {[tcl::mathfunc::max {*}$xs] + $guide_pad}] \
+                               [expr {[tcl::mathfunc::max {*}$ys] + $guide_pad}]]
+        foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal2} {
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
+        }
+    }
+    set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
+    set_thread_count $route_threads
+    detailed_route -droute_end_iter $route_iterations -verbose 1
+    set_thread_count $threads
+}
+
 set open_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue

@@ -20,6 +20,8 @@ R02c  (working)   place   -0.479     --        --        --        --       --  
 R02   dcdba58     place   -0.455     -42.47    -0.666    0         --       48.0% util   EB_DEPTH 6; see r02_place.rst
 R03   (working)   final   -3.157     --        -0.453    0         0        53.5% util   first whole sign-off; r03
 R04   351735a     final   -1.032     -35.18    -0.194    0         0        53.3% util   rebuilt from synthesis; r04
+R05a  e7f9be5     final   -0.449     -17.10    +0.056    0         --       --           repair stage, two rounds; r05
+R05   433364a     final   -0.548     -1.51     +0.058    0         0        R05 skew     lag register, fix in finish.tcl; r05
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state during the trial

@@ -16,16 +16,22 @@ Divergences and link faults leave on `flag_div` and `flag_err`.
 ![Layout of lsi](doc/layout.png)
 
 **Status: not signed off.** The whole design is built from a clean checkout
-to GDS by `make signoff`. In its last run (R04, commit 351735a) the sign-off
-gave SIGNOFF FAIL with 26 checks passed, DRC and LVS among them, and slack,
-clocks and electrical failing; these stand in `signoff/pending` with the
-misses of the project's own skew report.
+to GDS by `make signoff`. In its last run (R05, commit 433364a with the
+finishing fix of the commit after it) the sign-off gave SIGNOFF FAIL with 25
+checks passed, DRC and LVS among them; crossings and slack failed, and clocks
+and electrical stand open in `signoff/pending`, with the misses of the
+project's own skew report.
 
-**RTL freeze.** The RTL is frozen at this release. The figures for the
-outline come from R04: 34,475 logic cells (40,135 synthesized cells with ABC's
-buffers), 10,652 flip-flops, 1,161,555 um2 of placed cell area and 866,400 um2
-of macro area, in a core of 2,179.2 by 1,746.36 um. A later RTL change needs a
-reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at R04 and changed since for three
+reasons, each from a review or a report: the second review's cases SR-1 and
+SR-4 (the target ports now load only from registers that change on clock
+edges, and a shadow slot table with a commit pending refuses writes; see
+`doc/design_review.rst`, section 3) and a lag register beside each delay line,
+which removes the longest wire of run R05a. The figures for the outline come
+from R05: 34,741 logic cells (40,372 synthesized cells with ABC's buffers),
+10,678 flip-flops, 866,400 um2 of macro area, in a core of 2,179.2 by
+1,746.36 um. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
@@ -34,24 +40,24 @@ figure, with the run and commit that produced it (run records in `runs/`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 400 M compares/s | 400.0 | R04 bench test=workload, 351735a |
-| Divergence flag latency | at most 8 core cycles | 6 | R04 bench test=divergence, 351735a |
-| Cells (estimate 32,000) | ceiling 64,000 | 34,475 logic cells | R04, 351735a |
-| Setup, func, slow / fast, extracted | 0 ns | -1.032 / +0.153 ns | R04, 351735a |
-| Hold, func, slow / fast | 0 ns | -0.194 / -0.171 ns | R04, 351735a |
-| Setup and hold, shift | 0 ns | setup +11.6 ns; hold -0.194 ns | R04, 351735a |
-| core_clk insertion and skew (own report, slow) | 2.7 ns, 0.6 ns | 3.194 ns, 0.764 ns | R04 make skew-report, 351735a |
-| rx_clk insertion, lane and link spread (slow) | 1.2, 0.2, 0.5 ns | 0.96, 0.036, 0.038 ns | R04 make skew-report, 351735a |
-| Transmit window of every tx bit, both corners | +/-0.4 ns | all 108 bits inside | R04 make skew-report, 351735a |
-| Utilization | 52% | 53.3% | R04, 351735a |
-| Static IR drop per rail | 3% | 0.34% | R04, 351735a |
-| Antenna, DRC (main rules), LVS | clean | 0, 0, pass | R04, 351735a |
-| Slew, capacitance | Liberty limits | 48 and 37 pins over at slow | R04, 351735a |
-| Line and branch coverage | 90% | 100% and 99.2% | R04, 351735a |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | R04, 351735a |
-| Scan shift through 8 chains | no mismatch | pass, 10,652 flip-flops | R04 make scan-sim, 351735a |
-| Four-state reset simulation | no unknown control output | pass, RTL and netlist | R04 make xcheck, 351735a |
-| Power on the workload | (recorded) | 160.9 mW | R04, 351735a |
+| Throughput | at least 400 M compares/s | 400.0 | R05 bench test=workload, 433364a |
+| Divergence flag latency | at most 8 core cycles | 6 | R05 bench test=divergence, 433364a |
+| Cells (estimate 32,000) | ceiling 64,000 | 34,741 logic cells | R05, 433364a |
+| Setup, func, slow / fast, extracted | 0 ns | -0.548 / +0.155 ns | R05, 433364a |
+| Hold, func, slow / fast | 0 ns | +0.149 / +0.058 ns | R05 flow report, 433364a |
+| Hold, shift, slow / typ / fast | 0 ns | -0.213 / -0.145 / -0.120 ns | R05, 433364a |
+| Output hold, shift (tx_data) | 0 ns | -0.105 ns slow, -0.194 ns fast | R05, 433364a |
+| core_clk insertion and skew (own report, slow, routed) | 2.7 ns, 0.6 ns | 3.332 ns, 1.003 ns (2.713 ns after the tree) | R05 make skew-report, 433364a |
+| Utilization | 52% | 52.23% | R05 make skew-report, 433364a |
+| Static IR drop per rail, power | 3%, (recorded) | pass, 162.7 mW | R05, 433364a |
+| Antenna, DRC (main rules), LVS | clean | pass, pass, pass | R05, 433364a |
+| Slew, capacitance | Liberty limits | 0 slew, 1 capacitance pin over (602.9 fF) | R05, 433364a |
+| Clock slew, typical | 150 ps | 182.1 ps on one pin | R05, 433364a |
+| Line and branch coverage | 90% | 100% and 99.2% | R05, 433364a |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | R05, 433364a |
+| Reset crossings | synchronizer rules | core_rst_n and hrst_n fail (stage 1 feeds the synchronous copy) | R05, 433364a |
+| Target ports loaded only from edge-timed registers | no asynchronous reset in the cone | pass | make tgt-cone, 433364a |
+| Four-state reset simulation | no unknown control output | pass, RTL and netlist | R05 make xcheck, 433364a |
 
 The skew figures rest on the kit's SRAM Liberty views at all three corners;
 the fast SRAM view is at -55 C against the cells' -40 C.
@@ -67,11 +73,15 @@ equivalence, crossings, structure, placement, grid, routing, antennas, power,
 IR drop, DRC and LVS in the sign-off; the project's own reset, scan shift and
 skew checks.
 
-Open, each in `signoff/pending`: setup at the slow corner on the target read
-data, hold in both modes (no hold repair after routing yet), slew and
-capacitance on nets routed after repair, clock slew on four registers,
-core_clk insertion and skew, the latest SRAM clock lead and utilization. The
-next run is a scripted ECO on the routed database (runs/r04).
+Open, each in `signoff/pending`: setup at the slow corner on two classes of
+paths that cross the die in one cycle (target read data into `mc_port`, and
+pair 2's enable into its compare-queue clock gates); hold in shift mode and
+the shift-mode output hold of tx_data, which the repair stage does not judge;
+the reset-crossing rule broken by the synchronous reset copy in `rst_sync`,
+which samples stage 1 beside stage 2 (it must sample stage 2 or a synchronizer
+of its own); one clock pin at 182 ps of slew and one net at 602.9 fF;
+core_clk insertion and skew and the SRAM clock lead on the routed database;
+utilization 52.23%. Run records are in `runs/` (R05 for the latest).
 
 The DRC ran the kit's main rules; the extra rules are left out as a release
 run leaves them out above 10,000 cells (`signoff/lsi.toml`).
@@ -91,9 +101,18 @@ Known weaknesses:
   difference between core_clk and rx_clkN; the skew report gives it per link.
 - The turnaround limits of 8 and 9 depend on the phase and are not tested.
 - The control port's LAG value check drives `ctl_hresp` from `ctl_hwdata`
-  within the cycle; it meets its budget in R04 but leaves little margin.
-- The flow's own timing report takes port budgets against the ideal clock
-  and read +0.089 ns where the sign-off read -1.032 ns (runs/r04).
+  within the cycle and leaves little margin.
+- The transmit start-up can settle one period late when rx_clkN's edge lies
+  inside the sampling register's aperture; no one-time measurement removes
+  that window (review finding SR-2, still open).
+- A transfer granted in the cycle in which core_rst_n falls completes with
+  the HWDATA that the main core drives at the next edge, so a core that resets
+  HWDATA at once needs the reset order of the integration notes.
+- The repair stage leaves the tx_data paths out of its two-corner session and
+  repairs the functional mode only; its routed result still lost 0.43 to
+  0.60 ns against its estimate in each round.
+- The bench's checker-reset case cannot catch an elastic buffer that writes
+  before seeing the core side, because both sides of a link release together.
 - The scan shift simulation checks shifting only, without delays.
 
 ## Tools
@@ -116,7 +135,7 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutants checks, the
-Gray pointer check, the flow through placement, the early sign-off of the
+Gray pointer check, the target-port cone check, the flow through placement, the early sign-off of the
 placed database and the floorplan check, and ends with a count of passed and
 failed steps. Other targets:
 
@@ -127,10 +146,11 @@ failed steps. Other targets:
 | `make model` | Murphi models of the link protocol (outside CI) |
 | `make gray-check` | Exhaustive check of the elastic-buffer pointer code |
 | `make xcheck` | Four-state reset simulation, RTL and synthesized netlist |
+| `make tgt-cone` | No register within one cycle of a target port has an asynchronous reset |
 | `make scan-sim` | Scan shift through all eight chains |
 | `make skew-report` | Clock insertion, skew, lane spread and transmit window |
 | `make early` | Early sign-off of the placed database |
-| `make final`, `gds`, `views`, `picture` | Routed database, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) and the layout picture |
+| `make eco`, `final`, `gds`, `views`, `picture` | Routed database, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) and the layout picture |
 | `make signoff` | Rebuild to GDS, the whole sign-off, then xcheck, scan-sim and skew-report |
 
 ## Repository
