@@ -11,7 +11,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 
 # ============================================================================
-# Helper session: nominal extraction
+# Extraction session: nominal parasitics
 # ============================================================================
 
 # Extraction drops the router's patches, so it runs in a session of its own
@@ -29,7 +29,7 @@ if {$step eq "extract"} {
 
 set stage 5_3_eco
 
-# Each round's routed database is extracted in a helper session and its
+# Each round's routed database is extracted in a session of its own and its
 # corners read here.
 proc load_parasitics {database spef} {
     set ::env(ECO_STEP) extract
