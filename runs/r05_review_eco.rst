@@ -112,5 +112,6 @@ Power, workload               160.9 mW         162.7 mW
 DRC, LVS, antenna             pass             pass
 ============================= ================ ================
 
-Not run on R05: ``make scan-sim`` was started after the sign-off and its
-result is not recorded here.
+``make scan-sim`` on the same database flushed all eight chains with no
+mismatch (10,678 flip-flops, 10,962 bits compared). ``make views`` was not
+rerun on R05 before this record was written.

@@ -57,6 +57,7 @@ figure, with the run and commit that produced it (run records in `runs/`).
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | R05, 433364a |
 | Reset crossings | synchronizer rules | core_rst_n and hrst_n fail (stage 1 feeds the synchronous copy) | R05, 433364a |
 | Target ports loaded only from edge-timed registers | no asynchronous reset in the cone | pass | make tgt-cone, 433364a |
+| Scan shift through 8 chains | no mismatch | pass, 10,678 flip-flops | R05 make scan-sim, 433364a |
 | Four-state reset simulation | no unknown control output | pass, RTL and netlist | R05 make xcheck, 433364a |
 
 The skew figures rest on the kit's SRAM Liberty views at all three corners;
