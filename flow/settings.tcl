@@ -76,16 +76,15 @@ set wrapper_cells   {sg13g2_slgcp_1 sg13g2_mux2_2}
 
 # ---- floorplan ---------------------------------------------------------------
 # The outline is the largest at 1.25 to 1 inside the die-area limit of
-# 3.92 mm2, which holds R05's routed 1,121,360 um2 of cells and 866,400 um2 of
-# macros at 52%. The core of 2,187.84 by 1,750.14 um (4,558 sites, 463 rows)
-# gives a die of 3.914 mm2 and leaves 1,124,700 um2 for cells at 52%, which
-# the seventh elastic-buffer entry (about 16,000 um2) fits only with the
-# smaller leaf buffers of the clock tree.
+# 3.92 mm2. The core of 2,190.72 by 1,750.14 um (4,564 sites, 463 rows) gives
+# a die of 2,210.88 by 1,772.82 um (3.9195 mm2) and leaves 1,127,300 um2 for
+# cells beside 866,400 um2 of macros at 52%. R07's core, 6 sites narrower,
+# held its routed 1,124,993 um2 at 52.008%, over the limit by 306 um2.
 set utilization     0.52
 set aspect          1.25
 set site_width      0.48
 set row_height      3.78
-set core_width      2187.84
+set core_width      2190.72
 set core_height     1750.14
 # The rows start on a multiple of their height, as the floorplan snaps them.
 set core_x0         10.08
