@@ -3,7 +3,11 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "rounds"}]
+# The repair stage works on the routed database; the fix stage makes the last,
+# measured edits on the repaired one (fix.tcl).
+set kind [expr {[info exists ::env(ECO_KIND)] ? $::env(ECO_KIND) : "repair"}]
+if {$kind ni {repair fix}} { error "unknown ECO_KIND $kind" }
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -27,7 +31,9 @@ if {$step eq "extract"} {
 # Routed database and its parasitics
 # ============================================================================
 
-set stage 5_3_eco
+set stage [expr {$kind eq "fix" ? "5_4_fix" : "5_3_eco"}]
+set input [expr {$kind eq "fix" ? "$build/5_3_eco.odb" : "$build/5_route.odb"}]
+if {$kind eq "fix"} { source [file join [file dirname [info script]] fix.tcl] }
 
 # Each round's routed database is extracted in a session of its own and its
 # corners read here.
@@ -52,7 +58,7 @@ foreach corner $repair_corners {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
 # The shift session takes the database of the functional rounds.
-set database [expr {$step eq "shift" ? "$build/$stage.func.odb" : "$build/5_route.odb"}]
+set database [expr {$step eq "shift" ? "$build/$stage.func.odb" : $input}]
 read_db $database
 set_corner_rc $repair_corners
 set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
@@ -138,9 +144,17 @@ proc reroute_changes {stale} {
             dict set moved $name 1
         }
     }
+    # A net whose pins changed may have lost its wire already (odb drops it
+    # when a pin is disconnected); such nets are routed as new ones and
+    # counted apart.
     set touched 0
+    set unwired 0
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net isSpecial]} continue
+        if {[$net getWire] eq "NULL"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unwired }
+            continue
+        }
         set name [$net getName]
         set changed [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pins_of $net]
                            || $name in $stale}]
@@ -154,7 +168,7 @@ proc reroute_changes {stale} {
             incr touched
         }
     }
-    puts "[dict size $moved] cells new, moved or resized; wires of $touched nets removed"
+    puts "[dict size $moved] cells new, moved or resized; wires of $touched nets removed, $unwired nets without a wire"
     global_route -end_incremental -congestion_report_file $build/$stage.congestion.rpt
 
     global_connect
@@ -172,6 +186,40 @@ proc reroute_changes {stale} {
         detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
     }
     set_thread_count $threads
+}
+
+# ============================================================================
+# Routed detours
+# ============================================================================
+
+proc buffer_over_limits {round} {
+    # repair_design judges a net that it changes by its placement estimate,
+    # which misses the detours of the routed wire (172 fF estimated where
+    # 501 fF were extracted), so it leaves such nets as they are. A driver over
+    # its slew or load limit on the extracted wires gets a strong buffer beside
+    # it that takes the whole net.
+    tee -quiet -variable limit_log {report_check_types -max_capacitance -max_slew -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $limit_log] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net   [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal] && $candidate ni $drivers} { lappend drivers $candidate }
+        }
+    }
+    set dbu [$::block getDefUnits]
+    set inserted {}
+    foreach driver $drivers {
+        lassign [lrange [$driver getAvgXY] 1 2] x y
+        set net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+        insert_buffer -net [get_full_name $net] -buffer_cell $::eco_detour_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name detour${round}_[llength $inserted] -net_name detour${round}_[llength $inserted]_net
+        lappend inserted $net
+    }
+    puts "round $round: [llength $drivers] drivers over their limits on routed wires get a buffer"
+    return [llength $drivers]
 }
 
 # ============================================================================
@@ -201,129 +249,105 @@ if {$step eq "shift"} {
     # A second round repairs against the wires of the first, and its setup
     # margin adds whatever the first round lost between estimate and route.
     set setup_margin $eco_setup_margin
-    for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set rounds [expr {$kind eq "fix" ? $fix_rounds : $eco_rounds}]
+    for {set round 1} {$round <= $rounds} {incr round} {
 
         snapshot
         global_route -start_incremental
-
-        # ========================================================================
-        # Tie cells and clock pin slew, first round
-        # ========================================================================
-
         set stale {}
-        if {$round == 1} {
-            set stale [share_ties]
+        if {$kind eq "repair"} {
 
-            # Repair passes over clock nets, so a leaf buffer whose registers see
-            # a slow edge is swapped for the next stronger one by hand. Macro
-            # clock pins are left to their taps.
-            set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-            set upsized {}
-            foreach pin [all_registers -edge_triggered -clock_pins] {
-                if {[get_property $pin slew_max] < $eco_clock_slew} continue
-                set inst [sta::sta_to_db_inst [$pin instance]]
-                if {[[$inst getMaster] isBlock]} continue
-                foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-                    if {![$iterm isOutputSignal]} continue
-                    set driver [$iterm getInst]
-                    if {[$driver getName] in $upsized} continue
-                    set size [lsearch -exact $buffer_sizes [[$driver getMaster] getName]]
-                    if {$size < 0} {
-                        puts [format "%s slew %.3f ns, its driver %s is left as it is" [get_full_name $pin] \
-                            [get_property $pin slew_max] [[$driver getMaster] getName]]
-                        continue
-                    }
-                    # A strongest buffer shares its loads with a twin on its input.
-                    # Where that input net is full already, the far half of the
-                    # loads gets a buffer of its own behind the driver.
-                    set feed [[$driver findITerm A] getNet]
-                    set fed  [llength [lmap load [$feed getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
-                    if {$size == [llength $buffer_sizes] - 1 && $fed >= $cts_cluster_size} {
-                        set loads  [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-                        set sorted [lsort -real -index 1 [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
-                        set moved  [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
-                        lassign [lrange [[lindex $moved 0] getAvgXY] 1 2] x y
-                        insert_buffer -buffer_cell [[$driver getMaster] getName] \
-                            -load_pins [lmap load $moved {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}] \
-                            -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
-                            -buffer_name [$driver getName]_far -net_name [$driver getName]_far_net
-                        puts [format "%s slew %.3f ns, %d loads of %s move behind a buffer" [get_full_name $pin] \
-                            [get_property $pin slew_max] [llength $moved] [$driver getName]]
-                        lappend upsized [$driver getName]
-                        continue
-                    }
-                    if {$size == [llength $buffer_sizes] - 1} {
-                        set loads  [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-                        set sorted [lsort -real -index 1 [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
-                        set moved  [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
-                        set twin   [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
-                        set output [odb::dbNet_create $block [$driver getName]_twin_net]
-                        $output setSigType CLOCK
-                        [$twin findITerm A] connect [[$driver findITerm A] getNet]
-                        [$twin findITerm X] connect $output
-                        foreach load $moved {
-                            $load disconnect
-                            $load connect $output
+            # ====================================================================
+            # Tie cells and clock pin slew, first round
+            # ====================================================================
+
+            if {$round == 1} {
+                set stale [share_ties]
+
+                # Repair passes over clock nets, so a leaf buffer whose registers see
+                # a slow edge is swapped for the next stronger one by hand. Macro
+                # clock pins are left to their taps.
+                set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+                set upsized {}
+                foreach pin [all_registers -edge_triggered -clock_pins] {
+                    if {[get_property $pin slew_max] < $eco_clock_slew} continue
+                    set inst [sta::sta_to_db_inst [$pin instance]]
+                    if {[[$inst getMaster] isBlock]} continue
+                    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                        if {![$iterm isOutputSignal]} continue
+                        set driver [$iterm getInst]
+                        if {[$driver getName] in $upsized} continue
+                        set size [lsearch -exact $buffer_sizes [[$driver getMaster] getName]]
+                        if {$size < 0} {
+                            puts [format "%s slew %.3f ns, its driver %s is left as it is" [get_full_name $pin] \
+                                [get_property $pin slew_max] [[$driver getMaster] getName]]
+                            continue
                         }
-                        lassign [lrange [[lindex $moved 0] getAvgXY] 1 2] x y
-                        $twin setLocation $x $y
-                        $twin setPlacementStatus PLACED
-                        puts [format "%s slew %.3f ns, %d loads of %s move to a twin" [get_full_name $pin] \
-                            [get_property $pin slew_max] [llength $moved] [$driver getName]]
+                        # A strongest buffer shares its loads with a twin on its input.
+                        # Where that input net is full already, the far half of the
+                        # loads gets a buffer of its own behind the driver.
+                        set feed [[$driver findITerm A] getNet]
+                        set fed  [llength [lmap load [$feed getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+                        if {$size == [llength $buffer_sizes] - 1 && $fed >= $cts_cluster_size} {
+                            set loads  [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+                            set sorted [lsort -real -index 1 [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
+                            set moved  [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
+                            lassign [lrange [[lindex $moved 0] getAvgXY] 1 2] x y
+                            insert_buffer -buffer_cell [[$driver getMaster] getName] \
+                                -load_pins [lmap load $moved {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}] \
+                                -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+                                -buffer_name [$driver getName]_far -net_name [$driver getName]_far_net
+                            puts [format "%s slew %.3f ns, %d loads of %s move behind a buffer" [get_full_name $pin] \
+                                [get_property $pin slew_max] [llength $moved] [$driver getName]]
+                            lappend upsized [$driver getName]
+                            continue
+                        }
+                        if {$size == [llength $buffer_sizes] - 1} {
+                            set loads  [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+                            set sorted [lsort -real -index 1 [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
+                            set moved  [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
+                            set twin   [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
+                            set output [odb::dbNet_create $block [$driver getName]_twin_net]
+                            $output setSigType CLOCK
+                            [$twin findITerm A] connect [[$driver findITerm A] getNet]
+                            [$twin findITerm X] connect $output
+                            foreach load $moved {
+                                $load disconnect
+                                $load connect $output
+                            }
+                            lassign [lrange [[lindex $moved 0] getAvgXY] 1 2] x y
+                            $twin setLocation $x $y
+                            $twin setPlacementStatus PLACED
+                            puts [format "%s slew %.3f ns, %d loads of %s move to a twin" [get_full_name $pin] \
+                                [get_property $pin slew_max] [llength $moved] [$driver getName]]
+                            lappend upsized [$driver getName]
+                            continue
+                        }
+                        puts [format "%s slew %.3f ns, %s becomes %s" [get_full_name $pin] [get_property $pin slew_max] \
+                            [$driver getName] [lindex $buffer_sizes [expr {$size + 1}]]]
+                        replace_cell [$driver getName] [lindex $buffer_sizes [expr {$size + 1}]]
                         lappend upsized [$driver getName]
-                        continue
                     }
-                    puts [format "%s slew %.3f ns, %s becomes %s" [get_full_name $pin] [get_property $pin slew_max] \
-                        [$driver getName] [lindex $buffer_sizes [expr {$size + 1}]]]
-                    replace_cell [$driver getName] [lindex $buffer_sizes [expr {$size + 1}]]
-                    lappend upsized [$driver getName]
                 }
+                puts "[llength $upsized] clock buffers made stronger"
             }
-            puts "[llength $upsized] clock buffers made stronger"
+
+            # The transmit window was set by hand at the tree and is left alone.
+            transmit_untouched 1
+
+            # ====================================================================
+            # Repair
+            # ====================================================================
+
+            buffer_over_limits $round
+            repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+            slack_line "round $round, repair_design"
+            repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+            slack_line "round $round, setup repair"
+        } else {
+            fix_round $round
+            transmit_untouched 1
         }
-
-        # The transmit window was set by hand at the tree and is left alone.
-        transmit_untouched 1
-
-        # ========================================================================
-        # Routed detours
-        # ========================================================================
-
-        # repair_design judges a net that it changes by its placement estimate,
-        # which misses the detours of the routed wire (172 fF estimated where
-        # 501 fF were extracted), so it leaves such nets as they are. A driver over
-        # its slew or load limit on the extracted wires gets a strong buffer beside
-        # it that takes the whole net.
-        tee -quiet -variable limit_log {report_check_types -max_capacitance -max_slew -violators}
-        set drivers {}
-        foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $limit_log] {
-            set iterm [sta::sta_to_db_pin [get_pins $pin]]
-            set net   [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
-            foreach candidate [$net getITerms] {
-                if {[$candidate isOutputSignal] && $candidate ni $drivers} { lappend drivers $candidate }
-            }
-        }
-        set dbu [$block getDefUnits]
-        set inserted {}
-        foreach driver $drivers {
-            lassign [lrange [$driver getAvgXY] 1 2] x y
-            set net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-            insert_buffer -net [get_full_name $net] -buffer_cell $eco_detour_buffer \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name detour${round}_[llength $inserted] -net_name detour${round}_[llength $inserted]_net
-            lappend inserted $net
-        }
-        puts "round $round: [llength $drivers] drivers over their limits on routed wires get a buffer"
-
-        # ========================================================================
-        # Repair
-        # ========================================================================
-
-        repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-        slack_line "round $round, repair_design"
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
-        slack_line "round $round, setup repair"
         repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
         slack_line "round $round, hold repair"
         set estimated [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -338,7 +362,7 @@ if {$step eq "shift"} {
         slack_line "round $round, routed"
         set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
         set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-        if {$setup >= 0 && $hold >= 0} break
+        if {$setup >= 0 && $hold >= 0 && ($kind eq "repair" || [fix_done])} break
         set setup_margin [expr {$eco_setup_margin + max(0.0, $estimated - $setup)}]
         puts [format "round %d lost %.3f ns of setup to routing, next margin %.3f ns" $round \
             [expr {$estimated - $setup}] $setup_margin]

@@ -47,7 +47,7 @@ if {[info exists ::env(REPORT_MODE)]} {
             estimate_parasitics -global_routing
             set parasitics "global route estimate, [file tail $platform]/setRC.tcl"
         }
-        5_route - 5_3_* - 6_* {
+        5_route - 5_3_* - 5_4_* - 6_* {
             set spef $reports/extracted.spef
             if {![file exists $spef]} {
                 extract_parasitics -ext_model_file $rcx_rules

@@ -57,6 +57,18 @@ what   = "unread_input"
 names  = ["ctl_htrans[0]"]
 reason = "the control port tells NONSEQ and SEQ apart by HTRANS[1] alone"
 
+# ---- timing -------------------------------------------------------------------
+# rx_dataN, rx_parN and tx_dataN are timed against the pins (the limits' against
+# = "pin"), not from the mean arrival. Their registers sit on short branches
+# right after each link's clock mux, apart from the link's deeper tree: the 84
+# capture registers to reach the requests within the 1.2 ns rx_clk insertion
+# limit, and the 36 transmit flip-flops beside the tx_clkN gate for the
+# transmit window of 0.4 ns at the pins. Each link's deeper registers (the
+# elastic-buffer entries and pointer synchronizers) reach about 0.6 ns later.
+[[timing.offset]]
+name   = ["*.u_link_rx.cap_data_reg*", "*.u_link_rx.cap_par_reg*", "*.u_link_tx.tx_data_reg*"]
+reason = "registers of the pin-timed link ports, on short branches for the rx_clk insertion limit and the transmit window"
+
 # ---- crossings ------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"

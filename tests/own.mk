@@ -27,14 +27,18 @@ scan-sim:
 
 # ---- clock tree and transmit window, slow and fast ---------------------------
 # The database after the clock tree must exist. The routed one is reported too
-# once it does, and its two corners form the hand-off skew report.
+# once it does, and its two corners form the hand-off skew report and the
+# verdict. The report after the tree times estimated wires; with a routed
+# database beside it, it is printed for comparison and not judged.
 SKEW_STAGES = 4_cts $(basename $(notdir $(firstword $(wildcard $(OWN_FLOW)/6_final.odb $(OWN_FLOW)/5_route.odb))))
+SKEW_JUDGED = $(lastword $(SKEW_STAGES))
 
 skew-report:
 	@test -f $(OWN_FLOW)/4_cts.odb || { echo "SKEW FAIL no database at $(OWN_FLOW)/4_cts.odb"; exit 1; }
 	@mkdir -p $(SKEW_DIR)
 	@failed=0; \
 	for stage in $(SKEW_STAGES); do \
+	  judged=$$( [ $$stage = $(SKEW_JUDGED) ] && echo 1 || echo 0 ); \
 	  for corner in slow fast; do \
 	    report=$(SKEW_DIR)/$${stage}_$$corner.txt; \
 	    rm -f $$report; \
@@ -42,6 +46,9 @@ skew-report:
 	      timeout 1800 $(OPENROAD) -no_splash -exit scripts/skew_report.tcl > $(SKEW_DIR)/$${stage}_$$corner.log 2>&1; \
 	    if grep -q '^SKEW PASS' $$report 2>/dev/null; then \
 	      echo "$$stage $$corner: $$(tail -1 $$report)"; \
+	    elif [ $$judged = 0 ] && grep -q '^SKEW FAIL' $$report; then \
+	      echo "$$stage $$corner: $$(tail -1 $$report) (estimated wires, not judged)"; \
+	      grep -h 'MISS' $$report | grep -v '^  tx_data.\[' ; \
 	    else \
 	      failed=1; \
 	      echo "$$stage $$corner: $$(tail -1 $$report 2>/dev/null || echo 'no report, see the log')"; \

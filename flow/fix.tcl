@@ -1,0 +1,252 @@
+# ============================================================================
+# fix.tcl : last edits of the fix stage, measured on extracted wires
+# ============================================================================
+
+# eco.tcl sources this file for the fix stage (ECO_KIND=fix). It takes the
+# repaired, routed database with its extracted parasitics at slow and fast,
+# and each round edits only what those parasitics show to miss:
+#
+#   - an SRAM clock pin that leads its DOUT registers by more than the target,
+#     or sits further ahead of the latest flip-flop than the skew limit, gets
+#     delay cells on its own branch (the tap was chosen on estimated wires);
+#   - a driver over its slew or load limit gets a buffer beside it;
+#   - a transmit bit whose data path lags the link's other bits has the cells
+#     between its flip-flop and its pin made stronger;
+#   - each setup miss is mended by sizing the gates of its path, one gate at a
+#     time, each trial timed on the extracted wires.
+#
+# Resizing keeps a net's extracted parasitics, so the timing of a sized gate is
+# that of its routed wire. Only new cells' nets are estimated from placement.
+# Hold is repaired after the edits, and the round's wires are extracted and
+# timed again before the next round.
+
+# ---- settings of this stage ---------------------------------------------------
+set fix_rounds          2
+# an SRAM clock pin is delayed where it leads its DOUT registers by more than
+# fix_sram_most, to about fix_sram_early
+set fix_sram_early      0.32
+set fix_sram_most       0.40
+# SRAM clock pins are kept within this of the latest flip-flop (limit 0.6 ns)
+set fix_skew_within     0.55
+# delay cells for the SRAM branches, longest first
+set fix_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set fix_delay_tolerance 0.04
+# a transmit bit is trimmed where 1.05 D - 0.95 C at slow passes this (the
+# limit is 0.2 ns)
+set fix_tx_setup        0.19
+# the SDC's late derate on cells and nets, taken off the arrivals above
+set fix_late_derate     1.05
+# sizing aims for this setup slack on the extracted wires
+set fix_setup_margin    0.05
+set fix_sizing_moves    80
+
+# ---- shared ---------------------------------------------------------------------
+
+proc fix_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Nominal late arrival (the slow corner) of a pin, as the skew report judges
+# it: the SDC's late derate is taken off.
+proc fix_arrival {pin {edge rise}} {
+    return [expr {[get_property $pin arrival_max_$edge] / $::fix_late_derate}]
+}
+
+# The sizes of a cell's family that the flow may use, weakest first.
+proc fix_family {master} {
+    if {![regexp {^(sg13g2_.+)_(\d+)$} $master -> base size]} { return {} }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other]} continue
+        if {$name in $::dont_use || $name in $::wrapper_cells} continue
+        lappend sizes [list $other $name]
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
+}
+
+proc fix_larger {master} {
+    set family [fix_family $master]
+    set index  [lsearch -exact $family $master]
+    if {$index < 0 || $index == [llength $family] - 1} { return "" }
+    return [lindex $family [expr {$index + 1}]]
+}
+
+proc fix_setup_slack {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+# ============================================================================
+# SRAM clock branches
+# ============================================================================
+
+# Returns the number of macros still outside the target.
+proc fix_sram_clocks {round {edit 1}} {
+    set latest 0.0
+    foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set latest [expr {max($latest, [fix_arrival $pin])}]
+    }
+    set outside 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_cell} continue
+        set clocks [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+        set readers {}
+        # The path ends are read before any other timing query frees them.
+        set ends [lmap path [find_timing_paths -through [get_pins [$inst getName]/B_DOUT*] -path_delay max \
+                                 -group_path_count 256 -endpoint_path_count 1] {
+            get_full_name [[get_property $path endpoint] instance]
+        }]
+        foreach reader [lsort -unique $ends] {
+            if {[get_pins -quiet $reader/CLK] eq ""} continue
+            lappend readers [fix_arrival [get_pins $reader/CLK]]
+        }
+        if {![llength $readers]} { error "[$inst getName]: no DOUT register found" }
+        set mean   [expr {[tcl::mathop::+ {*}$readers] / [llength $readers]}]
+        set clock  [fix_arrival [fix_pin [lindex $clocks 0]]]
+        set target [expr {max($mean - $::fix_sram_early, $latest - $::fix_skew_within)}]
+        set lead   [expr {$mean - $clock}]
+        set behind [expr {$latest - $clock}]
+        puts [format "%s: clock %.3f ns, DOUT registers %.3f ns, lead %.3f ns, %.3f ns before the latest flip-flop" \
+            [$inst getName] $clock $mean $lead $behind]
+        if {$lead <= $::fix_sram_most && $behind <= $::fix_skew_within + $::fix_delay_tolerance} continue
+        incr outside
+        if {!$edit} continue
+
+        # Delay cells go between the branch and the two clock pins, each one
+        # the longest that does not pass the target by more than the
+        # tolerance.
+        set count 0
+        while {$target - $clock > $::fix_delay_tolerance && $count < 4} {
+            lassign [lrange [[lindex $clocks 0] getAvgXY] 1 2] x y
+            regsub -all {[^A-Za-z0-9_]+} fix${round}_[$inst getName]_delay$count _ name
+            set buffer [insert_buffer -load_pins [lmap iterm $clocks {fix_pin $iterm}] \
+                -buffer_cell [lindex $::fix_delay_cells 0] -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {double($x) / [$::block getDefUnits]}] [expr {double($y) / [$::block getDefUnits]}]]]
+            [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+            foreach cell $::fix_delay_cells {
+                replace_cell $buffer $cell
+                set now [fix_arrival [fix_pin [lindex $clocks 0]]]
+                if {$now - $target <= $::fix_delay_tolerance} break
+            }
+            puts [format "  %s %s: clock %.3f ns, target %.3f ns" [get_full_name $buffer] $cell $now $target]
+            set clock $now
+            incr count
+        }
+    }
+    return $outside
+}
+
+# ============================================================================
+# Transmit bits
+# ============================================================================
+
+# The data path of a late bit (its flip-flop's Q to the pin) gets stronger
+# cells. Returns the number of bits still over the mark.
+proc fix_transmit {{edit 1}} {
+    set over 0
+    foreach link {0 1 2} {
+        set clock [fix_arrival [sta::get_port_pin [get_ports tx_clk$link]]]
+        for {set bit 0} {$bit < 36} {incr bit} {
+            set port [sta::get_port_pin [get_ports "tx_data$link\[$bit\]"]]
+            set late [expr {max([fix_arrival $port rise], [fix_arrival $port fall])}]
+            set side [expr {1.05 * $late - 0.95 * $clock}]
+            if {$side <= $::fix_tx_setup} continue
+            incr over
+            puts [format "tx_data%d\[%d\]: setup side %.3f ns at slow" $link $bit $side]
+            if {!$edit} continue
+            # back from the pin through single-input cells to the flip-flop
+            set net [[sta::sta_to_db_port [get_ports "tx_data$link\[$bit\]"]] getNet]
+            for {set depth 0} {$depth < 4} {incr depth} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                }
+                if {$driver eq "" || [$driver findITerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} break
+                set cell   [get_cells [$driver getName]]
+                set larger [fix_larger [get_property $cell ref_name]]
+                if {$larger ne ""} {
+                    puts "  [$driver getName] [get_property $cell ref_name] becomes $larger"
+                    replace_cell $cell $larger
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            set late [expr {max([fix_arrival $port rise], [fix_arrival $port fall])}]
+            puts [format "  setup side now %.3f ns" [expr {1.05 * $late - 0.95 * $clock}]]
+        }
+    }
+    return $over
+}
+
+# ============================================================================
+# Setup by sizing
+# ============================================================================
+
+# On the worst path, each gate in turn is tried one size up and the trial that
+# gives the best worst slack is kept. An endpoint that no trial improves is
+# left, and reported.
+proc fix_setup {} {
+    set moves 0
+    while {$moves < $::fix_sizing_moves} {
+        set before [fix_setup_slack]
+        if {$before >= $::fix_setup_margin} break
+        # The path's gates are read before any trial frees the path.
+        set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            lappend cells [get_full_name [$pin instance]]
+        }
+        set best ""
+        set best_slack $before
+        foreach name $cells {
+            set cell [get_cells $name]
+            set db   [sta::sta_to_db_inst $cell]
+            if {[[$db getMaster] isBlock] || [$db isDoNotTouch]} continue
+            if {[get_pins -quiet [get_full_name $cell]/CLK] ne ""} continue
+            set master [get_property $cell ref_name]
+            set larger [fix_larger $master]
+            if {$larger eq ""} continue
+            replace_cell $cell $larger
+            set trial [fix_setup_slack]
+            replace_cell $cell $master
+            if {$trial > $best_slack + 0.001} {
+                set best [list $cell $master $larger]
+                set best_slack $trial
+            }
+        }
+        if {$best eq ""} {
+            puts [format "setup %.3f ns at %s: no single resize helps" $before $endpoint]
+            break
+        }
+        lassign $best cell master larger
+        replace_cell $cell $larger
+        incr moves
+        puts [format "setup %.3f -> %.3f ns: %s %s becomes %s" $before $best_slack [get_full_name $cell] $master $larger]
+    }
+    puts "$moves gates resized for setup"
+}
+
+# ============================================================================
+# A round, and the test after it
+# ============================================================================
+
+proc fix_round {round} {
+    fix_sram_clocks $round
+    buffer_over_limits $round
+    fix_transmit
+    fix_setup
+    slack_line "round $round, fixes"
+}
+
+# True when the extracted wires of the last round show nothing left to fix.
+proc fix_done {} {
+    set sram [fix_sram_clocks 0 0]
+    set tx   [fix_transmit 0]
+    tee -quiet -variable limit_log {report_check_types -max_capacitance -max_slew -violators}
+    set limits [llength [regexp -all -inline -line {\(VIOLATED\)} $limit_log]]
+    puts "left after the round: $sram SRAM clock pins, $tx transmit bits, $limits limit misses"
+    return [expr {$sram == 0 && $tx == 0 && $limits == 0}]
+}
