@@ -458,6 +458,23 @@ Each tap is then delayed by buffers ahead of its root until the mean arrival of
 its registers reaches that of the latest tap. The SRAM clock pins and the test
 inputs of the clock muxes hang on the trunk at the arrival they need.
 
+The SRAM taps are chosen on estimated wires, and a long express line can land
+far from its estimate: in R07 one macro's clock led its DOUT registers by
+0.671 ns on the extracted wires where 0.3 ns was set, which put core_clk's
+skew with the SRAM pins at 0.811 ns. The last stage of the flow, the fix stage
+(``flow/fix.tcl``), therefore times the repaired, routed database on its
+extracted parasitics and puts delay cells on the clock branch of any macro
+that leads its DOUT registers by more than 0.40 ns or stands more than 0.55 ns
+ahead of the latest flip-flop. Hold on the macro's inputs is repaired after
+it, in the same round.
+
+The registers of the link ports are the exception to the mean. rx_dataN,
+rx_parN and tx_dataN are timed against their pins (section 5.3 and 5.4), and
+their capture and transmit registers sit on short branches right after the
+link's clock mux, about 0.5 ns ahead of the elastic-buffer registers deeper in
+the same tree. They are listed as clocked apart for pin timing in
+``signoff/lsi.toml``.
+
 5.6 Scan shift
 --------------
 

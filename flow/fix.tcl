@@ -10,8 +10,8 @@
 #     or sits further ahead of the latest flip-flop than the skew limit, gets
 #     delay cells on its own branch (the tap was chosen on estimated wires);
 #   - a driver over its slew or load limit gets a buffer beside it;
-#   - a transmit bit whose data path lags the link's other bits has the cells
-#     between its flip-flop and its pin made stronger;
+#   - a link whose transmit setup side comes near its limit gets one cell
+#     more on its echoed clock, within the hold side's room;
 #   - each setup miss is mended by sizing the gates of its path, one gate at a
 #     time, each trial timed on the extracted wires.
 #
@@ -31,9 +31,13 @@ set fix_skew_within     0.55
 # delay cells for the SRAM branches, longest first
 set fix_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set fix_delay_tolerance 0.04
-# a transmit bit is trimmed where 1.05 D - 0.95 C at slow passes this (the
-# limit is 0.2 ns)
+# the transmit window's sides at slow (limits 0.2 and -0.35 ns); a link whose
+# setup side passes fix_tx_setup gets one cell more on its echoed clock, one of
+# fix_echo_cells
+set fix_tx_setup_limit  0.2
+set fix_tx_hold_limit   -0.35
 set fix_tx_setup        0.19
+set fix_echo_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
 # the SDC's late derate on cells and nets, taken off the arrivals above
 set fix_late_derate     1.05
 # sizing aims for this setup slack on the extracted wires
@@ -138,42 +142,81 @@ proc fix_sram_clocks {round {edit 1}} {
 }
 
 # ============================================================================
-# Transmit bits
+# Transmit window
 # ============================================================================
 
-# The data path of a late bit (its flip-flop's Q to the pin) gets stronger
-# cells. Returns the number of bits still over the mark.
-proc fix_transmit {{edit 1}} {
+# Within a link every bit is held against one echoed clock, and the setup and
+# hold sides (1.05 D - 0.95 C at most 0.2 ns, 0.95 D - 1.05 C at least
+# -0.35 ns) bind at the slow corner. A bit whose data path is longer than the
+# others (an inverter behind its flip-flop) can pass the setup side; stronger
+# cells on it only load the flip-flop more. Instead the echoed clock of that
+# link gets one cell more ahead of its output buffer, the one of the trials
+# that leaves the larger of the two sides' least margin. Returns the worst
+# setup and hold sides of a link.
+# The output buffer of tx_clkN.
+proc fix_echo_output {link} {
+    foreach iterm [[[sta::sta_to_db_port [get_ports tx_clk$link]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "tx_clk$link has no output buffer"
+}
+
+# The echoed clock is read at its output buffer's pin, since the timer keeps
+# the arrival at the port, where tx_clkN is defined, from before an edit; the
+# short wire to the port is left out.
+proc fix_sides {link} {
+    set clock [fix_arrival [get_pins [[fix_echo_output $link] getName]/X]]
+    set setup -1e9
+    set hold  1e9
+    for {set bit 0} {$bit < 36} {incr bit} {
+        set port  [sta::get_port_pin [get_ports "tx_data$link\[$bit\]"]]
+        set rise  [fix_arrival $port rise]
+        set fall  [fix_arrival $port fall]
+        set setup [expr {max($setup, 1.05 * max($rise, $fall) - 0.95 * $clock)}]
+        set hold  [expr {min($hold, 0.95 * min($rise, $fall) - 1.05 * $clock)}]
+    }
+    return [list $setup $hold]
+}
+
+proc fix_margin {sides} {
+    lassign $sides setup hold
+    return [expr {min($::fix_tx_setup_limit - $setup, $hold - $::fix_tx_hold_limit)}]
+}
+
+# Returns the number of links whose setup side passes the mark.
+proc fix_transmit {round {edit 1}} {
     set over 0
     foreach link {0 1 2} {
-        set clock [fix_arrival [sta::get_port_pin [get_ports tx_clk$link]]]
-        for {set bit 0} {$bit < 36} {incr bit} {
-            set port [sta::get_port_pin [get_ports "tx_data$link\[$bit\]"]]
-            set late [expr {max([fix_arrival $port rise], [fix_arrival $port fall])}]
-            set side [expr {1.05 * $late - 0.95 * $clock}]
-            if {$side <= $::fix_tx_setup} continue
-            incr over
-            puts [format "tx_data%d\[%d\]: setup side %.3f ns at slow" $link $bit $side]
-            if {!$edit} continue
-            # back from the pin through single-input cells to the flip-flop
-            set net [[sta::sta_to_db_port [get_ports "tx_data$link\[$bit\]"]] getNet]
-            for {set depth 0} {$depth < 4} {incr depth} {
-                set driver ""
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-                }
-                if {$driver eq "" || [$driver findITerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} break
-                set cell   [get_cells [$driver getName]]
-                set larger [fix_larger [get_property $cell ref_name]]
-                if {$larger ne ""} {
-                    puts "  [$driver getName] [get_property $cell ref_name] becomes $larger"
-                    replace_cell $cell $larger
-                }
-                set net [[$driver findITerm A] getNet]
+        set sides [fix_sides $link]
+        puts [format "link %d: setup side %.3f ns, hold side %.3f ns at slow" $link {*}$sides]
+        if {[lindex $sides 0] <= $::fix_tx_setup} continue
+        incr over
+        if {!$edit} continue
+        set output [fix_echo_output $link]
+        lassign [lrange [$output getLocation] 0 1] x y
+        set dbu [$::block getDefUnits]
+        set buffer [insert_buffer -load_pins [list [get_pins [$output getName]/A]] \
+            -buffer_cell [lindex $::fix_echo_cells 0] -buffer_name fix${round}_echo$link -net_name fix${round}_echo${link}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        set best ""
+        set best_margin [fix_margin $sides]
+        foreach cell $::fix_echo_cells {
+            replace_cell $buffer $cell
+            set trial [fix_sides $link]
+            puts [format "  %s: setup side %.3f ns, hold side %.3f ns" $cell {*}$trial]
+            if {[fix_margin $trial] > $best_margin} {
+                set best $cell
+                set best_margin [fix_margin $trial]
             }
-            set late [expr {max([fix_arrival $port rise], [fix_arrival $port fall])}]
-            puts [format "  setup side now %.3f ns" [expr {1.05 * $late - 0.95 * $clock}]]
         }
+        if {$best eq ""} {
+            # no cell helps; the smallest stays, as the least change
+            set best [lindex $::fix_echo_cells 0]
+            puts "  no trial helps link $link"
+        }
+        replace_cell $buffer $best
+        puts [format "  %s %s kept: setup side %.3f ns, hold side %.3f ns" [get_full_name $buffer] $best {*}[fix_sides $link]]
     }
     return $over
 }
@@ -236,7 +279,7 @@ proc fix_setup {} {
 proc fix_round {round} {
     fix_sram_clocks $round
     buffer_over_limits $round
-    fix_transmit
+    fix_transmit $round
     fix_setup
     slack_line "round $round, fixes"
 }
@@ -244,9 +287,9 @@ proc fix_round {round} {
 # True when the extracted wires of the last round show nothing left to fix.
 proc fix_done {} {
     set sram [fix_sram_clocks 0 0]
-    set tx   [fix_transmit 0]
+    set tx   [fix_transmit 0 0]
     tee -quiet -variable limit_log {report_check_types -max_capacitance -max_slew -violators}
     set limits [llength [regexp -all -inline -line {\(VIOLATED\)} $limit_log]]
-    puts "left after the round: $sram SRAM clock pins, $tx transmit bits, $limits limit misses"
+    puts "left after the round: $sram SRAM clock pins, $tx links' transmit sides, $limits limit misses"
     return [expr {$sram == 0 && $tx == 0 && $limits == 0}]
 }
