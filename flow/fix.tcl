@@ -33,11 +33,13 @@ set fix_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygat
 set fix_delay_tolerance 0.04
 # the transmit window's sides at slow (limits 0.2 and -0.35 ns); a link whose
 # setup side passes fix_tx_setup gets one cell more on its echoed clock, one of
-# fix_echo_cells
+# fix_echo_cells, resized again in a later round if a side passes its mark
 set fix_tx_setup_limit  0.2
 set fix_tx_hold_limit   -0.35
 set fix_tx_setup        0.19
+set fix_tx_hold         -0.34
 set fix_echo_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set fix_echo_outputs    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # the SDC's late derate on cells and nets, taken off the arrivals above
 set fix_late_derate     1.05
 # sizing aims for this setup slack on the extracted wires
@@ -183,40 +185,63 @@ proc fix_margin {sides} {
     return [expr {min($::fix_tx_setup_limit - $setup, $hold - $::fix_tx_hold_limit)}]
 }
 
-# Returns the number of links whose setup side passes the mark.
+# Returns the number of links with a side past its mark.
 proc fix_transmit {round {edit 1}} {
     set over 0
     foreach link {0 1 2} {
         set sides [fix_sides $link]
         puts [format "link %d: setup side %.3f ns, hold side %.3f ns at slow" $link {*}$sides]
-        if {[lindex $sides 0] <= $::fix_tx_setup} continue
+        lassign $sides setup hold
+        if {$setup <= $::fix_tx_setup && $hold >= $::fix_tx_hold} continue
         incr over
         if {!$edit} continue
+
+        # A cell that an earlier round put on this link's echoed clock is
+        # tried again in each size, on its extracted wires; otherwise one is
+        # put beside the output buffer.
         set output [fix_echo_output $link]
-        lassign [lrange [$output getLocation] 0 1] x y
-        set dbu [$::block getDefUnits]
-        set buffer [insert_buffer -load_pins [list [get_pins [$output getName]/A]] \
-            -buffer_cell [lindex $::fix_echo_cells 0] -buffer_name fix${round}_echo$link -net_name fix${round}_echo${link}_net \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-        set best ""
-        set best_margin [fix_margin $sides]
-        foreach cell $::fix_echo_cells {
-            replace_cell $buffer $cell
-            set trial [fix_sides $link]
-            puts [format "  %s: setup side %.3f ns, hold side %.3f ns" $cell {*}$trial]
-            if {[fix_margin $trial] > $best_margin} {
-                set best $cell
-                set best_margin [fix_margin $trial]
+        set driver [[[$output findITerm A] getNet] getITerms]
+        set buffer ""
+        foreach iterm $driver {
+            if {[$iterm isOutputSignal] && [string match fix*_echo$link* [[$iterm getInst] getName]]} {
+                set buffer [get_cells [[$iterm getInst] getName]]
             }
         }
-        if {$best eq ""} {
-            # no cell helps; the smallest stays, as the least change
-            set best [lindex $::fix_echo_cells 0]
-            puts "  no trial helps link $link"
+        if {$buffer eq ""} {
+            if {$setup <= $::fix_tx_setup} {
+                puts "  link $link: hold side past its mark with no cell to take off"
+                continue
+            }
+            lassign [lrange [$output getLocation] 0 1] x y
+            set dbu [$::block getDefUnits]
+            set buffer [insert_buffer -load_pins [list [get_pins [$output getName]/A]] \
+                -buffer_cell [lindex $::fix_echo_cells 0] -buffer_name fix${round}_echo$link \
+                -net_name fix${round}_echo${link}_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+            [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+            set sides [fix_sides $link]
         }
-        replace_cell $buffer $best
-        puts [format "  %s %s kept: setup side %.3f ns, hold side %.3f ns" [get_full_name $buffer] $best {*}[fix_sides $link]]
+        # Each size of the cell is tried with each size of the output buffer,
+        # whose drive trims the step that the cell adds.
+        set pad  [get_cells [$output getName]]
+        set best [list [get_property $buffer ref_name] [get_property $pad ref_name]]
+        set best_margin [fix_margin $sides]
+        foreach cell $::fix_echo_cells {
+            foreach size $::fix_echo_outputs {
+                replace_cell $buffer $cell
+                replace_cell $pad $size
+                set trial [fix_sides $link]
+                puts [format "  %s, output %s: setup side %.3f ns, hold side %.3f ns" $cell $size {*}$trial]
+                if {[fix_margin $trial] > $best_margin + 0.001} {
+                    set best [list $cell $size]
+                    set best_margin [fix_margin $trial]
+                }
+            }
+        }
+        replace_cell $buffer [lindex $best 0]
+        replace_cell $pad [lindex $best 1]
+        puts [format "  %s %s, output %s kept: setup side %.3f ns, hold side %.3f ns" [get_full_name $buffer] \
+            {*}$best {*}[fix_sides $link]]
     }
     return $over
 }
