@@ -9,7 +9,8 @@
 #   - an SRAM clock pin that leads its DOUT registers by more than the target,
 #     or sits further ahead of the latest flip-flop than the skew limit, gets
 #     delay cells on its own branch (the tap was chosen on estimated wires);
-#   - a driver over its slew or load limit gets a buffer beside it;
+#   - an SRAM output near the macro's load limit, and any driver over its slew
+#     or load limit, gets a buffer beside it;
 #   - a link whose transmit setup side comes near its limit gets one cell
 #     more on its echoed clock, within the hold side's room;
 #   - each setup miss is mended by sizing the gates of its path, one gate at a
@@ -31,6 +32,10 @@ set fix_skew_within     0.55
 # delay cells for the SRAM branches, longest first
 set fix_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set fix_delay_tolerance 0.04
+# SRAM outputs above this share of the macro's 64 fF get a buffer at the pin
+set fix_sram_out_limit  0.064
+set fix_sram_out_share  0.92
+set fix_sram_out_buffer sg13g2_buf_4
 # the transmit window's sides at slow (limits 0.2 and -0.35 ns); a link whose
 # setup side passes fix_tx_setup gets one cell more on its echoed clock, one of
 # fix_echo_cells, resized again in a later round if a side passes its mark
@@ -141,6 +146,42 @@ proc fix_sram_clocks {round {edit 1}} {
         }
     }
     return $outside
+}
+
+# ============================================================================
+# SRAM outputs
+# ============================================================================
+
+# A DOUT pin drives the wire to its register, and the macro allows 64 fF. The
+# shift session's reroute after the functional rounds can lengthen such a wire
+# (R08: 64.86 fF at sign-off where the rounds had left none over), so an output
+# above fix_sram_out_share of the limit gets a buffer beside the pin. Returns
+# the number of outputs above that share.
+proc fix_sram_outputs {round {edit 1}} {
+    set over 0
+    set dbu [$::block getDefUnits]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_cell} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            # timing names drop the netlist's escapes that database names keep
+            set net [string map {\\ {}} [[$iterm getNet] getName]]
+            tee -quiet -variable text [list report_net -digits 5 $net]
+            if {![regexp {Total capacitance: [\d.]+-([\d.]+)} $text -> load]} {
+                error "no capacitance read for $net"
+            }
+            if {$load <= $::fix_sram_out_share * $::fix_sram_out_limit} continue
+            incr over
+            puts [format "%s/%s: %.2f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+            if {!$edit} continue
+            lassign [lrange [$iterm getAvgXY] 1 2] x y
+            regsub -all {[^A-Za-z0-9_]+} fix${round}_[$inst getName]_[[$iterm getMTerm] getName] _ name
+            insert_buffer -net $net -buffer_cell $::fix_sram_out_buffer \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+        }
+    }
+    return $over
 }
 
 # ============================================================================
@@ -303,6 +344,7 @@ proc fix_setup {} {
 
 proc fix_round {round} {
     fix_sram_clocks $round
+    fix_sram_outputs $round
     buffer_over_limits $round
     fix_transmit $round
     fix_setup
@@ -312,9 +354,10 @@ proc fix_round {round} {
 # True when the extracted wires of the last round show nothing left to fix.
 proc fix_done {} {
     set sram [fix_sram_clocks 0 0]
+    set outs [fix_sram_outputs 0 0]
     set tx   [fix_transmit 0 0]
     tee -quiet -variable limit_log {report_check_types -max_capacitance -max_slew -violators}
     set limits [llength [regexp -all -inline -line {\(VIOLATED\)} $limit_log]]
-    puts "left after the round: $sram SRAM clock pins, $tx links' transmit sides, $limits limit misses"
-    return [expr {$sram == 0 && $tx == 0 && $limits == 0}]
+    puts "left after the round: $sram SRAM clock pins, $outs SRAM outputs, $tx links' transmit sides, $limits limit misses"
+    return [expr {$sram == 0 && $outs == 0 && $tx == 0 && $limits == 0}]
 }
