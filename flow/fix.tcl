@@ -153,10 +153,10 @@ proc fix_sram_clocks {round {edit 1}} {
 # ============================================================================
 
 # A DOUT pin drives the wire to its register, and the macro allows 64 fF. The
-# shift session's reroute after the functional rounds can lengthen such a wire
-# (R08: 64.86 fF at sign-off where the rounds had left none over), so an output
-# above fix_sram_out_share of the limit gets a buffer beside the pin. Returns
-# the number of outputs above that share.
+# limit report of the two-corner session listed none of these pins where the
+# net's own load read 64.86 fF, as sign-off read it (R08), so each output's
+# load is read from its net, and one above fix_sram_out_share of the limit gets
+# a buffer beside the pin. Returns the number of outputs above that share.
 proc fix_sram_outputs {round {edit 1}} {
     set over 0
     set dbu [$::block getDefUnits]
