@@ -32,6 +32,10 @@ set fix_skew_within     0.55
 # delay cells for the SRAM branches, longest first
 set fix_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set fix_delay_tolerance 0.04
+# drivers above this share of a slew or load limit get a buffer, read from the
+# worst fix_limit_count pins of each corner
+set fix_limit_share     0.98
+set fix_limit_count     200
 # SRAM outputs above this share of the macro's 64 fF get a buffer at the pin
 set fix_sram_out_limit  0.064
 set fix_sram_out_share  0.92
@@ -182,6 +186,49 @@ proc fix_sram_outputs {round {edit 1}} {
         }
     }
     return $over
+}
+
+# ============================================================================
+# Drivers near their limits
+# ============================================================================
+
+# In a session with two corners, report_check_types -violators lists none of
+# the slow corner's misses (R08c: place10334/X at 600.8 fF against 600 fF,
+# which sign-off read too), while the worst pins of each corner are listed
+# with their slack. Those are read corner by corner, and the driver of each
+# pin above fix_limit_share of its limit gets a buffer beside it. Returns the
+# number of drivers found.
+proc fix_limits {round {edit 1}} {
+    set drivers {}
+    foreach corner $::repair_corners {
+        tee -quiet -variable text [list report_check_types -max_capacitance -max_slew \
+            -max_count $::fix_limit_count -digits 5 -corner $corner]
+        foreach {line pin limit value} [regexp -all -inline -line \
+                {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+[-\d.]+ \((?:VIOLATED|MET)\)$} $text] {
+            if {$value <= $::fix_limit_share * $limit} continue
+            set split [string last / $pin]
+            set inst  [$::block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+            if {$inst eq "NULL"} { error "no instance for $pin" }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && $iterm ni $drivers} {
+                    puts [format "%s: %.4f against %.4f at %s" $pin $value $limit $corner]
+                    lappend drivers $iterm
+                }
+            }
+        }
+    }
+    if {!$edit} { return [llength $drivers] }
+    set dbu [$::block getDefUnits]
+    foreach driver $drivers {
+        lassign [lrange [$driver getAvgXY] 1 2] x y
+        set net [string map {\\ {}} [[$driver getNet] getName]]
+        insert_buffer -net $net -buffer_cell $::eco_detour_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name fix${round}_limit -net_name fix${round}_limit_net
+    }
+    return [llength $drivers]
 }
 
 # ============================================================================
@@ -345,7 +392,7 @@ proc fix_setup {} {
 proc fix_round {round} {
     fix_sram_clocks $round
     fix_sram_outputs $round
-    buffer_over_limits $round
+    fix_limits $round
     fix_transmit $round
     fix_setup
     slack_line "round $round, fixes"
@@ -356,8 +403,7 @@ proc fix_done {} {
     set sram [fix_sram_clocks 0 0]
     set outs [fix_sram_outputs 0 0]
     set tx   [fix_transmit 0 0]
-    tee -quiet -variable limit_log {report_check_types -max_capacitance -max_slew -violators}
-    set limits [llength [regexp -all -inline -line {\(VIOLATED\)} $limit_log]]
+    set limits [fix_limits 0 0]
     puts "left after the round: $sram SRAM clock pins, $outs SRAM outputs, $tx links' transmit sides, $limits limit misses"
     return [expr {$sram == 0 && $outs == 0 && $tx == 0 && $limits == 0}]
 }
