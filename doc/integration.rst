@@ -10,7 +10,7 @@ Goldeye-LSI Integration Notes
 ========
 
 ``lsi`` is a hard block of IHP SG13G2, hardened flat with nine SRAM macros
-inside, on a die of 2,208.00 by 1,772.82 um (R07). It sits between the three
+inside, on a die of 2,210.88 by 1,772.82 um (R08d). It sits between the three
 main cores and the shared flash, SRAM and peripheral bridge, and it is the far
 end of the three checker links. The checker links stand on the west edge, the
 main-core ports and flags on the east, the target ports on the south, and the
@@ -18,7 +18,9 @@ control port, clocks, resets and test pins on the north. The DMA's buses pass
 through from north to south. Behaviour at the ports and registers is stated in
 the Goldeye-LSI Interface Specification.
 
-The block is not signed off. A figure marked with a run comes from that run.
+The block passed sign-off in R08d, and the project's own checks (skew report
+at both corners, scan shift, four-state reset, views) passed on the same
+database. A figure marked with a run comes from that run.
 
 2 Clocks
 ========
@@ -44,7 +46,7 @@ and 0.05 ns for hold, jitter included. A skew in either direction shortens hold
 one way, so the chip must derive both clocks from one source and keep their
 skew and jitter at the block's pins within 0.05 ns. The port timing model has
 no arc between the two clocks, so chip-level timing cannot catch this skew. In
-R07 every path between hclk and core_clk met setup and hold at both corners.
+R08d every path between hclk and core_clk met setup and hold at both corners.
 
 The phase of rx_clkN must be stable once link N is up. A phase step moves the
 departure of the responses by the step, and a drift of more than one transmit
@@ -52,7 +54,7 @@ entry is a TX_DRIFT fault.
 
 In scan shift test_mode and scan_en are 1, every domain runs on core_clk
 through the block's test clock muxes, and tx_clkN echoes core_clk. The eight
-chains run from scan_in[i] to scan_out[i] through 10,927 flip-flops (R07).
+chains run from scan_in[i] to scan_out[i] through 10,927 flip-flops (R08d).
 Every reset synchronizer then passes its pin directly, so the tester holds every
 reset pin high, and the DMA buses do not pass through the block. Only the
 functional and shift modes are timed.
@@ -63,10 +65,10 @@ below. The port timing model carries the same figures for each corner.
 =========================== ======================== ========================
 Clock and registers         Slow (1.08 V, 125 C)     Fast (1.32 V, -40 C)
 =========================== ======================== ========================
-core_clk, flip-flops        2.063 to 2.587 ns,       0.963 to 1.217 ns,
-                            mean 2.304 ns (R07)      mean 1.062 ns (R07)
-hclk, flip-flops            mean 2.360 ns (R07)      mean 0.992 ns (R07)
-rx_clkN, capture registers  0.914 to 0.987 ns (R07)  0.386 to 0.420 ns (R07)
+core_clk, flip-flops        2.094 to 2.570 ns,       1.004 to 1.241 ns,
+                            mean 2.343 ns (R08d)     mean 1.092 ns (R08d)
+hclk, flip-flops            mean 2.325 ns (R08d)     mean 0.980 ns (R08d)
+rx_clkN, capture registers  0.886 to 0.967 ns (R08d) 0.376 to 0.410 ns (R08d)
 =========================== ======================== ========================
 
 3 Resets and start-up
@@ -162,16 +164,16 @@ Checker N sends one 80-bit request on every rising edge of rx_clkN, in four
 before to 2.2 ns after the edge at the block's pins, so skew between the lanes
 and rx_clkN across the die is paid from the checker's side of the window. The
 chip routes each link's lanes and its clock as one matched group. Inside the
-block the capture clock reached every register of a link within 0.030 ns (R07,
+block the capture clock reached every register of a link within 0.044 ns (R08d,
 slow corner).
 
 Each 36-bit response leaves on a rising edge of tx_clkN, edge-aligned, and every
 tx_dataN bit changes within 0.4 ns of that edge at the pins. A word is
 therefore valid for 6.7 ns, and the checker samples it on the falling edge of
 tx_clkN that follows, or on a rising edge that it delays by about half a
-period. In R07 every bit changed between 0.111 ns before and 0.048 ns after its
-edge at the slow corner and between 0.044 ns before and 0.021 ns after at the
-fast corner, without OCV. While link N is down, tx_clkN is low and tx_dataN
+period. In R08d every bit changed between 0.169 ns before and 0.034 ns after
+its edge at the slow corner and between 0.072 ns before and 0.017 ns after at
+the fast corner, without OCV. While link N is down, tx_clkN is low and tx_dataN
 holds the idle response with good parity (0x200020000). Note that tx_clkN is
 the checker's own clock returned after two die crossings, so the checker needs
 its own crossing from tx_clkN into its core.
@@ -209,9 +211,9 @@ differs by link and corner as shown below.
 ========== ========================== ==========================
 Link       p_a, slow corner           p_a, fast corner
 ========== ========================== ==========================
-0          2.344 to 2.476 ns (R07)    1.025 to 1.088 ns (R07)
-1          2.252 to 2.453 ns (R07)    1.046 to 1.133 ns (R07)
-2          2.254 to 2.337 ns (R07)    1.090 to 1.144 ns (R07)
+0          2.369 to 2.447 ns (R08d)   1.029 to 1.056 ns (R08d)
+1          2.379 to 2.549 ns (R08d)   1.098 to 1.172 ns (R08d)
+2          2.283 to 2.400 ns (R08d)   1.105 to 1.171 ns (R08d)
 ========== ========================== ==========================
 
 7 Power
@@ -237,11 +239,11 @@ cell.
 ======== ============ ============================ ============================
 Rail     Block limit  Block's drop                 Left for the chip's grid
 ======== ============ ============================ ============================
-VDD      3%           0.19%, 2.27 mV (R07)         2.81% (R07)
-VSS      3%           0.14%, 1.68 mV (R07)         2.86% (R07)
+VDD      3%           0.19%, 2.27 mV (R08d)        2.81% (R08d)
+VSS      3%           0.13%, 1.61 mV (R08d)        2.87% (R08d)
 ======== ============ ============================ ============================
 
-The drop was computed at the typical corner for 156.2 mW (R07), about 130 mA,
+The drop was computed at the typical corner for 156.3 mW (R08d), about 130 mA,
 with the activity of the sustained workload from a simulation without cell
 delays, so glitch power is left out.
 
@@ -253,21 +255,20 @@ The weaknesses below touch integration.
 - The transmit start-up aperture of section 6 stays open (Goldeye-LSI Design
   Review, section 3).
 - A transfer granted as core_rst_n falls takes the next edge's HWDATA (section 3).
-- Setup at the slow corner fails by 0.134 ns (R07) on one path from
-  tgt2_hready into the crossbar's write-data register, so the target input
-  budget is not met on that input.
-- core_clk insertion is 2.587 ns and the flip-flops spread by 0.525 ns at the
-  slow corner (R07), inside the specification's 2.7 ns and 0.6 ns, but one
-  SRAM is clocked 0.671 ns early, which takes the skew with the SRAM pins to
-  0.811 ns. The chip balances to the port timing model.
-- hclk's mean arrival is 0.056 ns after core_clk's at the slow corner and
-  0.070 ns before it at the fast corner (R07).
+- The target inputs keep little room. At the slow corner tgt0_hrdata[27]
+  into main-core port 0's read-data register has 0.107 ns of slack (R08d),
+  the least of any path between a port and a register.
+- core_clk insertion is 2.570 ns and the skew with the SRAM pins 0.505 ns at
+  the slow corner (R08d), inside the specification's 2.7 ns and 0.6 ns. The
+  SRAM clocks lead their DOUT registers by 0.214 to 0.356 ns. The chip
+  balances to the port timing model.
+- hclk's mean arrival is 0.018 ns before core_clk's at the slow corner and
+  0.112 ns before it at the fast corner (R08d).
 - The LAG value check drives ctl_hresp and ctl_hreadyout from ctl_hwdata
-  within the cycle, with 0.360 ns of slack at the slow corner (R07). The port
-  timing model carries these arcs, and the chip's control bus must time them.
+  within the cycle, with 0.050 ns of slack to ctl_hreadyout and 0.049 ns to
+  ctl_hresp at the slow corner (R08d). The port timing model carries these
+  arcs, and the chip's control bus must time them.
 - Only rising edges of tx_clkN are timed. Its duty cycle is that of rx_clkN
   passed through a clock gate and an echo cell, and it is not measured.
-- rx_clk0's port registers spread by 0.507 ns against the sign-off's 0.5 ns at
-  the slow corner (R07), the transmit branch against the mean.
-- Shift mode meets hold at both corners (R07). The scan shift simulation runs
+- Shift mode meets hold at both corners (R08d). The scan shift simulation runs
   without delays.

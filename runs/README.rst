@@ -24,6 +24,11 @@ R05a  e7f9be5     final   -0.449     -17.10    +0.056    0         --       --  
 R05   433364a     final   -0.548     -1.51     +0.058    0         0        R05 skew     lag register, fix in finish.tcl; r05
 R06   a37d320     final   -1.586     -6.56     +0.070    0         --       --           trunk, shift hold, RTL bundle; r06
 R07   1b077f0     final   -0.134     -0.13     +0.070    0         0        52.01% util  release, clean checkout; r07
+R08a  c15e58e     fix     stopped    --        --        0         --       --           late-bit sizing made link 2 worse; r08
+R08   79a9e47     final   +0.043     0         +0.064    0         0        51.89% util  fix stage; one cap miss; r08
+R08b  6e42fc3     final   +0.041     0         +0.064    0         0        51.89% util  echo resized; same cap miss; r08
+R08c  3e99751     final   +0.050     0         +0.064    0         0        51.89% util  SRAM outputs; new cap miss; r08
+R08d  c064e9e     final   +0.049     0         +0.064    0         0        51.89% util  release 1.1, SIGNOFF PASS; r08
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state during the trial

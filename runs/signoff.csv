@@ -1,17 +1,17 @@
 name,figure,value
 lsi,bench_flag_latency_cycles,6
 lsi,bench_mcompares_per_s,400
-lsi,cell_area_um2,1.12499e+06
-lsi,core_area_um2,3.82903e+06
-lsi,die_area_um2,3.91439e+06
-lsi,excepted_endpoints,1086
+lsi,cell_area_um2,1.1231e+06
+lsi,core_area_um2,3.83407e+06
+lsi,die_area_um2,3.91949e+06
+lsi,excepted_endpoints,1088
 lsi,exceptions,13
-lsi,hold_slack_ns,0.069936
+lsi,hold_slack_ns,0.064264
 lsi,max_delays_ns,7.5
 lsi,multicycles,-1
 lsi,period_ns,7.5
-lsi,power_mw,156.221
-lsi,setup_slack_ns,-0.134167
+lsi,power_mw,156.311
+lsi,setup_slack_ns,0.049105
 lsi,synth_cells,41027
-lsi,timed_endpoints,48736
-lsi,wire_length_um,5.94278e+06
+lsi,timed_endpoints,48737
+lsi,wire_length_um,5.9323e+06
