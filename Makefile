@@ -16,6 +16,7 @@ include flow/flow.mk
 # ---- own checks: reset, scan shift, skew, hand-off views ---------------------
 include tests/own.mk
 include tests/views.mk
+include eco/eco.mk
 
 # ---- function ----------------------------------------------------------------
 bench:
