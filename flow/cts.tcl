@@ -32,6 +32,14 @@ proc one_cell {pattern} {
     return [lindex $found 0]
 }
 
+# Pins in the order of their names. An odb handle is a pointer, so a list
+# sorted by handle changes from run to run, and with it the order in which
+# pins join a net.
+proc by_name {iterms} {
+    set named [lmap iterm $iterms {list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm}]
+    return [lmap entry [lsort -unique -index 0 $named] {lindex $entry 1}]
+}
+
 # The registers whose D pin a net reaches, through buffers only.
 proc registers_behind {net {depth 0}} {
     set found {}
@@ -113,7 +121,7 @@ foreach link {0 1 2} {
             lappend flops {*}[registers_behind [$bterm getNet]]
         }
     }
-    set pins [lsort -unique $flops]
+    set pins [by_name $flops]
     if {[llength $pins] != 84} { error "link $link has [llength $pins] capture registers, not 84" }
     foreach pin $pins { $pin disconnect }
     dict set capture_pins $link $pins
@@ -635,7 +643,7 @@ foreach entry $sram_clock_pins {
             lappend readers {*}[registers_behind [$iterm getNet]]
         }
     }
-    set readers [lsort -unique $readers]
+    set readers [by_name $readers]
     set sum 0.0
     foreach reader $readers { set sum [expr {$sum + [arrival $reader]}] }
     hang sram_clock_[llength $hung] $pins [expr {$sum / [llength $readers] - $sram_early}]
