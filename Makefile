@@ -37,10 +37,13 @@ ci:
 	bash .ci/checks
 
 # ---- full sign-off -------------------------------------------------------------
-# The own checks run whatever the command's verdict, which is kept.
+# Release 1.1 and then revision B, its ECO. The own checks run whatever the
+# command's verdict, and every verdict is kept.
 signoff: final gds views
-	$(SIGNOFF) run $(CONFIG); status=$$?; \
-	$(MAKE) -k xcheck tgt-cone scan-sim skew-report views-check && exit $$status
+	$(SIGNOFF) run $(CONFIG); release=$$?; \
+	$(MAKE) -k xcheck tgt-cone scan-sim skew-report views-check; own=$$?; \
+	$(MAKE) eco-signoff; eco=$$?; \
+	test $$release -eq 0 -a $$own -eq 0 -a $$eco -eq 0
 
 clean:
-	rm -rf build/lsi build/signoff
+	rm -rf build/lsi build/lsi_eco1 build/signoff

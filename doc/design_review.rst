@@ -306,3 +306,57 @@ design when it was checked, the fix and what covers it.
        SRAM clock pins in the skew figure.
      - ``make skew-report`` (core_clk skew with the SRAM clock pins, slow and
        fast, on the routed database), sign-off's hold at both corners
+
+4 Review of revision B
+======================
+
+Revision B registers the control port's LAG check (plan section 9), which
+changes the block's behaviour at its ports. Its plan was therefore reviewed in
+the same way before the ECO work, from the requirements, the plan and the
+Goldeye-LSI Interface Specification of release 1.1. The three findings below
+are fixed in plan section 9 and in the specification, section 11.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RB-1
+     - The shift SDC declares a false path from the control port's inputs to
+       its outputs, which in release 1.1 matches ctl_hwdata to ctl_hresp and
+       ctl_hreadyout through the LAG check. Once the check is registered, no
+       control-port input reaches a control-port output, the exception matches
+       nothing and sign-off's exception check fails revision B. Kept, it would
+       also hide revision B's own no-path target in shift.
+     - serious
+     - Revision B's copy of the shift SDC drops the exception
+       (eco/shift_sdc.patch), and its sign-off and hand-off read that copy.
+       The functional SDC is unchanged. The no-path target is checked in both
+       modes with no exception in force.
+     - ``signoff run signoff/lsi_eco1.toml`` (the exceptions check and the
+       setup and hold slack in shift), ``make no-path``, which fails on
+       release 1.1's database
+   * - RB-2
+     - The scan chains may differ by at most two flip-flops. Two new
+       flip-flops stitched into the nearest chain beside ``ctl_regs`` can put
+       it three above the shortest, and the nearest link can be the first
+       stage of a reset synchronizer, which may feed only its own second stage.
+     - minor
+     - A single refusal flip-flop, because the enable cannot change between
+       the two data-phase cycles. It is stitched into the shortest chain, away
+       from the first stage of every synchronizer, and clocked from an
+       existing hclk leaf.
+     - ``make eco-own`` (the floorplan and scan check and the scan shift
+       simulation on revision B's database)
+   * - RB-3
+     - A byte write of 0x20 to LAG0 gets an immediate ERROR in release 1.1.
+       Read literally, a rule that every write to LAG0 to LAG2 gets one wait
+       state would accept it after the wait.
+     - minor
+     - Only 32-bit writes to a mapped, word-aligned LAG address wait. Byte and
+       halfword writes keep the immediate two-cycle ERROR with no wait state.
+     - test=bursts_errors (byte and halfword writes to each LAG register)

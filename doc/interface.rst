@@ -18,6 +18,10 @@ checker returns over the same link. This document states what is seen at the
 ports and registers. It is the reference from which the testbench and its
 reference model are written.
 
+The document describes revision B, which differs from release 1.1 only in the
+control port's response to a LAG write. The differences are listed in section
+11.4.
+
 Throughout, T is the core_clk period (7.5 ns) and "cycle t" is the core_clk
 period from rising edge t, at time tT, to rising edge t+1. A value "registered
 at the end of cycle t" is captured by rising edge t+1 and is visible during
@@ -274,20 +278,20 @@ outputs hold their last values.
 The record of cycle t of pair N holds what main core N drove and saw in that
 cycle. It has 80 bits, laid out as below.
 
-========= ===== ===================================================================
-Bits      Field Content
-========= ===== ===================================================================
-31:0      haddr mcN_haddr driven in cycle t
+========= ====== ==================================================================
+Bits      Field  Content
+========= ====== ==================================================================
+31:0      haddr  mcN_haddr driven in cycle t
 33:32     htrans mcN_htrans driven in cycle t
 34        hwrite mcN_hwrite driven in cycle t
-37:35     hsize mcN_hsize driven in cycle t
+37:35     hsize  mcN_hsize driven in cycle t
 40:38     hburst mcN_hburst driven in cycle t
-44:41     hprot mcN_hprot driven in cycle t
-76:45     data  mcN_hwdata in cycle t if t is a write data-phase cycle, else mcN_hrdata in cycle t
+44:41     hprot  mcN_hprot driven in cycle t
+76:45     data   mcN_hwdata in cycle t if t is a write data-phase cycle, else mcN_hrdata in cycle t
 77        hready mcN_hready in cycle t
-78        hresp mcN_hresp in cycle t
-79        grant 1 if the transfer accepted at the end of cycle t was granted at the end of cycle t+1
-========= ===== ===================================================================
+78        hresp  mcN_hresp in cycle t
+79        grant  1 if the transfer accepted at the end of cycle t was granted at the end of cycle t+1
+========= ====== ==================================================================
 
 Whether cycle t is a write data-phase cycle is decided from the records of the
 trace alone, so that recording and replay agree. Cycle t is a write data-phase
@@ -363,7 +367,7 @@ next trace.
 
 LAGN holds L, from 16 to 240, with reset value 16. A write while pair N is
 enabled, or of a value outside 16 to 240, gets an ERROR response and changes
-nothing.
+nothing. The cycles of a LAG write are given in section 11.3.
 
 8 Checker link formats
 ======================
@@ -524,11 +528,16 @@ are not interpreted.
 The control port is an AHB-Lite slave on hclk. A transfer is accepted when
 ctl_hsel, ctl_hready and ctl_htrans[1] are 1. Only 32-bit accesses to
 word-aligned addresses are supported, and other sizes get an ERROR response.
-Reads and writes complete with no wait state, except that a read that directly
-follows a write gets one wait state and returns the written value. An ERROR
-response takes two cycles. Writes to read-only registers are ignored.
-Unmapped addresses get an ERROR response. ctl_irq is 1 while any STATUS bit is
-set whose IRQ_EN bit is 1.
+Reads and writes complete with no wait state, with two exceptions. A 32-bit
+write to LAG0, LAG1 or LAG2 gets one wait state (section 11.3). A read that
+directly follows a completed write gets one wait state and returns the written
+value, and a read that follows a refused write gets none. An ERROR response
+takes two cycles. Writes to read-only registers are ignored. Unmapped addresses
+get an ERROR response. ctl_irq is 1 while any STATUS bit is set whose IRQ_EN
+bit is 1.
+
+Every control-port output depends on registers alone, so no control-port input
+reaches a control-port output in the same hclk cycle.
 
 11.2 Register map
 -----------------
@@ -576,6 +585,58 @@ A W1C bit that is written with 1 in the same cycle as an event sets it stays
 set. Core-domain registers read as their reset values while core_clk's domain
 is in reset.
 
+11.3 LAG writes
+---------------
+
+A 32-bit write to LAG0, LAG1 or LAG2 at its word-aligned address gets exactly
+one wait state, in which the write is checked. The write is refused when the
+pair's enable bit CTRL.PAIR_EN[N] is 1 in the first data-phase cycle, or when
+the 32-bit ctl_hwdata value is outside 16 to 240. The check is registered at the
+end of the first data-phase cycle, and the cycles of the data phase are as
+below.
+
+================== ============= ========= =========================================
+Data-phase cycle   ctl_hreadyout ctl_hresp Effect
+================== ============= ========= =========================================
+1                  0             0         Wait state. The refusal is registered at
+                                           its end.
+2, accepted        1             0         LAGN takes ctl_hwdata[7:0] at its end.
+2, refused         0             1         First ERROR cycle. Nothing changes.
+3, refused         1             1         Second ERROR cycle.
+================== ============= ========= =========================================
+
+The master holds ctl_hwdata through the whole data phase, as AHB-Lite
+requires, so the value checked is the value written. The enable cannot change
+between cycles 1 and 2, because only a CTRL write or hrst_n changes it and no
+CTRL write completes inside the LAG write's data phase. The next transfer can
+be accepted at the end of cycle 2 after an accepted write, and at the end of
+cycle 3 after a refused one.
+
+Byte and halfword writes to LAG0 to LAG2 get the two-cycle ERROR response of
+section 11.1 at once, with no wait state, and change nothing. Misaligned and
+unmapped addresses likewise get it at once.
+
+11.4 Differences from release 1.1
+---------------------------------
+
+Release 1.1 decided a LAG write in its only data-phase cycle, from ctl_hwdata
+and the enable in that cycle, so ctl_hwdata reached ctl_hresp and
+ctl_hreadyout within one hclk cycle. The differences between the two are
+listed below.
+
+============================= ============================================ ============================================
+Item                          Release 1.1                                  Revision B
+============================= ============================================ ============================================
+32-bit LAG write              No wait state. The first data-phase cycle    One wait state. The refusal is registered,
+                              completes the write or is the first ERROR    and the second cycle completes the write or
+                              cycle                                        is the first ERROR cycle (section 11.3)
+Byte or halfword LAG write    Two-cycle ERROR at once, no wait state       Unchanged
+Port-to-port timing path      ctl_hwdata to ctl_hresp and ctl_hreadyout    None. No control-port input reaches a
+                              in one hclk cycle                            control-port output in the same cycle
+Shift-mode exception          False path from the control port's inputs    None. The exception would match no path
+                              to its outputs                               and is dropped
+============================= ============================================ ============================================
+
 12 Where requests meet
 ======================
 
@@ -593,7 +654,20 @@ phase at that target is open                      owner. OVERRUN bit of the targ
 Two targets granted in one cycle                  Allowed. Each target has its own table.
 Shadow table written during traffic               No effect until SLOT_COMMIT and the next wrap.
 SLOT_COMMIT within two cycles of a wrap           Takes effect at the following wrap.
-LAG written while the pair is enabled             ERROR response, no change.
+LAG written while the pair is enabled             One wait state, then a two-cycle ERROR response. No
+                                                  change (section 11.3).
+LAG write directly followed by a CTRL write       The CTRL write's address phase is held through the wait
+                                                  state and accepted at the end of the LAG write's second
+                                                  cycle. The LAG write is checked against the enable before
+                                                  the CTRL write, which lands one hclk cycle later.
+CTRL write directly followed by a LAG write       The CTRL write lands at the edge that accepts the LAG
+                                                  write's address, so the LAG write is checked against the
+                                                  new enable. A LAG write to a pair just enabled is refused.
+Read directly after a LAG write                   One wait state, and the new value is returned. After a
+                                                  refused LAG write, no wait state and the old value.
+hrst_n asserted in a LAG write's wait state       The transfer ends as in any hrst_n (section 3). The write
+                                                  is lost, and LAGN holds its reset value 0x10 from the
+                                                  second hclk edge after the fall.
 CTRL disables a pair during traffic               From the second cycle after the write's data phase, responses
                                                   are idle, compares stop and the queue is emptied (section 7.1).
 Address phase in the cycle in which core_rst_n    Not accepted.

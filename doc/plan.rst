@@ -615,3 +615,84 @@ rx_clkN trees               1.2 ns, 0.2 and 0.5 ns   not derived                
 Static IR drop              3% per rail              not derived                  sign-off power grid check
 Cells                       about 32,000             about 28,000                 synthesis, runs/
 =========================== ======================== ============================ ==========================================
+
+9 Revision B
+============
+
+9.1 Reason and change
+---------------------
+
+In release 1.1 ctl_hwdata fed the LAG range check, which drove ctl_hresp and
+ctl_hreadyout in the same hclk cycle. That path from port to port carried the
+block's worst setup slack, and chip integration would have had to budget it on
+both sides of the block. Revision B registers the check. A 32-bit write to
+LAG0, LAG1 or LAG2 gets one wait state, at whose end a single refusal bit is
+registered from the pair's enable and the range of ctl_hwdata, and the
+response of the second data-phase cycle is driven from that bit. One bit is
+enough, because only a CTRL write or hrst_n changes the enable, and no CTRL
+write completes inside the LAG write's data phase. Byte and halfword writes to
+the LAG registers keep their immediate ERROR. The behaviour is stated in the
+Goldeye-LSI Interface Specification, sections 11.3 and 11.4. No module but
+``ctl_regs`` changes.
+
+In test mode the release's shift SDC sets a false path from the control port's
+inputs to its outputs, which covers this path. Once the check is registered
+the exception matches nothing, and sign-off fails an exception that matches
+nothing, so revision B's copy of the shift SDC drops it. The functional SDC is
+unchanged.
+
+9.2 ECO method
+--------------
+
+Revision B is an ECO on the routed database of release 1.1. The release's RTL,
+testbench, constraints and flow scripts stay as they are, so make still
+rebuilds that database. Revision B's changes are the three patches in
+``eco/``, which make applies to a copy of the sources under
+``build/lsi_eco1``:
+
+- ``ctl_regs.patch`` with the registered LAG check
+- ``bench.patch`` with the testbench cases for the new timing and orders
+- ``shift_sdc.patch``, which drops the control port's false path in shift
+
+The patched RTL is synthesized in the copy, and that netlist is the reference
+for the equivalence proof of the ECO netlist. The ECO stage
+(``eco/lsi_eco1.tcl``) then edits release 1.1's routed database in the steps
+below.
+
+1. Read release 1.1's routed database and the patched copy's constraints.
+2. Find the cells of the old check by query, on the paths from ctl_hwdata to
+   ctl_hresp and ctl_hreadyout inside ``ctl_regs``.
+3. Add the refusal flip-flop (sg13g2_sdfrbpq_1, reset by hrst_n) and the gates
+   of the new response logic in free sites beside ``ctl_regs``. No other cell
+   is moved.
+4. Stitch the flip-flop into the shortest scan chain, at a point away from the
+   first stage of every synchronizer, because each first stage must feed its
+   own second stage. Adding to the shortest chain cannot widen the spread
+   between chains.
+5. Connect its clock pin to an existing leaf of the hclk tree.
+6. Route the changed nets.
+7. Extract the parasitics and repair timing on the extracted wires, as the fix
+   stage does.
+
+9.3 Sign-off
+------------
+
+Revision B has its own sign-off configuration, ``signoff/lsi_eco1.toml``. It
+includes the same locked limits as release 1.1 and reads the patched copy's
+constraints. Its [frozen] table holds the layout to release 1.1 (ports, pins,
+pin order, outline, and the placement of every cell that the ECO does not
+remove). Revision B's own targets are listed below with the runs that measure
+them. Their figures are kept in the run records under ``runs/``.
+
+=============================================== ==========================================
+Target                                          Measured by
+=============================================== ==========================================
+No timing path from a control-port input to a   ``make no-path``, in both modes with no
+control-port output                             exception in force. It fails on release
+                                                1.1's database.
+Every limit of release 1.1 still met            ``signoff run signoff/lsi_eco1.toml``
+Layout of release 1.1 kept                      The [frozen] table of the same run
+Cells added, removed and moved, nets rerouted   Recorded by the same run
+Scan chains and shift through every chain       ``make eco-own`` (floorplan and scan check,
+                                                scan shift simulation)
+=============================================== ==========================================
