@@ -39,7 +39,7 @@ ci:
 # ---- full sign-off -------------------------------------------------------------
 # Release 1.1 and then revision B, its ECO. The own checks run whatever the
 # command's verdict, and every verdict is kept.
-signoff: final gds views
+signoff: final gds views-release
 	$(SIGNOFF) run $(CONFIG); release=$$?; \
 	$(MAKE) -k xcheck tgt-cone scan-sim skew-report views-check; own=$$?; \
 	$(MAKE) eco-signoff; eco=$$?; \

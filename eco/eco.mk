@@ -9,13 +9,17 @@ ECO_STAMPS  := $(ECO_DIR)/stamps
 ECO_COPIED  := design.json $(RTL_FILES) $(wildcard tb/*.sv) $(SDC_FILES) $(wildcard flow/*)
 ECO_ENV     := LSI_BUILD=$(abspath $(ECO_DIR)) RELEASE_BUILD=$(abspath $(FLOW_DIR)) ECO_SRC=$(abspath $(ECO_SRC))
 
-.PHONY: eco-src eco-synth eco1 eco1-gds eco1-views eco-bench eco-signoff eco-own
+.PHONY: eco-src eco-synth eco1 eco1-gds eco1-views views eco-signoff eco-own no-path
+.PHONY: eco-picture xcheck-eco tgt-cone-eco scan-sim-eco skew-report-eco views-check-eco floorplan-eco
 
 eco-src:   $(ECO_DIR)/design.json
 eco-synth: $(ECO_DIR)/1_synth.v
 eco1:      $(ECO_DIR)/6_final.odb
 eco1-gds:  $(ECO_DIR)/6_final.gds
 eco1-views: $(ECO_DIR)/views/lsi.lef
+
+# The hand-off views are revision B's.
+views:     $(ECO_DIR)/views/lsi.lef
 
 $(ECO_STAMPS)/eco_src:   $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk FORCE ; $(stamp)
 $(ECO_STAMPS)/eco_synth: $(ECO_DIR)/design.json $(RTL_FILES) eco/ctl_regs.patch flow/synth.tcl $(SETTINGS) FORCE ; $(stamp)
@@ -121,3 +125,7 @@ floorplan-eco:
 eco-signoff: eco1 eco1-gds eco1-views
 	$(SIGNOFF) run signoff/lsi_eco1.toml; status=$$?; \
 	$(MAKE) -k eco-own && exit $$status
+
+# ---- layout picture of revision B ---------------------------------------------------
+eco-picture: $(ECO_DIR)/6_final.gds
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds=$(ECO_DIR)/6_final.gds -rd png=doc/layout.png > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }

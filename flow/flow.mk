@@ -15,7 +15,7 @@ PYTHON_EXE ?= python3
 SDC_FILES := constraints/lsi_func.sdc constraints/lsi_shift.sdc
 
 .PHONY: synth floorplan macros pins scan pdn place report check-floorplan FORCE
-.PHONY: cts groute route eco fix final gds picture views
+.PHONY: cts groute route eco fix final gds picture views-release
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -33,7 +33,7 @@ fix:       $(FLOW_DIR)/5_4_fix.odb $(FLOW_DIR)/reports/5_4_fix/summary.txt
 final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final/summary.txt
 gds:       $(FLOW_DIR)/6_final.gds
 picture:   doc/layout.png
-views:     $(FLOW_DIR)/views/lsi.lef
+views-release: $(FLOW_DIR)/views/lsi.lef
 
 # ---- content stamps ----------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one

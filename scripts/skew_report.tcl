@@ -125,6 +125,7 @@ foreach inst [$block getInsts] {
 }
 
 set latency  [dict create]
+set clock_of [dict create]
 set by_clock [dict create]
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -138,6 +139,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set clock [get_name [lindex $clocks 0]]
     set time  [arrival $pin max]
     dict set latency $owner $time
+    dict set clock_of $owner $clock
     dict lappend by_clock $clock $time
 }
 
@@ -228,6 +230,7 @@ line ""
 line "3 rx_clkN capture registers"
 line ""
 line [format "  %-8s %-6s %5s %9s %9s %9s" link lane count low high spread]
+set captured [dict create]
 foreach link {0 1 2} {
     set lanes [dict create]
     foreach bterm [$block getBTerms] {
@@ -241,6 +244,7 @@ foreach link {0 1 2} {
         }
         foreach register [registers_behind [$bterm getNet]] {
             dict lappend lanes $lane [dict get $latency $register]
+            dict set captured $register 1
         }
     }
     set all {}
@@ -263,6 +267,21 @@ foreach link {0 1 2} {
     check "rx_clk$link spread, link" [expr {$high - $low}] <= $link_spread_limit
     line ""
 }
+
+# The limits above are the capture registers'. The rest of each link's rx_clkN
+# registers (elastic-buffer entries, pointer synchronizers) are given for
+# information.
+foreach link {0 1 2} {
+    set times {}
+    dict for {owner clock} $clock_of {
+        if {$clock eq "rx_clk$link" && ![dict exists $captured $owner]} { lappend times [dict get $latency $owner] }
+    }
+    if {![llength $times]} continue
+    lassign [stats $times] count low high mean
+    line [format "  rx_clk%d deeper registers %d, insertion %.3f to %.3f ns, mean %.3f ns (information)" \
+        $link $count $low $high $mean]
+}
+line ""
 
 # ============================================================================
 # Checker links: start-up aperture
