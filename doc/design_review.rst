@@ -347,9 +347,11 @@ are fixed in plan section 9 and in the specification, section 11.3.
        stage of a reset synchronizer, which may feed only its own second stage.
      - minor
      - A single refusal flip-flop, because the enable cannot change between
-       the two data-phase cycles. It is stitched into the shortest chain, away
-       from the first stage of every synchronizer, and clocked from an
-       existing hclk leaf.
+       the two data-phase cycles. Synthesis codes the response phases one-hot,
+       so the wait cycle brings a second flip-flop, the phase register's new
+       bit. Each new flip-flop goes into a chain that stays within two of the
+       others, at a link between two hclk registers that does not follow a
+       synchronizer's first stage, and is clocked from an existing hclk leaf.
      - ``make eco-own`` (the floorplan and scan check and the scan shift
        simulation on revision B's database)
    * - RB-3

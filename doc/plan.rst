@@ -660,19 +660,30 @@ for the equivalence proof of the ECO netlist. The ECO stage
 below.
 
 1. Read release 1.1's routed database and the patched copy's constraints.
-2. Find the cells of the old check by query, on the paths from ctl_hwdata to
-   ctl_hresp and ctl_hreadyout inside ``ctl_regs``.
-3. Add the refusal flip-flop (sg13g2_sdfrbpq_1, reset by hrst_n) and the gates
-   of the new response logic in free sites beside ``ctl_regs``. No other cell
-   is moved.
-4. Stitch the flip-flop into the shortest scan chain, at a point away from the
-   first stage of every synchronizer, because each first stage must feed its
-   own second stage. Adding to the shortest chain cannot widen the spread
-   between chains.
-5. Connect its clock pin to an existing leaf of the hclk tree.
-6. Route the changed nets.
-7. Extract the parasitics and repair timing on the extracted wires, as the fix
-   stage does.
+2. Compute the netlist patch (``eco/eco_patch.py``). The release's final
+   netlist and the patched synthesis are simulated together on random vectors
+   biased towards the register map and the LAG bounds. The net that every path
+   from ctl_hwdata to ctl_hresp and ctl_hreadyout passes through is the old
+   check's result, and its load in the response logic is moved to the new
+   refusal flip-flop. Every control-port register whose next state still
+   differs gets the fan-in cone of its synthesized twin, cut wherever a
+   release net computes the same function, and cells left without a load are
+   removed. The patch is simulated again and any register or output that
+   still differs stops the stage.
+3. Add the new flip-flops (sg13g2_sdfrbpq_1, reset by hrst_n) and gates in
+   free sites beside ``ctl_regs``, with every release cell locked. Synthesis
+   codes the response phases one-hot, so the wait cycle adds a phase bit
+   beside the refusal bit.
+4. Stitch each new flip-flop into a scan chain that stays within two
+   flip-flops of the others, at the link between two hclk registers with the
+   least detour. No link that follows a synchronizer's first stage is used,
+   because each first stage must feed its own second stage.
+5. Connect each clock pin to the nearest hclk leaf with fewer than eight
+   sinks, so that the tree keeps its fanout limit.
+6. Route the changed nets and repair antennas.
+7. Extract the parasitics and repair timing on the extracted wires with the
+   release's fix stage, and finish with its final stage, both run from the
+   copy so that they read revision B's constraints.
 
 9.3 Sign-off
 ------------

@@ -27,12 +27,22 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 extra_rules = false
 
 # ---- layout held to release 1.1 ---------------------------------------------------
-# The ECO adds the refusal flip-flop and its gates in free sites and moves no
-# cell of release 1.1.
+# The ECO adds its flip-flops and gates in free sites and moves no cell of
+# release 1.1. It removes the cells that the patch leaves without a load:
+#   _42409_    and4, write_q's next state in release 1.1
+#   _57341_    nor3, phase_q[0]'s and write_q's next state
+#   _57342_    inverter, phase_q[0]'s next state
+#   _57343_    a21oi, phase_q[0]'s next state
+#   _57344_    inverter, ready_q's next state
+#   place8041  buffer that carried the LAG value check into the response logic
+#   place7644  buffer ahead of _57341_
+# Their names come from synthesis and placement, which every build of the
+# release repeats.
 [frozen]
 start  = "build/lsi/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "revision B is an ECO on the routed database of release 1.1"
+except = ["_42409_", "_57341_", "_57342_", "_57343_", "_57344_", "place8041", "place7644"]
+reason = "revision B is an ECO on the routed database of release 1.1, and the excepted cells are the old response logic that the patch replaces"
 
 # ---- ECO figures, recorded ----------------------------------------------------------
 [[goal]]
