@@ -14,8 +14,7 @@
 #   - a link whose transmit setup side comes near its limit gets one cell
 #     more on its echoed clock, within the hold side's room;
 #   - each setup miss is mended by sizing the gates of its path, one gate at a
-#     time, each trial timed on the extracted wires, and where no size helps,
-#     by taking out a run of repair buffers in series on the path.
+#     time, each trial timed on the extracted wires.
 #
 # Resizing keeps a net's extracted parasitics, so the timing of a sized gate is
 # that of its routed wire. Only new cells' nets are estimated from placement.
@@ -376,28 +375,7 @@ proc fix_setup {} {
         }
         if {$best eq ""} {
             puts [format "setup %.3f ns at %s: no single resize helps" $before $endpoint]
-            # Repair buffers in series on the path, each feeding the next, cost
-            # about 0.12 ns apiece where the gate ahead of them can drive their
-            # few loads itself, so such a run is taken out.
-            set run {}
-            set chain {}
-            foreach name $cells {
-                if {[string match rebuffer* $name]} {
-                    lappend run $name
-                    continue
-                }
-                if {[llength $run] > [llength $chain]} { set chain $run }
-                set run {}
-            }
-            if {[llength $run] > [llength $chain]} { set chain $run }
-            if {[llength $chain] < 2} break
-            foreach name $chain {
-                if {[get_cells -quiet $name] eq ""} { error "no cell $name to remove" }
-            }
-            remove_buffers {*}$chain
-            incr moves
-            puts [format "setup %.3f -> %.3f ns: repair buffers %s taken out" $before [fix_setup_slack] [join $chain ", "]]
-            continue
+            break
         }
         lassign $best cell master larger
         replace_cell $cell $larger
