@@ -352,8 +352,9 @@ are fixed in plan section 9 and in the specification, section 11.3.
        bit. Each new flip-flop goes into a chain that stays within two of the
        others, at a link between two hclk registers that does not follow a
        synchronizer's first stage, and is clocked from an existing hclk leaf.
-     - ``make eco-own`` (the floorplan and scan check and the scan shift
-       simulation on revision B's database)
+     - The ECO stage's test of the chain lengths (1,365 to 1,367 in R10) and
+       the scan shift simulation through every chain of revision B's database
+       (``make eco-own``)
    * - RB-3
      - A byte write of 0x20 to LAG0 gets an immediate ERROR in release 1.1.
        Read literally, a rule that every write to LAG0 to LAG2 gets one wait

@@ -704,6 +704,6 @@ control-port output                             exception in force. It fails on 
 Every limit of release 1.1 still met            ``signoff run signoff/lsi_eco1.toml``
 Layout of release 1.1 kept                      The [frozen] table of the same run
 Cells added, removed and moved, nets rerouted   Recorded by the same run
-Scan chains and shift through every chain       ``make eco-own`` (floorplan and scan check,
-                                                scan shift simulation)
+Scan chains and shift through every chain       The ECO stage's chain-length test and
+                                                ``make eco-own`` (scan shift simulation)
 =============================================== ==========================================
