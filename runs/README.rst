@@ -29,6 +29,11 @@ R08   79a9e47     final   +0.043     0         +0.064    0         0        51.8
 R08b  6e42fc3     final   +0.041     0         +0.064    0         0        51.89% util  echo resized; same cap miss; r08
 R08c  3e99751     final   +0.050     0         +0.064    0         0        51.89% util  SRAM outputs; new cap miss; r08
 R08d  c064e9e     final   +0.049     0         +0.064    0         0        51.89% util  release 1.1, SIGNOFF PASS; r08
+R09a  f1597bc     route   --         --        --        0         --       --           clean rebuild; differs at 4_cts; r09
+R09b  ab39571     final   -0.024     -0.02     +0.063    0         0        51.91% util  repeatable; = R09c byte for byte; r09
+R09d  c910444     final   +0.091     0         +0.064    0         0        51.91% util  revision B on R08d, lsi_eco1 PASS; r10
+R10b  f07a645     fix     failed     --        --        --        --       --           buffer run removal, GRT-0703; r10
+R10   f17b9b0     final   +0.130     0         +0.063    0         0        51.91% util  release 1.2 (lsi_eco1), PASS; r10
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state during the trial

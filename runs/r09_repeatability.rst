@@ -66,12 +66,15 @@ Database     R09b against R09c
 4_cts        identical
 5_1_groute   differs in 3,359 bytes; DEF and route guides equal
 5_route      identical
+5_3_eco      identical
+5_4_fix      identical
+6_final      identical, and its DEF and netlist
 ============ ===================================================
 
 The global-route database differs only inside odb's own records, with its
-DEF and guides equal, and the detailed route is identical again. The figures
-of the later stages are compared in the release run record
-(``r10_revision_b.rst``).
+DEF and guides equal, and every later database is identical again. R09b's
+release sign-off read -0.024 ns on ctl_hwdata to ctl_hreadyout, the path that
+revision B removes (``r10_revision_b.rst``).
 
 Not checked: whether the tools repeat at another thread count, which the
 settings pin.
