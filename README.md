@@ -83,9 +83,9 @@ in R10, from the sign-off and the project's own scripts (records in `runs/`).
 | ECO: cells added, removed, resized, moved; nets rerouted | recorded | 26 (24 gates, 2 flip-flops), 7, 0, 0; 90 | recorded |
 
 The rx_clkN row counts the 84 capture registers of each link, which the
-specification's front-end figures are about. The deeper rx_clkN registers
-(elastic-buffer entries and pointer synchronizers) are given for information in
-the integration notes. The SRAM figures rest on the kit's SRAM Liberty views at
+specification's front-end figures are about. The other rx_clkN registers
+(elastic-buffer entries, pointer synchronizers and the transmit registers) are
+given for information in the integration notes. The SRAM figures rest on the kit's SRAM Liberty views at
 all three corners; the fast SRAM view is at -55 C against the cells' -40 C.
 The transmit window and the per-lane figures are the project's skew report
 (`make skew-report`), without OCV except where the setup and hold sides apply
