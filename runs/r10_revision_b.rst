@@ -10,7 +10,9 @@ folder. It rebuilds release 1.1 to GDS with the repeatable flow of R09,
 signs it off as lsi, runs revision B's ECO on that routed database and signs
 revision B off as lsi_eco1. R09b, a build of the same stage inputs in another
 folder, gave the same databases byte for byte (``r09_repeatability.rst``),
-and its revision B run was the rehearsal of R10's.
+and its revision B run was the rehearsal of R10's. R10's databases, netlists
+and patch equal R09b's at every stage of both levels; their GDS files differ
+only in the dates of the library and structure headers.
 
 Release 1.1
 -----------
@@ -140,8 +142,13 @@ ctl_hwdata.
 ``eco/eco_patch.py`` was seen to stop on a bad input: given release 1.1's own
 synthesis as the patched netlist, it finds no refusal register and exits with
 an error. The floorplan and scan check (``scripts/check_floorplan.py``) reads a
-placed database; on the routed one it follows no chain through the shift
-hold buffers and counts fill, so it is not among revision B's checks.
+placed database. At f17b9b0 revision B's own checks still ran it on the routed
+database, where it follows no chain through the shift hold buffers and counts
+fill, and it failed there in R10 (93.7% "utilization", chains that reach no
+scan_out). It was dropped from revision B's checks in 186db5a; the chain
+lengths are held by the ECO stage's spread test and the scan simulation. So
+R10's ``make signoff`` ended with a failure from that check and from release
+1.1's slack, and from nothing else.
 
 Not checked: the strict antenna deck, and the kit's extra DRC rules, as for
 release 1.1.

@@ -31,8 +31,12 @@ revision B removes (ctl_hwdata to ctl_hreadyout, `signoff/pending`). With the
 pending row the same sign-off reads SIGNOFF OPEN for lsi. The project's own
 checks pass on revision B's database: the no-path check in func and shift,
 the skew report at both corners, the scan shift through every chain, the
-four-state reset simulation, the target-port cone and the hand-off views. The
-layout picture and every figure below are revision B's in R10.
+four-state reset simulation, the target-port cone and the hand-off views.
+R10's `make signoff` also ran the floorplan check on revision B's routed
+database, which it cannot read (it is written for the placed one), and that
+step failed; it was dropped from revision B's checks in 186db5a
+(`runs/r10_revision_b.rst`). The layout picture and every figure below are
+revision B's in R10.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
