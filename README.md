@@ -132,7 +132,7 @@ The run record is `runs/r10_revision_b.rst`.
 
 ## Closed and open
 
-Closed in R10, each open in the issue list of release 1.1:
+Closed in R10, each open after release 1.1:
 
 - the port-to-port path of the control port, by revision B (no path in func
   or shift with every exception dropped; the check fails on release 1.1);
