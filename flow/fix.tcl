@@ -14,7 +14,9 @@
 #   - a link whose transmit setup side comes near its limit gets one cell
 #     more on its echoed clock, within the hold side's room;
 #   - each setup miss is mended by sizing the gates of its path, one gate at a
-#     time, each trial timed on the extracted wires.
+#     time, each trial timed on the extracted wires, and where no size helps,
+#     by taking out a run of setup repair buffers in series on the path, as a
+#     timed trial too.
 #
 # Resizing keeps a net's extracted parasitics, so the timing of a sized gate is
 # that of its routed wire. Only new cells' nets are estimated from placement.
@@ -78,13 +80,6 @@ proc fix_family {master} {
         lappend sizes [list $other $name]
     }
     return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
-}
-
-proc fix_larger {master} {
-    set family [fix_family $master]
-    set index  [lsearch -exact $family $master]
-    if {$index < 0 || $index == [llength $family] - 1} { return "" }
-    return [lindex $family [expr {$index + 1}]]
 }
 
 proc fix_setup_slack {} {
@@ -335,12 +330,104 @@ proc fix_transmit {round {edit 1}} {
 }
 
 # ============================================================================
-# Setup by sizing
+# Setup by sizing, and repair buffers taken out
 # ============================================================================
 
-# On the worst path, each gate in turn is tried one size up and the trial that
-# gives the best worst slack is kept. An endpoint that no trial improves is
-# left, and reported.
+# The larger sizes of a cell's family, next one first.
+proc fix_larger_all {master} {
+    set family [fix_family $master]
+    set index  [lsearch -exact $family $master]
+    if {$index < 0} { return {} }
+    return [lrange $family [expr {$index + 1}] end]
+}
+
+# Runs of repair buffers in series on a path (the cells in path order), each
+# run a list of cell names. Only the buffers that timing repair put in for
+# setup (rebuffer*, split*) are taken: hold, limit, port, clock and placement
+# buffers keep their reasons. A run whose last buffer drives a port is left.
+proc fix_buffer_runs {cells} {
+    set runs {}
+    set run {}
+    foreach name [concat $cells [list ""]] {
+        set inst [expr {$name eq "" ? "NULL" : [sta::sta_to_db_inst [get_cells $name]]}]
+        if {$inst ne "NULL" && [regexp {^(rebuffer|split)\d+$} [$inst getName]]
+            && [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            lappend run $inst
+            continue
+        }
+        if {[llength $run]} {
+            set last [[[lindex $run end] findITerm X] getNet]
+            set feed [[[lindex $run 0] findITerm A] getNet]
+            if {[llength [$last getBTerms]] == 0 && [llength [$feed getBTerms]] == 0
+                && [$feed getSigType] ne "CLOCK"} {
+                lappend runs $run
+            }
+        }
+        set run {}
+    }
+    return $runs
+}
+
+# Takes a run out: every load of the run's outputs moves to the net that feeds
+# its first buffer, and the buffers and their output nets are removed. The
+# edits go through the database inside the round's incremental route, so the
+# router sees each pin change. Returns what puts the run back.
+proc fix_bypass {run} {
+    set feed  [[[lindex $run 0] findITerm A] getNet]
+    set names [lmap inst $run {$inst getName}]
+    set cells {}
+    set loads {}
+    foreach inst $run {
+        set out [[$inst findITerm X] getNet]
+        lappend cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+                           [[[$inst findITerm A] getNet] getName] [$out getName]]
+        foreach iterm [$out getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $names} continue
+            lappend loads [list $iterm [$out getName]]
+        }
+    }
+    foreach entry $loads {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    foreach inst $run {
+        set out [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+    return [list $cells $loads]
+}
+
+proc fix_restore {undo} {
+    lassign $undo cells loads
+    foreach entry $cells {
+        lassign $entry name master location orient input output
+        odb::dbNet_create $::block $output
+    }
+    foreach entry $cells {
+        lassign $entry name master location orient input output
+        set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$::block findNet $input]
+        [$inst findITerm X] connect [$::block findNet $output]
+    }
+    foreach entry $loads {
+        lassign $entry iterm output
+        $iterm disconnect
+        $iterm connect [$::block findNet $output]
+    }
+}
+
+# On the worst path, each gate in turn is tried at each larger size, and the
+# trial that gives the best worst slack is kept. Where no size helps, each run
+# of setup repair buffers in series on the path is tried taken out (repair can
+# leave such a run on a path whose gate ahead drives the loads as well
+# itself), and a run is left out where that gives a better worst slack and no
+# more drivers near their limits. An endpoint that no trial improves is left,
+# and reported.
 proc fix_setup {} {
     set moves 0
     while {$moves < $::fix_sizing_moves} {
@@ -363,26 +450,47 @@ proc fix_setup {} {
             if {[[$db getMaster] isBlock] || [$db isDoNotTouch]} continue
             if {[get_pins -quiet [get_full_name $cell]/CLK] ne ""} continue
             set master [get_property $cell ref_name]
-            set larger [fix_larger $master]
-            if {$larger eq ""} continue
-            replace_cell $cell $larger
-            set trial [fix_setup_slack]
-            replace_cell $cell $master
-            if {$trial > $best_slack + 0.001} {
-                set best [list $cell $master $larger]
-                set best_slack $trial
+            foreach larger [fix_larger_all $master] {
+                replace_cell $cell $larger
+                set trial [fix_setup_slack]
+                replace_cell $cell $master
+                if {$trial > $best_slack + 0.001} {
+                    set best [list $cell $master $larger]
+                    set best_slack $trial
+                }
             }
         }
-        if {$best eq ""} {
-            puts [format "setup %.3f ns at %s: no single resize helps" $before $endpoint]
-            break
+        if {$best ne ""} {
+            lassign $best cell master larger
+            replace_cell $cell $larger
+            incr moves
+            puts [format "setup %.3f -> %.3f ns: %s %s becomes %s" $before $best_slack [get_full_name $cell] $master $larger]
+            continue
         }
-        lassign $best cell master larger
-        replace_cell $cell $larger
-        incr moves
-        puts [format "setup %.3f -> %.3f ns: %s %s becomes %s" $before $best_slack [get_full_name $cell] $master $larger]
+        set limits [fix_limits 0 0]
+        set taken ""
+        foreach run [fix_buffer_runs $cells] {
+            set names [lmap inst $run {$inst getName}]
+            set undo  [fix_bypass $run]
+            set trial [fix_setup_slack]
+            set now   [fix_limits 0 0]
+            if {$trial > $before + 0.001 && $now <= $limits} {
+                set taken $names
+                puts [format "setup %.3f -> %.3f ns: repair buffers %s taken out" $before $trial [join $names ", "]]
+                break
+            }
+            puts [format "setup %.3f ns, %.3f ns with %s taken out, %d drivers near limits: kept" \
+                $before $trial [join $names ", "] $now]
+            fix_restore $undo
+        }
+        if {$taken ne ""} {
+            incr moves
+            continue
+        }
+        puts [format "setup %.3f ns at %s: no larger size and no repair buffer run taken out helps" $before $endpoint]
+        break
     }
-    puts "$moves gates resized for setup"
+    puts "$moves setup edits"
 }
 
 # ============================================================================
