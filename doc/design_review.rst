@@ -352,7 +352,7 @@ are fixed in plan section 9 and in the specification, section 11.3.
        bit. Each new flip-flop goes into a chain that stays within two of the
        others, at a link between two hclk registers that does not follow a
        synchronizer's first stage, and is clocked from an existing hclk leaf.
-     - The ECO stage's test of the chain lengths (1,365 to 1,367 in R10) and
+     - The ECO stage's test of the chain lengths (1,365 to 1,367 in R10 and R11) and
        the scan shift simulation through every chain of revision B's database
        (``make eco-own``)
    * - RB-3

@@ -10,7 +10,7 @@ Goldeye-LSI Integration Notes
 ========
 
 ``lsi`` is a hard block of IHP SG13G2, hardened flat with nine SRAM macros
-inside, on a die of 2,210.88 by 1,772.82 um (R10). It sits between the three
+inside, on a die of 2,210.88 by 1,772.82 um (R11). It sits between the three
 main cores and the shared flash, SRAM and peripheral bridge, and it is the far
 end of the three checker links. The checker links stand on the west edge, the
 main-core ports and flags on the east, the target ports on the south, and the
@@ -23,7 +23,7 @@ release 1.1 that registers the control port's LAG value check. The two
 releases differ only in the control port's answer to a LAG write, as listed in
 the Goldeye-LSI Interface Specification, section 11.4.
 
-Revision B passed sign-off in R10. The project's own checks passed on its
+Revision B passed sign-off in R11. The project's own checks passed on its
 database: the control port's no-path check in both modes, the skew report at
 both corners, the scan shift simulation, the four-state reset simulation, the
 target-port cone and the views check. A figure marked with a run comes from
@@ -53,7 +53,7 @@ and 0.05 ns for hold, jitter included. A skew in either direction shortens hold
 one way, so the chip must derive both clocks from one source and keep their
 skew and jitter at the block's pins within 0.05 ns. The port timing model has
 no arc between the two clocks, so chip-level timing cannot catch this skew. In
-R10 every path between hclk and core_clk met setup and hold at both corners.
+R11 every path between hclk and core_clk met setup and hold at both corners.
 
 The phase of rx_clkN must be stable once link N is up. A phase step moves the
 departure of the responses by the step, and a drift of more than one transmit
@@ -62,7 +62,7 @@ entry is a TX_DRIFT fault.
 In scan shift test_mode and scan_en are 1, every domain runs on core_clk
 through the block's test clock muxes, and tx_clkN echoes core_clk. The eight
 chains run from scan_in[i] to scan_out[i] through 1,365 to 1,367 flip-flops
-each, 10,929 in all (R10). Every reset synchronizer then passes its pin
+each, 10,929 in all (R11). Every reset synchronizer then passes its pin
 directly, so the tester holds every reset pin high, and the DMA buses do not
 pass through the block. Only the functional and shift modes are timed.
 
@@ -75,9 +75,9 @@ clock-tree delay for each clock and corner.
 Clock and registers             Slow (1.08 V, 125 C)    Fast (1.32 V, -40 C)
 =============================== ======================= =======================
 core_clk, flip-flops            2.091 to 2.526 ns,      0.980 to 1.161 ns,
-                                mean 2.316 ns (R10)     mean 1.061 ns (R10)
-hclk, flip-flops                mean 2.343 ns (R10)     mean 0.988 ns (R10)
-rx_clkN, capture registers only 0.908 to 0.958 ns (R10) 0.385 to 0.405 ns (R10)
+                                mean 2.316 ns (R11)     mean 1.061 ns (R11)
+hclk, flip-flops                mean 2.343 ns (R11)     mean 0.988 ns (R11)
+rx_clkN, capture registers only 0.908 to 0.958 ns (R11) 0.385 to 0.405 ns (R11)
 =============================== ======================= =======================
 
 The rx_clkN row holds only the 84 capture registers of each link, because the
@@ -90,11 +90,11 @@ the tree. Their insertion is given below for information.
 Link Slow (1.08 V, 125 C)         Fast (1.32 V, -40 C)
 ==== ============================ ============================
 0    0.887 to 1.494 ns,           0.372 to 0.632 ns,
-     mean 1.422 ns (R10)          mean 0.600 ns (R10)
+     mean 1.422 ns (R11)          mean 0.600 ns (R11)
 1    0.867 to 1.473 ns,           0.366 to 0.620 ns,
-     mean 1.405 ns (R10)          mean 0.593 ns (R10)
+     mean 1.405 ns (R11)          mean 0.593 ns (R11)
 2    0.881 to 1.500 ns,           0.372 to 0.639 ns,
-     mean 1.426 ns (R10)          mean 0.604 ns (R10)
+     mean 1.426 ns (R11)          mean 0.604 ns (R11)
 ==== ============================ ============================
 
 3 Resets and start-up
@@ -184,10 +184,11 @@ first load of each output close to its pin. test_mode is static.
 
 Each control-port output depends on registers alone. No control-port input
 reaches a control-port output in the same hclk cycle, and the chip budgets no
-path from port to port at the control port. In R10 the no-path check found
-none in the functional or the shift mode. Release 1.1 had such a path, from
-ctl_hwdata through its LAG value check to ctl_hresp and ctl_hreadyout, and
-release 1.1 rebuilt in R10 misses setup on it by 0.024 ns at the slow corner.
+path from port to port at the control port. In R11 the no-path check found
+none in the functional or the shift mode. Release 1.1 has such a path, from
+ctl_hwdata through its LAG value check to ctl_hresp and ctl_hreadyout, with
+0.119 ns of setup slack at the slow corner in R11 (-0.024 ns in R10, before
+the fix stage took repair buffers off it).
 
 A 32-bit write to LAG0, LAG1 or LAG2 always gets one wait state, in which the
 value is checked (Goldeye-LSI Interface Specification, section 11.3). Other
@@ -201,14 +202,14 @@ Checker N sends one 80-bit request on every rising edge of rx_clkN, in four
 before to 2.2 ns after the edge at the block's pins, so skew between the lanes
 and rx_clkN across the die is paid from the checker's side of the window. The
 chip routes each link's lanes and its clock as one matched group. Inside the
-block the capture clock reached every register of a link within 0.043 ns (R10,
+block the capture clock reached every register of a link within 0.043 ns (R11,
 slow corner).
 
 Each 36-bit response leaves on a rising edge of tx_clkN, edge-aligned, and every
 tx_dataN bit changes within 0.4 ns of that edge at the pins. A word is
 therefore valid for 6.7 ns, and the checker samples it on the falling edge of
 tx_clkN that follows, or on a rising edge that it delays by about half a
-period. In R10 every bit changed between 0.169 ns and 0.001 ns before its edge
+period. In R11 every bit changed between 0.169 ns and 0.001 ns before its edge
 at the slow corner and between 0.072 ns before and 0.005 ns after it at the
 fast corner, without OCV. While link N is down, tx_clkN is low and tx_dataN
 holds the idle response with good parity (0x200020000). Note that tx_clkN is
@@ -248,9 +249,9 @@ differs by link and corner as shown below.
 ========== ========================== ==========================
 Link       p_a, slow corner           p_a, fast corner
 ========== ========================== ==========================
-0          1.879 to 2.479 ns (R10)    0.854 to 1.087 ns (R10)
-1          2.363 to 2.575 ns (R10)    1.082 to 1.176 ns (R10)
-2          2.220 to 2.340 ns (R10)    1.033 to 1.100 ns (R10)
+0          1.879 to 2.479 ns (R11)    0.854 to 1.087 ns (R11)
+1          2.363 to 2.575 ns (R11)    1.082 to 1.176 ns (R11)
+2          2.220 to 2.340 ns (R11)    1.033 to 1.100 ns (R11)
 ========== ========================== ==========================
 
 7 Power
@@ -276,11 +277,11 @@ cell.
 ======== ============ ============================ ============================
 Rail     Block limit  Block's drop                 Left for the chip's grid
 ======== ============ ============================ ============================
-VDD      3%           0.18%, 2.21 mV (R10)         2.82% (R10)
-VSS      3%           0.16%, 1.91 mV (R10)         2.84% (R10)
+VDD      3%           0.18%, 2.21 mV (R11)         2.82% (R11)
+VSS      3%           0.16%, 1.91 mV (R11)         2.84% (R11)
 ======== ============ ============================ ============================
 
-The drop was computed at the typical corner for 156.0 mW (R10), about 130 mA,
+The drop was computed at the typical corner for 156.0 mW (R11), about 130 mA,
 with the activity of the sustained workload from a simulation without cell
 delays, so glitch power is left out.
 
@@ -294,15 +295,15 @@ The weaknesses below touch integration.
 - A transfer granted as core_rst_n falls takes the next edge's HWDATA (section 3).
 - The target inputs keep the least room. At the slow corner tgt2_hready into
   the write-data register of target port 2 (tgt2_hwdata) has 0.270 ns of
-  slack (R10), the least of any path between a port and a register.
+  slack (R11), the least of any path between a port and a register.
 - core_clk insertion is 2.526 ns and the skew with the SRAM pins 0.507 ns at
-  the slow corner (R10), inside the specification's 2.7 ns and 0.6 ns. The
+  the slow corner (R11), inside the specification's 2.7 ns and 0.6 ns. The
   SRAM clocks lead their DOUT registers by 0.225 to 0.372 ns. The chip
   balances to the port timing model.
 - hclk's mean arrival is 0.027 ns after core_clk's at the slow corner and
-  0.073 ns before it at the fast corner (R10).
+  0.073 ns before it at the fast corner (R11).
 - Only rising edges of tx_clkN are timed. Its duty cycle is that of rx_clkN
   passed through a clock gate and an echo cell, and it is not measured.
 - Shift mode meets hold with 0.082 ns of slack at the slow corner and
-  0.063 ns at the fast corner (R10). The scan shift simulation runs without
+  0.063 ns at the fast corner (R11). The scan shift simulation runs without
   delays.

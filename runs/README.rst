@@ -34,6 +34,8 @@ R09b  ab39571     final   -0.024     -0.02     +0.063    0         0        51.9
 R09d  c910444     final   +0.091     0         +0.064    0         0        51.91% util  revision B on R08d, lsi_eco1 PASS; r10
 R10b  f07a645     fix     failed     --        --        --        --       --           buffer run removal, GRT-0703; r10
 R10   f17b9b0     final   +0.130     0         +0.063    0         0        51.91% util  release 1.2 (lsi_eco1), PASS; r10
+R11a  95865a4     fix     +0.119     0         +0.063    0         0        --           release fix stage, buffer runs out; r11
+R11   95865a4     final   +0.130     0         +0.063    0         0        51.91% util  release 1.2, lsi and lsi_eco1 PASS; r11
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state during the trial

@@ -15,41 +15,38 @@ Divergences and link faults leave on `flag_div` and `flag_err`.
 
 ![Layout of lsi](doc/layout.png)
 
-**Release 1.2 (revision B). Signed off as lsi_eco1.** Release 1.2 is a
-functional ECO on release 1.1's routed database that registers the control
-port's LAG check, so that no control-port input reaches a control-port output
-in the same cycle. The release run R10 is `make signoff` from a clean checkout
-of commit f17b9b0 with an empty `build/` (later commits change no stage input,
-as the content stamps show). It rebuilt release 1.1 to GDS, signed it off as
-lsi, ran the ECO and signed revision B off as lsi_eco1:
+**Release 1.2 (revision B). Signed off as lsi_eco1, on release 1.1 signed
+off as lsi.** Release 1.2 is a functional ECO on release 1.1's routed
+database that registers the control port's LAG check, so that no
+control-port input reaches a control-port output in the same cycle. The
+release run R11 is `make signoff` from a clean checkout of commit 95865a4
+with an empty `build/` (later commits change no stage input and no sign-off
+configuration, as the content stamps show). It rebuilt release 1.1 to GDS,
+signed it off as lsi, ran the ECO and signed revision B off as lsi_eco1:
 
+    SIGNOFF PASS lsi: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS lsi_eco1: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF FAIL lsi (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
 
-Release 1.1 as rebuilt by R10 misses setup by 0.024 ns on the very path that
-revision B removes (ctl_hwdata to ctl_hreadyout, `signoff/pending`). With the
-pending row the same sign-off reads SIGNOFF OPEN for lsi. The project's own
-checks pass on revision B's database: the no-path check in func and shift,
-the skew report at both corners, the scan shift through every chain, the
-four-state reset simulation, the target-port cone and the hand-off views.
-R10's `make signoff` also ran the floorplan check on revision B's routed
-database, which it cannot read (it is written for the placed one), and that
-step failed; it was dropped from revision B's checks in 186db5a
-(`runs/r10_revision_b.rst`). The layout picture and every figure below are
-revision B's in R10.
+The project's own checks pass on both databases: on revision B the no-path
+check in func and shift, the skew report at both corners, the scan shift
+through every chain, the four-state reset simulation, the target-port cone
+and the hand-off views; on release 1.1 the same without the no-path check,
+which release 1.1 fails by design. The layout picture and every figure below
+are revision B's in R11 (`runs/r11_release.rst`).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 063851b (run at 1b077f0) | R07 | not signed off (SIGNOFF OPEN lsi after the pending list was brought up to date) |
-| 1.1 | f1597bc | R08d, built stage by stage | SIGNOFF PASS lsi. Rebuilds did not repeat R08d (R09), and in the repeatable flow (R10) release 1.1 misses setup by 0.024 ns |
-| 1.2 (revision B) | f17b9b0 | R10, clean checkout | SIGNOFF PASS lsi_eco1 |
+| 1.1 | f1597bc | R08d, built stage by stage | SIGNOFF PASS lsi. Rebuilds did not repeat R08d (R09), in the repeatable flow (R10) release 1.1 missed setup by 0.024 ns; rebuilt with the fix stage of 95865a4 it signs off again (R11, under release 1.2) |
+| 1.2 (revision B), first run | f17b9b0 | R10, clean checkout | SIGNOFF PASS lsi_eco1; release 1.1 under it SIGNOFF FAIL lsi (setup -0.024 ns) |
+| 1.2 (revision B) | 95865a4 | R11, clean checkout | SIGNOFF PASS lsi_eco1 and SIGNOFF PASS lsi |
 
 ## Targets and results
 
 The table gives each target of the specification against revision B's figure
-in R10, from the sign-off and the project's own scripts (records in `runs/`).
+in R11, from the sign-off and the project's own scripts (records in `runs/`).
 
-| Target | Limit | Measured (R10, revision B) | Result |
+| Target | Limit | Measured (R11, revision B) | Result |
 |---|---|---|---|
 | Throughput | at least 400 M compares/s | 400.0 | pass |
 | Divergence flag latency | at most 8 core cycles | 6 | pass |
@@ -84,7 +81,7 @@ in R10, from the sign-off and the project's own scripts (records in `runs/`).
 | Four-state reset simulation | no unknown control output | RTL and netlist pass | pass |
 | Target ports loaded only from edge-timed registers | no asynchronous reset in the cone | pass | pass |
 | Hand-off views against the block | LEF pins and size, Liberty within 2 ps / 10 ps | 1,728 ports, 0 misses; 6,923 figures a corner, worst 6.9 ps on outputs | pass |
-| ECO: cells added, removed, resized, moved; nets rerouted | recorded | 26 (24 gates, 2 flip-flops), 7, 0, 0; 90 | recorded |
+| ECO: cells added, removed, resized, moved; nets rerouted | recorded | 27 (24 gates, 2 flip-flops, 1 hold buffer of the fix stage), 7, 0, 0; 87 | recorded |
 
 The rx_clkN row counts the 84 capture registers of each link, which the
 specification's front-end figures are about. The other rx_clkN registers
@@ -105,11 +102,15 @@ behaviour is specified in `doc/interface.rst` (sections 11.3 and 11.4), and
 the plan and its review are in `doc/plan.rst` (section 9) and
 `doc/design_review.rst` (RB-1 to RB-3).
 
-Release 1.1's RTL, testbench, constraints and flow scripts are unchanged, and
-make still rebuilds its database. The change is three patches in `eco/` that
-make applies to a copy under `build/lsi_eco1/src` (`ctl_regs`, the testbench,
-and the shift SDC without its control-port false path), and a scripted ECO
-stage on the routed database:
+Release 1.1's RTL, testbench and constraints are unchanged, and make still
+rebuilds its database. Its flow took two fixes after f1597bc, both found by
+rebuilding it: the clock-tree script orders pins by name, so that two builds
+give the same database (`runs/r09_repeatability.rst`), and the fix stage can
+take a run of setup repair buffers out of the worst path, which the rebuilt
+release needed on its LAG path (`runs/r11_release.rst`). The change is three
+patches in `eco/` that make applies to a copy under `build/lsi_eco1/src`
+(`ctl_regs`, the testbench, and the shift SDC without its control-port false
+path), and a scripted ECO stage on the routed database:
 
 1. `eco/eco_patch.py` computes the netlist patch from the release's netlist
    and the patched RTL's synthesis, by simulation on shared random vectors:
@@ -128,11 +129,20 @@ stage on the routed database:
    holds to release 1.1 with a [frozen] table (ports, pins, pin order, outline
    and placement, the 7 removed cells excepted with their roles).
 
-The run record is `runs/r10_revision_b.rst`.
+The run records are `runs/r10_revision_b.rst` (first run) and
+`runs/r11_release.rst` (release run).
 
 ## Closed and open
 
-Closed in R10, each open after release 1.1:
+Closed in R11:
+
+- release 1.1 as rebuilt by the repeatable flow signs off again: its LAG
+  paths (ctl_hwdata to ctl_hreadyout, -0.024 ns in R10, and to ctl_hresp)
+  read +0.119 ns at worst (to ctl_hresp), after the fix stage took two runs
+  of setup repair buffers off them (`runs/r11_release.rst`);
+- both levels from one clean checkout, in one `make signoff`.
+
+Closed in R10:
 
 - the port-to-port path of the control port, by revision B (no path in func
   or shift with every exception dropped; the check fails on release 1.1);
@@ -141,14 +151,7 @@ Closed in R10, each open after release 1.1:
   pins by odb handle (`runs/r09_repeatability.rst`);
 - the committed Python byte-code, now ignored.
 
-Open:
-
-- Release 1.1 as rebuilt by the repeatable flow misses setup by 0.024 ns on
-  ctl_hwdata to ctl_hreadyout at the slow corner (`signoff/pending`). The fix
-  stage finds no single resize that helps. Two repair buffers in series on the
-  path cost 0.236 ns; taking them out inside the fix round's incremental
-  global route stopped with GRT-0703, and that change was taken back. Release
-  1.2 does not have the path.
+Open: nothing in `signoff/pending`. The weaknesses below stand.
 
 The DRC ran the kit's main rules; the extra rules are left out as a release
 run leaves them out above 10,000 cells (`signoff/lsi.toml`). The tx_data
@@ -176,10 +179,17 @@ Known weaknesses:
   HWDATA that the main core drives at the next edge, so a core that resets
   HWDATA at once needs the reset order of the integration notes.
 - The repair stage's estimates cannot see the detours of the nets that it
-  rebuffers. In R10 its rounds lost 0.346 and 0.198 ns of setup to routing,
-  and the fix stage closes what is left only where one resize helps. Its limit test reads `report_check_types -violators`, which in a
-  session with two corners lists none of the slow corner's misses; the fix
-  stage reads the worst pins of each corner instead.
+  rebuffers. In R11 its rounds lost 0.346 and 0.198 ns of setup to routing,
+  as in R10, and the fix stage closes what is left by sizing and by taking
+  setup repair buffers out; it inserts no buffer for setup. Its limit test
+  reads `report_check_types -violators`, which in a session with two corners
+  lists none of the slow corner's misses; the fix stage reads the worst pins
+  of each corner instead.
+- A fix-stage trial that is put back leaves its nets timed on placement
+  estimates until the round's route (R11: hold -0.009 ns before the round's
+  hold repair mended it), and its buffers routed again.
+- Release 1.1's LAG paths keep 0.119 ns at the slow corner (R11, to
+  ctl_hresp), the least of its paths; revision B does not have them.
 - revision B's refusal flip-flop sits 446 um of scan wire away from its chain
   neighbours, because the nearer hclk links lie in chains that are already
   one flip-flop longer. Its clock comes from a leaf 191 um away, the nearest
@@ -266,7 +276,7 @@ floorplan check, and ends with a count of passed and failed steps. Other targets
 | `make no-path` | Timing paths from control-port inputs to outputs, func and shift, every exception dropped |
 | `make eco-own` | The own checks on revision B: no-path, xcheck, tgt-cone, scan-sim, skew-report, views-check |
 | `make eco-signoff` | Revision B's sign-off (`signoff/lsi_eco1.toml`) and its own checks |
-| `make signoff` | Release 1.1 rebuilt to GDS and signed off with its own checks, then revision B's ECO, sign-off and own checks |
+| `make signoff` | Release 1.1 rebuilt to GDS; its sign-off (8 cores) and own checks run beside revision B's ECO stages, then revision B's sign-off and own checks; logs of the first side in `build/signoff-logs/` |
 
 ## Repository
 
