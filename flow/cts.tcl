@@ -716,10 +716,34 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/lsi_func.sdc
 estimate_parasitics -placement
 
+# With both corners loaded, tx_clkN's latency mixes them, and the transmit
+# window is set by hand above and judged one corner at a time, so its paths are
+# left out of the repair, as in the repair stage. Left in, their misses of up
+# to 0.7 ns, which no repair can mend, stopped hold repair with most other
+# endpoints unrepaired.
+set_false_path -to [get_ports tx_data*]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+
+# Hold is repaired on an estimate nearer the routed wires (settings.tcl): clock
+# wires on Metal4's values, and a wider uncertainty at the SRAM clock pins for
+# the data inputs' hold time. Both are taken back after the repair.
+set sram_clock_pins_sta [get_pins -of_objects [get_cells * -filter "ref_name == $sram_cell"] -filter "name =~ *_CLK"]
+if {[llength $sram_clock_pins_sta] != 2 * [llength $sram_clock_pins]} {
+    error "[llength $sram_clock_pins_sta] SRAM clock pins found, not [expr {2 * [llength $sram_clock_pins]}]"
+}
+foreach corner $repair_corners {
+    set_wire_rc -clock -layer $cts_hold_clock_layer -corner $corner
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins_sta
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+report_worst_slack -min -digits 3
+unset_clock_uncertainty -hold $sram_clock_pins_sta
+set_corner_rc $repair_corners
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 global_connect

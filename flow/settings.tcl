@@ -191,7 +191,18 @@ set tx_shift_lead       0.25
 
 # repair after the tree
 set setup_margin        0.05
-set hold_margin         0.05
+# Hold is repaired after the tree on placement estimates, which R12's routed
+# database showed to be hopeful: the express lines and trunk, estimated with
+# the platform's clock wire values, arrived 0.1 to 0.2 ns later than routed
+# at the fast corner (they run on Metal4 and Metal5), and an SRAM data input's
+# library hold time grew with the faster routed edge, up to 0.27 ns worse.
+# Hold repair after the tree therefore estimates clock wires on Metal4's
+# values, repairs to a margin that covers the remaining median loss of about
+# 0.05 ns, and holds the SRAM data inputs to a wider clock uncertainty.
+set hold_margin         0.10
+set cts_hold_clock_layer Metal4
+# replaces core_clk's 0.05 ns at the SRAM clock pins during that repair only
+set sram_hold_uncertainty 0.20
 set repair_passes       100
 
 # ---- routing ------------------------------------------------------------------
