@@ -729,7 +729,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $re
 # Hold is repaired on an estimate nearer the routed wires (settings.tcl): clock
 # wires on Metal4's values, and a wider uncertainty at the SRAM clock pins for
 # the data inputs' hold time. Both are taken back after the repair.
-set sram_clock_pins_sta [get_pins -of_objects [get_cells * -filter "ref_name == $sram_cell"] -filter "name =~ *_CLK"]
+set sram_clock_pins_sta {}
+foreach entry $sram_clock_pins {
+    lassign $entry inst pins
+    foreach pin $pins {
+        lappend sram_clock_pins_sta {*}[get_pins -quiet "[$inst getName]/[[$pin getMTerm] getName]"]
+    }
+}
 if {[llength $sram_clock_pins_sta] != 2 * [llength $sram_clock_pins]} {
     error "[llength $sram_clock_pins_sta] SRAM clock pins found, not [expr {2 * [llength $sram_clock_pins]}]"
 }
