@@ -372,6 +372,23 @@ it. The write side pays for the lead. Its setup constraint is negative (-0.74
 to -0.20 ns), so a write path has about 7.5 - 0.3 - 0.2 - 0.49 - 0.4 + 0.20 =
 6.3 ns with its delay cell, enough to cross the DMA channel to the west macros.
 
+Hold repair after the tree works on placement estimates, and release 2.0's
+baseline (run R12) showed them hopeful in two places. The express lines and
+the trunk, estimated with the platform's clock wire values, reached their
+taps 0.1 to 0.2 ns sooner once routed at the fast corner, since the router
+takes them on Metal4 and Metal5, so registers behind an express line were
+clocked earlier than estimated. And an SRAM data input's library hold time
+grows as its edge sharpens: one input's transition fell from 0.32 ns
+estimated to 0.15 ns routed, and its hold time rose from 0.76 to 0.92 ns at
+the slow corner. After routing, 479 endpoints were below the repair stage's
+hold margin and the incremental route could not take their delay cells. The
+tree stage therefore leaves the transmit paths out of its repair (their
+misses, which no repair may mend, had stopped hold repair early), and repairs
+hold with clock wires estimated on Metal4's values, with 0.20 ns of hold
+uncertainty at the SRAM clock pins in place of core_clk's 0.05 ns, to a
+margin of 0.10 ns. The estimate is restored after the repair. This puts about
+1,200 delay cells in at the tree, where global routing places their wires.
+
 5.3 Request capture
 -------------------
 

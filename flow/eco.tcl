@@ -236,6 +236,15 @@ if {$step eq "shift"} {
     snapshot
     global_route -start_incremental
     transmit_untouched 1
+    # Some nets are judged against their limits in shift only, because func's
+    # case analysis holds them constant, so the functional rounds' limit repair
+    # misses them (R16: a reset-path net of 368 fF on sg13g2_buf_1 against its
+    # 300 fF limit in shift). They are repaired here.
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    foreach corner $repair_corners {
+        report_check_types -max_capacitance -max_slew -violators -corner $corner
+    }
+    slack_line "shift, repair_design"
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
     slack_line "shift, hold repair"
     transmit_untouched 0
