@@ -88,3 +88,17 @@ scheme = "reset"
 from   = ["core_rst_n", "hrst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through a rst_sync on its own side's clock"
+
+# ---- power goals of release 2.0 ---------------------------------------------------
+# Against the folded baseline R15 (revision B in the source, release 1.2's
+# settings): power_mw 155.06 mW, macro_power_mw 68.52 mW, 86.55 mW without the
+# SRAMs. Release 2.0 is to draw at most 90% of that and less than release
+# 1.2's 156.0 mW in all.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 77.89
+
+[[goal]]
+figure = "power_mw"
+max    = 155.99
