@@ -673,50 +673,58 @@ read, and no change below touches them. The goal of release 2.0 is therefore
 set on the rest, ``power_mw - macro_power_mw``, at least 10% below the folded
 baseline, with ``power_mw`` below release 1.2's 156.0 mW.
 
-The baseline's per-instance power, summed by cell role with
-``scripts/power_breakdown.py``, is given below (run R11, release 1.2, until the baseline run replaces it).
+The per-instance power of the folded baseline (run R15) and of release 2.0
+(run R16), summed by cell role with ``scripts/power_breakdown.py``, is given
+below. Both are sign-off figures.
 
-============================ ======= ======= ======
-Cell role                    Cells   mW      Share
-============================ ======= ======= ======
-SRAMs                        9       68.51   43.9%
-tree buffers                 3629    21.59   13.8%
-trunk and express lines      81      2.56    1.6%
-clock gates and muxes        100     0.40    0.3%
-flip-flops and latches       10948   40.90   26.2%
-synthesis buffers            2400    0.94    0.6%
-repair buffers               5627    11.86   7.6%
-hold buffers                 1419    1.12    0.7%
-port buffers                 1565    1.58    1.0%
-logic                        24333   6.58    4.2%
-fill, ties and diodes        142807  0.00    0.0%
-============================ ======= ======= ======
+============================ ======= ======= ====== ======= ======= =======
+Cell role                    R15                    R16
+---------------------------- ---------------------- -----------------------
+\                            Cells   mW      Share  Cells   mW      Change
+============================ ======= ======= ====== ======= ======= =======
+SRAMs                        9       68.52   44.2%  9       68.52   0.00
+tree buffers                 3560    21.05   13.6%  3735    16.73   -4.32
+trunk and express lines      77      2.40    1.5%   96      3.05    +0.65
+clock gates and muxes        100     0.40    0.3%   105     0.42    +0.02
+flip-flops and latches       10948   40.71   26.3%  10948   38.69   -2.02
+synthesis buffers            2404    0.99    0.6%   2409    1.02    +0.03
+repair buffers               5468    11.57   7.5%   5532    12.29   +0.72
+hold buffers                 1510    1.30    0.8%   1578    1.36    +0.06
+port buffers                 1567    1.64    1.1%   1587    1.62    -0.02
+logic                        24310   6.48    4.2%   24386   6.59    +0.11
+fill, ties and diodes        143100  0.00    0.0%   142761  0.00    0.00
+Total                                155.06                 150.27  -4.79
+Total without the SRAMs              86.55                  81.76   -4.79
+============================ ======= ======= ====== ======= ======= =======
 
 Synthesis is flat, so logic and repair buffers keep no unit in their names.
 The script counts each such cell to the unit of the registers that its
 outputs reach, which puts every wire and buffer of a path on the unit it
 feeds.
 
-============================ ======= ======= ======
-Unit                         Cells   mW      Share
-============================ ======= ======= ======
-pair_dline                   7955    86.04   55.1%
-dma_pipe                     1877    13.79   8.8%
-link_eb                      8303    12.89   8.3%
-pair_cmpq                    8609    8.41    5.4%
-mc_port                      2608    6.56    4.2%
-link_tx                      4241    5.25    3.4%
-pair_cmp                     7099    4.39    2.8%
-ctl_regs                     3423    4.09    2.6%
-pair_rec                     785     3.89    2.5%
-xbar                         2553    3.74    2.4%
-link_rx                      849     2.81    1.8%
-xbar_arb                     1478    2.31    1.5%
-clocks and resets            164     1.67    1.1%
-top                          164     0.20    0.1%
-pair_enable                  3       0.02    0.0%
-fill, ties and diodes        142807  0.00    0.0%
-============================ ======= ======= ======
+The table below gives the same power by unit.
+
+============================ ======= ======= ====== ======= =======
+Unit                         R15                    R16
+---------------------------- ---------------------- ---------------
+\                            Cells   mW      Share  Cells   mW
+============================ ======= ======= ====== ======= =======
+pair_dline                   8174    85.99   55.5%  8275    84.77
+dma_pipe                     1959    13.92   9.0%   1966    13.97
+link_eb                      8293    12.76   8.2%   8263    12.39
+pair_cmpq                    8383    8.20    5.3%   8473    8.30
+mc_port                      2532    6.32    4.1%   2640    6.07
+link_tx                      4081    4.75    3.1%   4108    4.95
+pair_cmp                     7166    4.52    2.9%   7019    4.34
+ctl_regs                     3471    4.21    2.7%   3480    3.04
+pair_rec                     772     3.80    2.5%   762     3.48
+xbar                         2772    3.75    2.4%   2768    3.50
+link_rx                      798     2.78    1.8%   847     2.83
+xbar_arb                     1221    2.12    1.4%   1391    0.84
+clocks and resets            167     1.71    1.1%   163     1.63
+top                          160     0.22    0.1%   226     0.14
+pair_enable                  4       0.02    0.0%   4       0.02
+============================ ======= ======= ====== ======= =======
 
 Measured per flip-flop, a register on core_clk's free-running tree that holds
 its value draws 5.75 uW, one on hclk 2.9 uW, and one behind an entry's clock
@@ -732,23 +740,24 @@ built tree (run R13, ``scripts/power_estimate.tcl`` on the clock-tree
 database with the workload's activity, against the baseline's clock-tree
 database at 152.75 mW), and its hazards. No lever goes in without such a
 figure. The saving needed is 10% of the baseline's power outside the SRAMs,
-about 8.7 mW, and the levers below reach about 6 mW on the built tree, so the
-goal is at risk.
+8.65 mW against R15's 86.55 mW. The last column gives the change at sign-off
+between R15 and R16, by the cell roles of section 10.1.
 
-===================================== ================== ============== ==============================================
-Lever                                 Share acted on     Measured       Hazards
-===================================== ================== ============== ==============================================
-1. Tree buffer sizes                  tree buffers,      -4.36 mW       core_clk insertion and skew with the SRAM
-                                      21.05 mW                          clock pins, clock slew, tap balance
-2. Clock gates on idle banks          flip-flops,        -1.59 mW net   enable timing at both corners, reset values,
-                                      40.54 mW                          scan, new gate taps and express lines
-3. Repair on routed parasitics        repair buffers,    not a lever    setup and hold after routing
-                                      9.21 mW
-4. Sizing down after routing          buffers above      not taken      setup after routing, hold at the fast
-                                      size 1                            corner, slew and capacitance limits
-5. Data activity                      none found         0              every port, record field and replayed word
-                                                                        keeps its value
-===================================== ================== ============== ==============================================
+===================================== ================== ============== ============== ==============================================
+Lever                                 Share acted on     On the tree    At sign-off    Hazards
+===================================== ================== ============== ============== ==============================================
+1. Tree buffer sizes                  tree buffers,      -4.36 mW       -4.32 mW       core_clk insertion and skew with the SRAM
+                                      21.05 mW                                         clock pins, clock slew, tap balance
+2. Clock gates on idle banks          flip-flops,        -1.59 mW net   -2.02 mW,      enable timing at both corners, reset values,
+                                      40.71 mW                          express lines  scan, new gate taps and express lines
+                                                                        +0.65 mW
+3. Repair on routed parasitics        repair buffers,    not a lever    --             setup and hold after routing
+                                      11.57 mW
+4. Sizing down after routing          buffers above      not taken      --             setup after routing, hold at the fast
+                                      size 1                                           corner, slew and capacitance limits
+5. Data activity                      none found         0              --             every port, record field and replayed word
+                                                                                       keeps its value
+===================================== ================== ============== ============== ==============================================
 
 Lever 1. The tree builder used sg13g2_buf_8 and sg13g2_buf_16 at every level
 and for each leaf cluster of at most 8 flip-flops within 150 um. Such a
@@ -824,3 +833,23 @@ and the share of a new gate's enable is given from the workload's registers
 (the wrap cycle 1/32, ECC events 0, the address phases 0.118, 0.130 and
 0.126). On release 1.2's routed database the script gives within 2.1 mW of
 sign-off's total.
+
+10.4 Result
+-----------
+
+Release 2.0 (run R16) draws 150.27 mW at sign-off, 81.76 mW without the
+SRAMs, against the baseline's 155.06 and 86.55 mW (run R15). The goal of
+``power_mw`` below 156.0 mW is met. The goal of at most 77.89 mW without the
+SRAMs is missed by 3.87 mW: the saving is 4.79 mW, or 5.5%. Three different
+levers were tried (the register trees' buffers, clock gates on idle banks and
+sizing after routing), and the third lost setup on its trial, so the goal
+stays open in ``signoff/pending`` with its figure.
+
+What is left lies mostly in registers that are not candidates for gating
+(lever 2): about 4,650 flip-flops outside the entry gates, at about 5.75 uW
+each on core_clk's tree, which is some 26 mW, in the recorder, the DMA
+pipeline, the delay line's data path and the link registers. The placement
+buffers of long nets draw 12.3 mW, most of it in the switching of the wires
+they drive. A further saving of that size needs a change that the
+specification allows in what those registers load, or shorter nets across the
+DMA channel.
