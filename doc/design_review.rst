@@ -432,7 +432,8 @@ fixes stand in plan section 10.
        work, and its saving is measured on the built tree before a full run.
        The goal is at risk and is stated so.
      - Run record R13 (tree and flip-flop figures of each trial) and the
-       release run's power
+       release run R16, which saved 4.79 mW of the 8.65 mW asked (goal
+       listed as open in the sign-off's pending list)
    * - PW-2
      - An enable built only from core_clk registers must replace slot_pending
        (hclk registers) by a copy one core cycle late. With hrst_n falling so

@@ -10,7 +10,7 @@ Goldeye-LSI Integration Notes
 ========
 
 ``lsi`` is a hard block of IHP SG13G2, hardened flat with nine SRAM macros
-inside, on a die of 2,210.88 by 1,772.82 um (R11). It sits between the three
+inside, on a die of 2,210.88 by 1,772.82 um (R16). It sits between the three
 main cores and the shared flash, SRAM and peripheral bridge, and it is the far
 end of the three checker links. The checker links stand on the west edge, the
 main-core ports and flags on the east, the target ports on the south, and the
@@ -18,19 +18,20 @@ control port, clocks, resets and test pins on the north. The DMA's buses pass
 through from north to south. Behaviour at the ports and registers is stated in
 the Goldeye-LSI Interface Specification.
 
-Release 1.2 is revision B of the block, an ECO on the routed database of
-release 1.1 that registers the control port's LAG value check. The two
-releases differ only in the control port's answer to a LAG write, as listed in
-the Goldeye-LSI Interface Specification, section 11.4.
+These notes describe release 2.0 (R16). It is built from the RTL with
+revision B's behaviour, in which the control port's LAG value check is
+registered, and it keeps the ports, behaviour and clocks of release 1.2.
+Release 1.2 differs from release 1.1 only in the control port's answer to a
+LAG write, as listed in the Goldeye-LSI Interface Specification, section 11.4.
+Release 2.0 draws less power, because the register taps' clock trees use
+lighter buffers and three register banks are clock-gated while idle (the slot
+tables, the ECC counters and the crossbar's write data).
 
-Revision B passed sign-off in R11. The project's own checks passed on its
-database: the control port's no-path check in both modes, the skew report at
-both corners, the scan shift simulation, the four-state reset simulation, the
-target-port cone and the views check. A figure marked with a run comes from
-that run. These notes describe release 1.2. Release 2.0, which takes revision
-B into the RTL and recovers power, keeps the same ports and behaviour and is
-not signed off yet. The views of section 8 were rebuilt and checked on R11's
-database.
+The project's own checks passed on R16's database: the control port's no-path
+check in both modes, the skew report at both corners, the scan shift
+simulation, the four-state reset simulation, the target-port cone and the
+views check. A figure marked with a run comes from that run. The views of
+section 8 were rebuilt and checked on R16's database.
 
 2 Clocks
 ========
@@ -56,7 +57,7 @@ and 0.05 ns for hold, jitter included. A skew in either direction shortens hold
 one way, so the chip must derive both clocks from one source and keep their
 skew and jitter at the block's pins within 0.05 ns. The port timing model has
 no arc between the two clocks, so chip-level timing cannot catch this skew. In
-R11 every path between hclk and core_clk met setup and hold at both corners.
+R16 every path between hclk and core_clk met setup and hold at both corners.
 
 The phase of rx_clkN must be stable once link N is up. A phase step moves the
 departure of the responses by the step, and a drift of more than one transmit
@@ -64,8 +65,8 @@ entry is a TX_DRIFT fault.
 
 In scan shift test_mode and scan_en are 1, every domain runs on core_clk
 through the block's test clock muxes, and tx_clkN echoes core_clk. The eight
-chains run from scan_in[i] to scan_out[i] through 1,365 to 1,367 flip-flops
-each, 10,929 in all (R11). Every reset synchronizer then passes its pin
+chains run from scan_in[i] to scan_out[i] through 1,366 to 1,367 flip-flops
+each, 10,929 in all (R16). Every reset synchronizer then passes its pin
 directly, so the tester holds every reset pin high, and the DMA buses do not
 pass through the block. Only the functional and shift modes are timed.
 
@@ -77,10 +78,10 @@ clock-tree delay for each clock and corner.
 =============================== ======================= =======================
 Clock and registers             Slow (1.08 V, 125 C)    Fast (1.32 V, -40 C)
 =============================== ======================= =======================
-core_clk, flip-flops            2.091 to 2.526 ns,      0.980 to 1.161 ns,
-                                mean 2.316 ns (R11)     mean 1.061 ns (R11)
-hclk, flip-flops                mean 2.343 ns (R11)     mean 0.988 ns (R11)
-rx_clkN, capture registers only 0.908 to 0.958 ns (R11) 0.385 to 0.405 ns (R11)
+core_clk, flip-flops            2.071 to 2.656 ns,      0.965 to 1.187 ns,
+                                mean 2.321 ns (R16)     mean 1.066 ns (R16)
+hclk, flip-flops                mean 2.486 ns (R16)     mean 1.053 ns (R16)
+rx_clkN, capture registers only 0.905 to 0.974 ns (R16) 0.382 to 0.415 ns (R16)
 =============================== ======================= =======================
 
 The rx_clkN row holds only the 84 capture registers of each link, because the
@@ -92,12 +93,12 @@ the tree. Their insertion is given below for information.
 ==== ============================ ============================
 Link Slow (1.08 V, 125 C)         Fast (1.32 V, -40 C)
 ==== ============================ ============================
-0    0.887 to 1.494 ns,           0.372 to 0.632 ns,
-     mean 1.422 ns (R11)          mean 0.600 ns (R11)
-1    0.867 to 1.473 ns,           0.366 to 0.620 ns,
-     mean 1.405 ns (R11)          mean 0.593 ns (R11)
-2    0.881 to 1.500 ns,           0.372 to 0.639 ns,
-     mean 1.426 ns (R11)          mean 0.604 ns (R11)
+0    0.867 to 1.486 ns,           0.364 to 0.629 ns,
+     mean 1.414 ns (R16)          mean 0.598 ns (R16)
+1    0.868 to 1.510 ns,           0.362 to 0.640 ns,
+     mean 1.424 ns (R16)          mean 0.605 ns (R16)
+2    0.917 to 1.524 ns,           0.387 to 0.645 ns,
+     mean 1.455 ns (R16)          mean 0.615 ns (R16)
 ==== ============================ ============================
 
 3 Resets and start-up
@@ -188,11 +189,12 @@ delivered constraints apply these budgets at each corner (section 8.1).
 
 Each control-port output depends on registers alone. No control-port input
 reaches a control-port output in the same hclk cycle, and the chip budgets no
-path from port to port at the control port. In R11 the no-path check found
+path from port to port at the control port. In R16 the no-path check found
 none in the functional or the shift mode. Release 1.1 has such a path, from
 ctl_hwdata through its LAG value check to ctl_hresp and ctl_hreadyout, with
 0.119 ns of setup slack at the slow corner in R11 (-0.024 ns in R10, before
-the fix stage took repair buffers off it).
+the fix stage took repair buffers off it). Both slacks were measured in the
+runs of release 1.2.
 
 A 32-bit write to LAG0, LAG1 or LAG2 always gets one wait state, in which the
 value is checked (Goldeye-LSI Interface Specification, section 11.3). Other
@@ -206,16 +208,16 @@ Checker N sends one 80-bit request on every rising edge of rx_clkN, in four
 before to 2.2 ns after the edge at the block's pins, so skew between the lanes
 and rx_clkN across the die is paid from the checker's side of the window. The
 chip routes each link's lanes and its clock as one matched group. Inside the
-block the capture clock reached every register of a link within 0.043 ns (R11,
+block the capture clock reached every register of a link within 0.027 ns (R16,
 slow corner).
 
 Each 36-bit response leaves on a rising edge of tx_clkN, edge-aligned, and every
 tx_dataN bit changes within 0.4 ns of that edge at the pins. A word is
 therefore valid for 6.7 ns, and the checker samples it on the falling edge of
 tx_clkN that follows, or on a rising edge that it delays by about half a
-period. In R11 every bit changed between 0.169 ns and 0.001 ns before its edge
-at the slow corner and between 0.072 ns before and 0.005 ns after it at the
-fast corner, without OCV. While link N is down, tx_clkN is low and tx_dataN
+period. In R16 every bit changed between 0.160 ns and 0.010 ns before its edge
+at the slow corner and between 0.066 ns and 0.006 ns before it at the fast
+corner, without OCV. While link N is down, tx_clkN is low and tx_dataN
 holds the idle response with good parity (0x200020000). Note that tx_clkN is
 the checker's own clock returned after two die crossings, so the checker needs
 its own crossing from tx_clkN into its core.
@@ -253,9 +255,9 @@ differs by link and corner as shown below.
 ========== ========================== ==========================
 Link       p_a, slow corner           p_a, fast corner
 ========== ========================== ==========================
-0          1.879 to 2.479 ns (R11)    0.854 to 1.087 ns (R11)
-1          2.363 to 2.575 ns (R11)    1.082 to 1.176 ns (R11)
-2          2.220 to 2.340 ns (R11)    1.033 to 1.100 ns (R11)
+0          2.309 to 2.462 ns (R16)    1.001 to 1.080 ns (R16)
+1          1.858 to 2.432 ns (R16)    0.843 to 1.066 ns (R16)
+2          2.208 to 2.380 ns (R16)    1.047 to 1.126 ns (R16)
 ========== ========================== ==========================
 
 7 Power
@@ -281,11 +283,11 @@ cell.
 ======== ============ ============================ ============================
 Rail     Block limit  Block's drop                 Left for the chip's grid
 ======== ============ ============================ ============================
-VDD      3%           0.18%, 2.21 mV (R11)         2.82% (R11)
-VSS      3%           0.16%, 1.91 mV (R11)         2.84% (R11)
+VDD      3%           0.16%, 1.89 mV (R16)         2.84% (R16)
+VSS      3%           0.15%, 1.78 mV (R16)         2.85% (R16)
 ======== ============ ============================ ============================
 
-The drop was computed at the typical corner for 156.0 mW (R11), about 130 mA,
+The drop was computed at the typical corner for 150.3 mW (R16), about 125 mA,
 with the activity of the sustained workload from a simulation without cell
 delays, so glitch power is left out.
 
@@ -330,18 +332,17 @@ that the block's sign-off reported for the same mode and corner, within 1 ps.
 The views check holds the func and shift files of every corner to that,
 endpoint by endpoint. Sign-off reports the worst path of each endpoint,
 so a port has a figure where one of its paths is the worst at some endpoint.
-The table gives the check on the routed database of R11, with the views
-written by the current flow.
+The table gives the check on the routed database of R16.
 
 ===== ====== ================== ==========================================
 Mode  Corner Ports with a slack Largest difference from sign-off
 ===== ====== ================== ==========================================
-func  slow   1,620 of 1,726     0.000001 ns (49,029 paths at 48,675 ends)
-func  typ    1,623 of 1,726     0.000001 ns (49,029 paths at 48,675 ends)
-func  fast   1,627 of 1,726     0.000001 ns (49,029 paths at 48,675 ends)
-shift slow   1,602 of 1,726     0.000000 ns (48,742 paths)
-shift typ    1,604 of 1,726     0.000001 ns (48,742 paths)
-shift fast   1,612 of 1,726     0.000001 ns (48,742 paths)
+func  slow   1,627 of 1,726     0.000002 ns (49,038 paths at 48,684 ends)
+func  typ    1,628 of 1,726     0.000001 ns (49,038 paths at 48,684 ends)
+func  fast   1,630 of 1,726     0.000002 ns (49,038 paths at 48,684 ends)
+shift slow   1,609 of 1,726     0.000004 ns (48,752 paths)
+shift typ    1,614 of 1,726     0.000001 ns (48,752 paths)
+shift fast   1,620 of 1,726     0.000001 ns (48,752 paths)
 ===== ====== ================== ==========================================
 
 8.2 Port timing model
@@ -377,20 +378,22 @@ pair of input and clock transitions on the axes, since it writes scalar checks
 at the transitions in force. The output tables are measured on the block at
 each clock transition and load, since write_timing_model gives late tables over
 load alone. The views check holds both files of every corner to the block's
-own timing at an input transition of 0.07 ns and a load of 10 fF, as the
-table below gives for the routed database of R11.
+own timing at an input transition of 0.07 ns and a load of 10 fF, and it
+compares 13,738 figures at each corner. The table below gives the largest
+errors for the routed database of R16.
 
-====== ============================ ============================ =============
-Corner Late outputs, largest error  Early outputs, largest error Setup, hold
-====== ============================ ============================ =============
-slow   0.9 ps (1,538 figures)       0.9 ps (1,538 figures)       1.5, 1.4 ps
-typ    1.2 ps                       1.2 ps                       1.8, 1.3 ps
-fast   1.0 ps                       1.0 ps                       1.4, 1.1 ps
-====== ============================ ============================ =============
+====== ================================== ==================================
+Corner Outputs, late and early            Setup and hold checks
+====== ================================== ==================================
+slow   0.7 ps                             1.8 ps
+typ    0.8 ps                             1.7 ps
+fast   0.7 ps                             1.4 ps
+====== ================================== ==================================
 
-The early and the late arc differ by more than 1 ps at 146 of the 769
+In R11 the early and the late arc differed by more than 1 ps at 146 of the 769
 outputs, most at ctl_hresp and ctl_hreadyout (0.73 and 0.55 ns at the fast
-corner), whose registers reach the pin by paths of different length.
+corner), whose registers reach the pin by paths of different length. These
+figures are release 1.2's.
 
 9 Known weaknesses
 ==================
@@ -401,16 +404,17 @@ The weaknesses below touch integration.
   Review, section 3).
 - A transfer granted as core_rst_n falls takes the next edge's HWDATA (section 3).
 - The target inputs keep the least room. At the slow corner tgt2_hready into
-  the write-data register of target port 2 (tgt2_hwdata) has 0.270 ns of
-  slack (R11), the least of any path between a port and a register.
-- core_clk insertion is 2.526 ns and the skew with the SRAM pins 0.507 ns at
-  the slow corner (R11), inside the specification's 2.7 ns and 0.6 ns. The
-  SRAM clocks lead their DOUT registers by 0.225 to 0.372 ns. The chip
+  the read-data register of main-core port 0 (g_mc[0].u_mc_port.hrdata_q[20])
+  has 0.221 ns of setup slack (R16), the least of the endpoints whose worst
+  path starts at a port.
+- core_clk insertion is 2.656 ns and the skew with the SRAM pins 0.585 ns at
+  the slow corner (R16), inside the specification's 2.7 ns and 0.6 ns. The
+  SRAM clocks lead their DOUT registers by 0.198 to 0.335 ns. The chip
   balances to the port timing model.
-- hclk's mean arrival is 0.027 ns after core_clk's at the slow corner and
-  0.073 ns before it at the fast corner (R11).
+- hclk's mean arrival is 0.165 ns after core_clk's at the slow corner and
+  0.013 ns before it at the fast corner (R16).
 - Only rising edges of tx_clkN are timed. Its duty cycle is that of rx_clkN
   passed through a clock gate and an echo cell, and it is not measured.
-- Shift mode meets hold with 0.082 ns of slack at the slow corner and
-  0.063 ns at the fast corner (R11). The scan shift simulation runs without
+- Shift mode meets hold with 0.116 ns of slack at the slow corner and
+  0.071 ns at the fast corner (R16). The scan shift simulation runs without
   delays.

@@ -53,6 +53,11 @@ R13h  cae0bb7     size    -0.100     -0.37     +0.064    --        --       --  
 R14a  (working)   eco     -0.401     -0.40     +0.070    --        0        --           candidate, stopped, DRT-0352; r12
 R14b  a426dc4     eco     -0.401     -0.40     +0.070    --        --       --           candidate, antenna GRT stopped; r12
 R14c  fe53c6f     eco     -2.241     -120.84   -0.558    --        0        --           candidate, whole reroute; r12
+R15a  e922e04     eco     -0.482     -9.02     +0.070    0         0        --           baseline, new tree hold repair; r15
+R15   c57085b     final   +0.055     0         +0.064    0         0        51.85% util  baseline, 155.06 mW, record only; r15
+R16a  5821e9e     final   +0.080     0         +0.069    0         0        51.94% util  candidate, shift cap miss; r15
+R16b  4c9bab7     final   +0.084     0         +0.070    0         0        51.94% util  candidate, record only; r15
+R16   bf15716     final   +0.084     0         +0.070    0         0        51.94% util  release 2.0, 150.27 mW; r15
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state during the trial

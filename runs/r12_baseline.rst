@@ -142,3 +142,10 @@ Open
   the whole block again routes cleanly once antenna repair may leave the few
   overflowing edges (R12f, R14c), but it must keep the clock nets' wires, or
   the tree's timing is lost.
+
+Outcome
+-------
+
+The causes were found by comparing R12's clock-tree and routed databases
+endpoint by endpoint, and the tree stage's hold repair was mended. The
+baseline then reached sign-off as R15 (``runs/r15_release_2_0.rst``).

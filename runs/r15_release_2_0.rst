@@ -72,3 +72,85 @@ failed on the figures that release 2.0 moves (power 150.26 mW against
 156.45 mW recorded, and 12 exceptions against 13, since revision B's shift
 constraints dropped the control port's false path). Every other check passed: setup +0.080 ns
 (func, slow), hold +0.069 ns (func, fast), utilization 51.940%.
+
+R15, the baseline
+-----------------
+
+R15a ran the baseline on the first flow change only and was stopped in its
+fix stage once R16a showed the shift limit miss. R15 ran again from the
+repair stage with commit c57085b (the baseline's copy of 4c9bab7) and reached
+sign-off with every check passing but the record check, whose recorded
+figures were still release 1.2's (12 exceptions against 13, the control
+port's false path of release 1.1's shift constraints):
+
+::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail exceptions: 12, recorded as 13 (within 0.02)
+    SIGNOFF FAIL lsi (not signed off): 29 passed; failed: record
+
+Every own check passed on R15 (no-path, xcheck, tgt-cone, scan-sim,
+skew-report, views-check). R15's figures, against which release 2.0 is
+judged: power 155.06 mW, SRAMs
+68.52 mW, 86.55 mW without them; setup +0.055 ns and hold +0.064 ns;
+utilization 51.851%. The power figure was first read from a sign-off run of
+the power check alone on the same database (``--only power``), which gave
+the same 155.06 mW.
+
+R16, release 2.0
+----------------
+
+R16b ran the candidate from the repair stage on commit 4c9bab7. The shift
+session repaired 36 capacitance and 2 slew misses with 2 buffers and one
+resize, and sign-off failed on the record check alone (power, exceptions and
+excepted endpoints). ``signoff run --record`` on the same database renewed
+``runs/signoff.csv`` (commit bf15716, with the power goals of commit
+6ec08b0):
+
+::
+
+    FAIL  goals
+            fail logic_power_mw: 81.756 (at most 77.89) [open: ...]
+    SIGNOFF OPEN lsi (not signed off): 28 passed; open: goals
+
+The release run R16 is ``make signoff`` in a clean clone of bf15716, on the
+build folder in which R16b had built every stage from an empty folder at
+4c9bab7. The flow's inputs are the same at both commits, so no stage was
+redone by their content stamps, and the run made the sign-off and every own
+check:
+
+::
+
+    SIGNOFF OPEN lsi (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    NOPATH PASS func: no control-port path from input to output
+    XCHECK PASS 38 outputs known in 30400 samples over 400 cycles
+    CONE PASS 10 port registers, 29 registers one cycle behind, 0 with an asynchronous reset
+    SCAN PASS 8 chains, 10929 flip-flops, 0101 and 0011 flushed, 11207 bits compared
+    6_final slow: SKEW PASS at the slow corner
+    6_final fast: SKEW PASS at the fast corner
+    VIEWS LEF PASS: 1728 ports, 9 SRAMs, 0 misses
+    sign-off 0, own checks 0
+
+============================== ============ ============ ============
+Figure                         R11 (1.2)    R15          R16 (2.0)
+============================== ============ ============ ============
+Power                          156.04 mW    155.06 mW    150.27 mW
+Power without the SRAMs        87.53 mW     86.55 mW     81.76 mW
+Setup, func, slow              +0.130 ns    +0.055 ns    +0.084 ns
+Hold, worst scenario           +0.063 ns    +0.064 ns    +0.070 ns
+Utilization                    51.913%      51.851%      51.943%
+Hold cells                     1,419        1,510        1,578
+Synthesized cells              41,055       41,055       41,115
+============================== ============ ============ ============
+
+The R11 power column is release 1.2's revision B as summed by
+``scripts/power_breakdown.py``. The breakdown by cell role and unit is in
+``doc/plan.rst``, section 10.1.
+
+Not checked
+-----------
+
+The strict antenna deck and the kit's extra DRC rules were not run. Whether
+the estimate change of the tree stage keeps hold closed on another
+placement was seen on two databases only (R15 and R16). The power goal
+outside the SRAMs is open (``signoff/pending``).

@@ -15,32 +15,28 @@ Divergences and link faults leave on `flag_div` and `flag_err`.
 
 ![Layout of lsi](doc/layout.png)
 
-The picture shows release 1.2's routed block (R11): the nine SRAMs in blue,
+The picture shows release 2.0's routed block (R16): the nine SRAMs in blue,
 the standard-cell rows in light beige, darker where logic stands, and the
 routing dimmed. The core_clk trunk is drawn in red, with the spine down the
 DMA channel, a rib along each band's channel, the express lines and the taps,
 each buffer marked by a square.
 
-**Signed-off release: 1.2 (revision B), commit 95865a4, run R11.** Release
-1.2 registers the control port's LAG check, so that no control-port input
-reaches a control-port output in the same cycle. It was built as an ECO on
-release 1.1's routed database, and both levels signed off from one clean
-checkout:
+**Release 2.0 (R16) is not signed off: every check and own script passes
+except the power goal outside the SRAMs, which stands open.** Release 2.0 takes revision B into
+the RTL, the testbench and the shift SDC, and recovers power with lighter
+buffers in the register taps' clock trees and clock gates on three idle
+banks. It draws 150.27 mW against the folded baseline's 155.06 mW (R15), and
+81.76 mW without the SRAMs against 86.55 mW. That is 5.5% less, where the goal
+asks for 10% (at most 77.89 mW), so the goal stands in `signoff/pending`
+after three levers (`doc/plan.rst`, section 10.4). The sign-off line of the
+release run, `make signoff` at bf15716:
+
+    SIGNOFF OPEN lsi (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The last signed-off release is 1.2 (revision B), commit 95865a4, run R11:
 
     SIGNOFF PASS lsi: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS lsi_eco1: 31 passed; not applicable: rebuilt, levels, faults
-
-**Main holds release 2.0 in progress, not signed off.** Revision B is now in
-the RTL, the testbench and the shift SDC (commit 0c51679), and release 2.0 is
-to recover at least 10% of the power outside the SRAMs. The folded source did
-not yet pass the flow: its repair stage on the routed database stops when
-hold repair adds several hundred delay cells beside the SRAMs (R12,
-`runs/r12_baseline.rst`), so the baseline power figure, the power goals and
-release 2.0's sign-off are open. Two power levers are in main, judged on the
-built clock tree (R13, `runs/r13_power_trials.rst`): lighter buffers in the
-register taps' clock trees (-4.4 mW) and clock gates on three idle banks
-(-1.6 mW net). The layout picture and every figure below are release 1.2's,
-from R11.
 
 | Release | Commit | Run | Verdict | Rebuild |
 |---|---|---|---|---|
@@ -48,7 +44,8 @@ from R11.
 | 1.1 | f1597bc | R08d, built stage by stage | SIGNOFF PASS lsi; signed off again when rebuilt by 95865a4 (R11) | `git checkout 95865a4`, then `make signoff` (builds 1.1 as lsi first) |
 | 1.2 (revision B), first run | f17b9b0 | R10, clean checkout | SIGNOFF PASS lsi_eco1; release 1.1 under it SIGNOFF FAIL lsi (setup -0.024 ns) | -- |
 | 1.2 (revision B) | 95865a4 | R11, clean checkout | SIGNOFF PASS lsi_eco1 and SIGNOFF PASS lsi | `git checkout 95865a4`, then `make signoff` |
-| 2.0 | main | R12 (folded baseline), R13 (levers on the tree), R14 (candidate) | not signed off; the repair stage stops (R12, R14) | -- |
+| 2.0 baseline | baseline2 branch, e922e04 and c57085b | R15 | folded source with release 1.2's settings, the reference of the power goal | `git checkout baseline2`, then `make signoff` |
+| 2.0 | bf15716 | R16 | SIGNOFF OPEN lsi (power goal pending), every own check passes | `git checkout bf15716`, then `make signoff` |
 
 A rebuild of 95865a4 in a checkout that also holds today's locked testbench
 differs from it in sign-off's lock check only, because the lock now holds
@@ -56,45 +53,46 @@ revision B's testbench, which 95865a4 keeps as a patch. That is expected.
 
 ## Targets and results
 
-The table gives each target of the specification against revision B's figure
-in R11, from the sign-off and the project's own scripts (records in `runs/`).
+The table gives each target of the specification against release 2.0's
+figure in R16, from the sign-off and the project's own scripts (records in
+`runs/`).
 
-| Target | Limit | Measured (R11, revision B) | Result |
+| Target | Limit | Measured (R16, release 2.0) | Result |
 |---|---|---|---|
 | Throughput | at least 400 M compares/s | 400.0 | pass |
 | Divergence flag latency | at most 8 core cycles | 6 | pass |
-| Cells (estimate 32,000) | ceiling 64,000 | 35,339 logic cells, 41,055 synthesized with buffers, 10,929 flip-flops | pass |
+| Cells (estimate 32,000) | ceiling 64,000 | 35,420 logic cells, 41,115 synthesized with buffers, 10,929 flip-flops | pass |
 | Die area (outline at 52%) | at most 3.92 mm2 | 3.9195 mm2 (2,210.88 by 1,772.82 um) | pass |
-| Setup, func, slow / fast | 0 ns | +0.130 ns (tx_data1[17]; +0.270 ns between registers) / +0.163 ns | pass |
-| Hold, func, slow / fast | 0 ns | +0.082 / +0.063 ns | pass |
-| Hold, shift, slow / fast | 0 ns | +0.082 / +0.063 ns | pass |
-| Output hold, shift, slow / fast | 0 ns | +0.420 / +0.134 ns | pass |
-| Control-port input to output paths, func and shift, no exception | none | none (release 1.1: paths from ctl_hwdata to ctl_hresp and ctl_hreadyout in both modes) | pass |
-| tx_data against tx_clkN, slow | within 0.4 ns | -0.169 to -0.001 ns | pass |
-| tx_data against tx_clkN, fast | within 0.4 ns | -0.072 to +0.005 ns | pass |
-| Transmit setup side, 1.05 D - 0.95 C, slow | at most 0.2 ns | 0.090, 0.146, 0.125 ns (links 0 to 2) | pass |
-| Transmit hold side, 0.95 D - 1.05 C, slow | at least -0.35 ns | -0.313, -0.249, -0.315 ns (links 0 to 2) | pass |
-| rx_clkN insertion of the capture registers, slow / fast | 1.2 ns | 0.958, 0.936, 0.928 / 0.405, 0.399, 0.392 ns | pass |
-| rx_clkN spread, worst lane, slow / fast | 0.2 ns | 0.031, 0.029, 0.015 / 0.013, 0.013, 0.007 ns | pass |
-| rx_clkN spread per link, slow / fast | 0.5 ns | at most 0.043 / 0.019 ns | pass |
-| Port register skew (sign-off), slow | 0.5 ns | 0.163 ns (core_clk), 0.050 ns (hclk), link registers listed as clocked apart | pass |
-| core_clk insertion, slow / fast | 2.7 ns | 2.526 / 1.161 ns | pass |
-| core_clk skew with the SRAM clock pins, slow / fast | 0.6 ns | 0.507 / 0.249 ns (flip-flops alone 0.435 / 0.180 ns) | pass |
-| SRAM clock lead on its DOUT registers, slow | 0.3 +/- 0.15 ns | 0.225 to 0.372 ns (fast: at least 0.069 ns) | pass |
-| Utilization | 52% | 51.913% | pass |
-| Static IR drop per rail | 3% | 0.18% VDD, 0.16% VSS | pass |
-| Power (typical, sustained workload) | recorded | 156.0 mW | recorded |
-| Slew, capacitance, fanout | Liberty limits | 0 over (worst SRAM output 58.21 fF of 64) | pass |
-| Clock slew, typical | 150 ps | 87.8 ps | pass |
+| Setup, func, slow / fast | 0 ns | +0.084 ns (read_pointer to ev_cause_ctrl in pair 2) / +0.175 ns | pass |
+| Hold, func, slow / fast | 0 ns | +0.100 / +0.070 ns | pass |
+| Hold, shift, slow / fast | 0 ns | +0.116 / +0.071 ns | pass |
+| Output hold, shift, slow / fast | 0 ns | +0.262 / +0.087 ns | pass |
+| Control-port input to output paths, func and shift, no exception | none | none | pass |
+| tx_data against tx_clkN, slow | within 0.4 ns | -0.160 to -0.010 ns | pass |
+| tx_data against tx_clkN, fast | within 0.4 ns | -0.066 to -0.006 ns | pass |
+| Transmit setup side, 1.05 D - 0.95 C, slow | at most 0.2 ns | 0.118, 0.106, 0.147 ns (links 0 to 2) | pass |
+| Transmit hold side, 0.95 D - 1.05 C, slow | at least -0.35 ns | -0.309, -0.309, -0.264 ns (links 0 to 2) | pass |
+| rx_clkN insertion of the capture registers, slow / fast | 1.2 ns | 0.932, 0.933, 0.974 / 0.394, 0.397, 0.415 ns | pass |
+| rx_clkN spread, worst lane, slow / fast | 0.2 ns | 0.026, 0.022, 0.011 / 0.011, 0.011, 0.006 ns | pass |
+| rx_clkN spread per link, slow | 0.5 ns | at most 0.027 ns | pass |
+| Port register skew (sign-off), slow | 0.5 ns | 0.337 ns (core_clk), 0.032 ns (hclk), link registers listed as clocked apart | pass |
+| core_clk insertion, slow / fast | 2.7 ns | 2.656 / 1.187 ns | pass |
+| core_clk skew with the SRAM clock pins, slow / fast | 0.6 ns | 0.585 / 0.251 ns (flip-flops alone 0.585 / 0.222 ns) | pass |
+| SRAM clock lead on its DOUT registers, slow | 0.3 +/- 0.15 ns | 0.198 to 0.335 ns (fast: at least 0.085 ns) | pass |
+| Utilization | 52% | 51.943% | pass |
+| Static IR drop | 3% | 0.158% (1.89 mV) | pass |
+| Power (typical, sustained workload) | below 156.0 mW | 150.27 mW | pass |
+| Power without the SRAMs | at most 90% of R15's 86.55 mW, 77.89 mW | 81.76 mW (5.5% below R15) | open, pending |
+| Slew, capacitance, fanout | Liberty limits | 0 over | pass |
+| Clock slew, typical | 150 ps | 90.0 ps | pass |
 | Reset and data crossings | synchronizer rules | pass | pass |
 | DRC (main rules), LVS, antennas | clean | pass, pass, pass | pass |
 | Line and branch coverage | 90% | 100% and 99.3% | pass |
-| Mutants caught | 85% and 70% | 30 of 30, 19 of 20 | pass |
-| Scan shift through 8 chains | no mismatch | 10,929 flip-flops in chains of 1,365 to 1,367, 11,207 bits, 0 mismatches | pass |
+| Mutants caught | 85% and 70% | 100% and 95% (control) | pass |
+| Scan shift through 8 chains | no mismatch | 10,929 flip-flops in chains of 1,366 to 1,367, 11,207 bits, 0 mismatches | pass |
 | Four-state reset simulation | no unknown control output | RTL and netlist pass | pass |
 | Target ports loaded only from edge-timed registers | no asynchronous reset in the cone | pass | pass |
-| Hand-off views against the block | LEF pins and size, Liberty within 2 ps / 10 ps | 1,728 ports, 0 misses; 6,923 figures a corner, worst 6.9 ps on outputs (R11's views; the rebuilt views of section Hand-off views: within 1.8 ps on checks and 1.2 ps on outputs, SDC port slacks within 1 ps of sign-off) | pass |
-| ECO: cells added, removed, resized, moved; nets rerouted | recorded | 27 (24 gates, 2 flip-flops, 1 hold buffer of the fix stage), 7, 0, 0; 87 | recorded |
+| Hand-off views against the block | LEF pins and size, Liberty within 2 ps / 10 ps, SDC port slacks within 1 ps | 1,728 ports, 0 misses; worst 1.8 ps on checks, 0.8 ps on outputs; SDC within 0.000004 ns | pass |
 
 The rx_clkN row counts the 84 capture registers of each link, which the
 specification's front-end figures are about. The other rx_clkN registers
@@ -103,7 +101,8 @@ given for information in the integration notes. The SRAM figures rest on the kit
 all three corners; the fast SRAM view is at -55 C against the cells' -40 C.
 The transmit window and the per-lane figures are the project's skew report
 (`make skew-report`), without OCV except where the setup and hold sides apply
-it.
+it. The core_clk skew with the SRAM clock pins keeps 15 ps of room at the
+slow corner.
 
 ## Revision B
 
@@ -119,79 +118,61 @@ release 1.1's routed database (`runs/r10_revision_b.rst`,
 
 ## Power of release 2.0
 
-The plan, the measured breakdown and the levers are in `doc/plan.rst`
-(section 10), its review in `doc/design_review.rst` (PR-1 to PR-4, PW-1 to
-PW-5). The table gives release 1.2's sign-off power by component (R11) and
-the estimate of the built clock tree (`scripts/power_estimate.tcl`, typical
-corner, workload activity of R11, placement-estimated wires) for the folded
-baseline and the two levers. Estimates after the tree are not sign-off
-figures and serve only to compare.
+The plan, the breakdown and the levers are in `doc/plan.rst` (section 10),
+its review in `doc/design_review.rst` (PR-1 to PR-4, PW-1 to PW-5). The table
+gives the sign-off power on the sustained workload at the typical corner,
+summed by cell role with `make power-breakdown`.
 
-| Component, mW | 1.2 sign-off (R11) | Baseline, tree estimate (R12) | Levers 1 and 2, tree estimate (R13f, R13g) |
-|---|---|---|---|
-| SRAMs | 68.51 | 68.45 | 68.45 |
-| Tree buffers | 21.59 | 21.05 | 16.63 |
-| Trunk and express lines | 2.56 | 2.29 | 2.87 |
-| Clock gates and muxes | 0.40 | 0.39 | 0.41 |
-| Flip-flops and latches | 40.90 | 40.54 | 38.36 |
-| Repair, hold, port and synthesis buffers, logic, ties | 22.08 | 20.02 | not judged (new synthesis) |
-| Total | 156.04 | 152.75 | -- |
-| Total without the SRAMs | 87.53 | 84.30 | -- |
+| Component, mW | 1.2 (R11, revision B) | Baseline (R15) | 2.0 (R16) | Change from R15 |
+|---|---|---|---|---|
+| SRAMs | 68.51 | 68.52 | 68.52 | 0.00 |
+| Tree buffers | 21.59 | 21.05 | 16.73 | -4.32 |
+| Trunk and express lines | 2.56 | 2.40 | 3.05 | +0.65 |
+| Clock gates and muxes | 0.40 | 0.40 | 0.42 | +0.02 |
+| Flip-flops and latches | 40.90 | 40.71 | 38.69 | -2.02 |
+| Repair, hold, port and synthesis buffers | 15.50 | 15.50 | 16.29 | +0.79 |
+| Logic | 6.58 | 6.48 | 6.59 | +0.11 |
+| Total | 156.04 | 155.06 | 150.27 | -4.79 |
+| Total without the SRAMs | 87.53 | 86.55 | 81.76 | -4.79 (5.5%) |
 
-The lever 1 and 2 column adds R13g's changes (new synthesis, baseline tree)
-to R13f's tree saving on the baseline's placement; no database holds both
-yet. Levers 1 and 2 together come to about 6 mW, against the 8.7 mW that the
-goal asks, so the goal is at risk (finding PW-1). The sizing stage after
-routing lost setup on its trial and is out of the flow (R13h).
+The baseline R15 is the folded source with release 1.2's settings (branch
+`baseline2`) on the same flow as R16. The R11 column is release 1.2's
+breakdown, summed by the same script. The sizing stage after routing lost
+setup on its trial and is out of the flow (R13h).
 
 ## Closed and open
 
-Closed in R11:
+Closed in R15 and R16 (`runs/r15_release_2_0.rst`):
 
-- release 1.1 as rebuilt by the repeatable flow signs off again: its LAG
-  paths (ctl_hwdata to ctl_hreadyout, -0.024 ns in R10, and to ctl_hresp)
-  read +0.119 ns at worst (to ctl_hresp), after the fix stage took two runs
-  of setup repair buffers off them (`runs/r11_release.rst`);
-- both levels from one clean checkout, in one `make signoff`.
+- the folded source's flow: the repair stage stopped in R12 on 479 endpoints
+  below its hold margin. Hold repair after the tree left the transmit paths
+  in and stopped early, and its estimate was hopeful on express-fed registers
+  (clock wires estimated on Metal2 and Metal3 values, routed on Metal4 and
+  Metal5) and at the SRAM data inputs (hold time rising with the routed
+  edge). With those mended, R15 and R16 route through every stage, and the
+  repair stage's first round repaired 95 and 86 endpoints;
+- limits of nets that only shift judges: R16a failed sign-off on one
+  reset-path net of 368 fF against 300 fF in shift, and the repair stage's
+  shift session now repairs limits;
+- the power goal of 156.0 mW in all, and 4.79 mW saved outside the SRAMs;
+- the hand-off views of release 2.0, with the fixes of its review (standalone
+  SDC per mode and corner, early and late Liberty arcs, the dimmed picture).
 
-Closed in R10:
+Open:
 
-- the port-to-port path of the control port, by revision B (no path in func
-  or shift with every exception dropped; the check fails on release 1.1);
-- the flow's repeatability: two builds of one commit gave identical
-  databases from synthesis to GDS once the clock-tree script stopped ordering
-  pins by odb handle (`runs/r09_repeatability.rst`);
-- the committed Python byte-code, now ignored.
-
-Open in main (release 2.0), not signed off:
-
-- the folded source's flow: the repair stage stopped on the hold buffers
-  that the SRAM write inputs need after routing, in every attempt (R12a to
-  R12f). Routing the whole block again after such a round routed cleanly,
-  but with the clock nets rerouted setup fell below -2 ns; that change is
-  out of the flow again. The candidate with both levers (R14) needed 89 hold
-  cells where the baseline needed 477, and stopped the same way;
-- the baseline's power figure, and with it the two power goals of
-  `signoff/lsi.toml` (at most 90% of the baseline outside the SRAMs, below
-  156.0 mW in all);
-- the power goal is at risk: the two levers reach about 6 mW on the built
-  tree, the goal asks about 8.7 mW, and the sizing stage after routing is out
-  of the flow after losing setup on its trial (R13h);
+- the power goal outside the SRAMs, 81.76 mW against 77.89 mW, listed in
+  `signoff/pending` with its figure (`doc/plan.rst`, section 10.4);
 - the clock gates' enables are supersets of their banks' load conditions, so
   a mutant that holds an enable at 1 changes only the power and no test can
-  catch it; none was drawn in R13g's mutant run;
-- setup repair on the routed database no longer removes buffers (commit
-  82d2e73), which the folded source's first round needed to avoid GRT-0703;
-  its first round then ended at -0.409 ns where R11's had ended at
-  +0.050 ns.
-
-`signoff/pending` is empty for release 1.2. The weaknesses below stand.
-
-The DRC ran the kit's main rules; the extra rules are left out as a release
-run leaves them out above 10,000 cells (`signoff/lsi.toml`). The tx_data
-multicycle paths of `constraints/lsi_func.sdc` (same-edge setup and hold
-against the echoed clock) are held by the skew report's window of every bit
-at both corners.
+  catch it; none was drawn in the mutant runs;
+- setup repair on the routed database removes no buffer (commit 82d2e73),
+  because a removal stopped R12's first round with GRT-0703. The fix stage
+  closes what the repair stage leaves (R16: -0.262 ns after the repair stage,
+  +0.084 ns at sign-off);
+- the clock tree stage repairs hold to 0.10 ns on a changed estimate, which
+  put 1,204 (R15) and 1,222 (R16) delay cells in after the tree, against 176
+  in R12. They cost about 0.3% of utilization, and 1.36 mW in R16 for every
+  hold cell of the block.
 
 Known weaknesses:
 
@@ -213,21 +194,15 @@ Known weaknesses:
   HWDATA that the main core drives at the next edge, so a core that resets
   HWDATA at once needs the reset order of the integration notes.
 - The repair stage's estimates cannot see the detours of the nets that it
-  rebuffers. In R11 its rounds lost 0.346 and 0.198 ns of setup to routing,
-  as in R10, and the fix stage closes what is left by sizing and by taking
-  setup repair buffers out; it inserts no buffer for setup. Its limit test
-  reads `report_check_types -violators`, which in a session with two corners
-  lists none of the slow corner's misses; the fix stage reads the worst pins
-  of each corner instead.
+  rebuffers. In R16 its rounds lost 0.548 and 0.520 ns of setup to routing,
+  and the fix stage closed what was left by sizing and by taking setup repair
+  buffers out; it inserts no buffer for setup. Its limit test reads
+  `report_check_types -violators`, which in a session with two corners lists
+  none of the slow corner's misses; the fix stage reads the worst pins of each
+  corner instead.
 - A fix-stage trial that is put back leaves its nets timed on placement
   estimates until the round's route (R11: hold -0.009 ns before the round's
   hold repair mended it), and its buffers routed again.
-- Release 1.1's LAG paths keep 0.119 ns at the slow corner (R11, to
-  ctl_hresp), the least of its paths; revision B does not have them.
-- revision B's refusal flip-flop sits 446 um of scan wire away from its chain
-  neighbours, because the nearer hclk links lie in chains that are already
-  one flip-flop longer. Its clock comes from a leaf 191 um away, the nearest
-  with room for a ninth sink. Both pass shift and functional timing.
 - The fix stage times tx_clkN at its output buffer's pin, because the timer
   keeps the arrival at the port that defines the clock from before an edit.
 - The echo cell is a coarse step, so link 0's and link 2's transmit hold
@@ -243,7 +218,8 @@ Known weaknesses:
 - The output delays of the delivered SDC files name a register clock pin of
   the netlist as reference, so they are read with `lsi.v`, not with the
   timing model alone. The sign-off reports only each endpoint's worst path,
-  so 99 to 124 of the 1,726 ports have no sign-off slack to compare with.
+  so 98 to 119 of the 1,728 ports have no sign-off slack to compare with
+  (R16).
 - The new views were read by OpenSTA only.
 - The scan shift simulation checks shifting only, without delays.
 - Whether the tools repeat at another thread count than the pinned one was
@@ -253,9 +229,8 @@ Known weaknesses:
 
 `make views` writes the views of the routed block into `build/lsi/views/`,
 and `make views-check` holds them against the block and against a sign-off
-run of the same database (`build/signoff/lsi`). The views were rebuilt and
-checked on release 1.2's routed database (R11, revision B); main's own views
-follow its next routed database.
+run of the same database (`build/signoff/lsi`). The views were built and
+checked on release 2.0's routed database (R16).
 
 | View | Path under `build/lsi/views/` |
 |---|---|
@@ -275,11 +250,12 @@ library, because OpenSTA keeps one arc of a kind for each pin pair. In the
 delivered SDC files each input delay carries the mean clock arrival as a
 number for its corner, and each output delay names a register clock pin of
 `lsi.v` as its reference, so they are read with the netlist and SPEF. On
-R11's database the check read each SDC with only the delivered netlist, SPEF
+R16's database the check read each SDC with only the delivered netlist, SPEF
 and the kit's Liberty and Verilog and matched sign-off's slack of every
-compared endpoint within 0.000001 ns in func and shift at all three corners,
-and the models matched the block within 1.8 ps on checks and 1.2 ps on
-outputs. It failed as it should on an SDC input delay raised by 5 ps (79
+compared endpoint within 0.000004 ns in func and shift at all three corners
+(1,609 to 1,630 ports), and the models matched the block within 1.8 ps on
+checks and 0.8 ps on outputs (13,738 figures a corner). On R11's database
+the check failed as it should on an SDC input delay raised by 5 ps (79
 misses) and on a model with one early arc removed.
 
 ## Tools
