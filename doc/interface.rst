@@ -18,9 +18,11 @@ checker returns over the same link. This document states what is seen at the
 ports and registers. It is the reference from which the testbench and its
 reference model are written.
 
-The behaviour stated here is that of revision B, which releases 1.2 and 2.0
-implement. It differs from release 1.1 only in the control port's response to
-a LAG write, as listed in section 11.4.
+The behaviour stated here is that of revision B, which releases 1.2, 2.0 and
+2.1 implement. It differs from release 1.1 only in the control port's response
+to a LAG write. Revision C, a metal-only change of release 2.1, differs from
+revision B in the length of the flag pulses and in the ID register. Both
+differences are listed in section 11.4.
 
 Throughout, T is the core_clk period (7.5 ns) and "cycle t" is the core_clk
 period from rising edge t, at time tT, to rising edge t+1. A value "registered
@@ -548,7 +550,7 @@ domain and follow core_rst_n. The others follow hrst_n.
 ====== ============== ==== ====== ============ ================================================
 Offset Name           Type Domain Reset        Fields
 ====== ============== ==== ====== ============ ================================================
-0x000  ID             RO   hclk   0x4C534901   Block identifier
+0x000  ID             RO   hclk   0x4C534901   [31:8] block identifier 0x4C5349, [7:0] revision (section 11.4)
 0x004  CTRL           RW   hclk   0x0          [2:0] PAIR_EN
 0x008  STATUS         W1C  core   0x0          [2:0] DIV, [5:3] LINK_ERR, [8:6] ECC_CE,
                                                [11:9] ECC_UE, [14:12] OVERRUN per target
@@ -620,15 +622,22 @@ unmapped addresses likewise get it at once.
 --------------
 
 Revision B is the behaviour of this document. Release 1.2 carried it as an
-ECO on the routed database of release 1.1, and release 2.0 implements it in
-the RTL. No other revision changes what is seen at the ports.
+ECO on the routed database of release 1.1, and releases 2.0 and 2.1 implement
+it in the RTL. Revision C is carried as a metal-only ECO on the routed
+database of release 2.1. The revisions are listed in the table below with the
+value of ID[7:0], which identifies them.
 
-========= ============= ==================================================
-Revision  Releases      Control port
-========= ============= ==================================================
-A         1.1           LAG write decided in its only data-phase cycle
-B         1.2, 2.0      LAG write with one wait state, refusal registered
-========= ============= ==================================================
+========= =============== ==================================================== ========
+Revision  Releases        Behaviour                                            ID[7:0]
+========= =============== ==================================================== ========
+A         1.1             LAG write decided in its only data-phase cycle       0x01
+B         1.2, 2.0, 2.1   LAG write with one wait state, refusal registered    0x01
+C         2.1 revision C  As B, and each flag held for two core_clk cycles     0x02
+========= =============== ==================================================== ========
+
+In release 2.1 each bit of ID[7:0] is driven by a cell that a change of metal
+alone can set to 0 or 1, so that a metal-only revision reads its own value.
+ID[31:8] reads 0x4C5349 in every revision.
 
 Release 1.1 decided a LAG write in its only data-phase cycle, from ctl_hwdata
 and the enable in that cycle, so ctl_hwdata reached ctl_hresp and
@@ -647,6 +656,30 @@ Port-to-port timing path      ctl_hwdata to ctl_hresp and ctl_hreadyout    None.
 Shift-mode exception          False path from the control port's inputs    None. The exception would match no path
                               to its outputs                               and is dropped
 ============================= ============================================ ============================================
+
+Revision C lengthens the flag pulses, so that a fault collection unit that
+samples on hclk (core_clk / 2, edge-aligned) sees every event at one hclk
+edge at least. Each of flag_div[N] and flag_err[N] is 1 in every core_clk cycle
+in which revision B sets it to 1 and in the cycle after it. The rise is
+unchanged, so the flag latency of section 14 is unchanged, and flags of events
+in consecutive cycles form one pulse that ends one cycle after the last
+event. The differences from revision B are listed below.
+
+============================= ============================================ ============================================
+Item                          Revision B                                   Revision C
+============================= ============================================ ============================================
+flag_div[N], flag_err[N]      1 for one cycle per cycle with an event      1 in each cycle with an event and in the
+                                                                           cycle after it
+Events in consecutive cycles  One pulse, one cycle per event               One pulse, one cycle longer than in B
+core_rst_n asserted           Flags 0 from the fall                        Flags 0 from the fall, and a pending second
+                                                                           cycle is dropped
+rx_rst_nN asserted            flag_err[N] pulses once for one cycle if     flag_err[N] pulses once for two cycles if
+                              pair N is enabled                            pair N is enabled
+ID                            0x4C534901                                   0x4C534902
+============================= ============================================ ============================================
+
+hrst_n does not affect the flags in either revision. STATUS, DIV_CAUSEN, the
+counters, ctl_irq and every other port behave as in revision B.
 
 12 Where requests meet
 ======================

@@ -60,5 +60,6 @@ R16b  4c9bab7     final   +0.084     0         +0.070    0         0        51.9
 R16   bf15716     final   +0.084     0         +0.070    0         0        51.94% util  release 2.0, 150.27 mW; r15
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
-"(working)" marks runs of an uncommitted working state during the trial
-netlist; their scripts were not kept, only their figures.
+"(working)" marks runs of an uncommitted working state, whose scripts were not
+kept, only their figures. R02a to R03 ran on the trial netlist, and R12d, R13a
+to R13e and R14a were trials of release 2.0.

@@ -45,7 +45,7 @@ The last signed-off release is 1.2 (revision B), commit 95865a4, run R11:
 | 1.2 (revision B), first run | f17b9b0 | R10, clean checkout | SIGNOFF PASS lsi_eco1; release 1.1 under it SIGNOFF FAIL lsi (setup -0.024 ns) | -- |
 | 1.2 (revision B) | 95865a4 | R11, clean checkout | SIGNOFF PASS lsi_eco1 and SIGNOFF PASS lsi | `git checkout 95865a4`, then `make signoff` |
 | 2.0 baseline | baseline2 branch, e922e04 and c57085b | R15 | folded source with release 1.2's settings, the reference of the power goal | `git checkout baseline2`, then `make signoff` |
-| 2.0 | bf15716 | R16 | SIGNOFF OPEN lsi (power goal pending), every own check passes | `git checkout bf15716`, then `make signoff` |
+| 2.0 | bf15716 | R16, `make signoff` in a clean checkout on R16b's build folder, whose stages were built from empty at 4c9bab7 with the same flow inputs | SIGNOFF OPEN lsi (power goal pending), every own check passes | `git checkout bf15716`, then `make signoff` |
 
 A rebuild of 95865a4 in a checkout that also holds today's locked testbench
 differs from it in sign-off's lock check only, because the lock now holds
