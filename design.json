@@ -6,6 +6,7 @@
     "rtl/sync_2ff.sv",
     "rtl/rst_sync.sv",
     "rtl/clk_tmux.sv",
+    "rtl/rev_field.sv",
     "rtl/sram_2p.sv",
     "rtl/ecc_enc.sv",
     "rtl/ecc_dec.sv",

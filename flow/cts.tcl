@@ -707,6 +707,27 @@ foreach entry $hung {
 }
 
 # ============================================================================
+# Spare flip-flops held
+# ============================================================================
+
+# The tree builder and the hand-built steps above move clock pins, and they
+# stop on a held flip-flop, so the spare flip-flops are held only now.
+set spare_sinks 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $scan_flop_cell} continue
+    set net     [[$inst findITerm CLK] getNet]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1} { error "spare flip-flop [$inst getName] is on no clock tree" }
+    set driver [lindex $drivers 0]
+    set loads  [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    puts [format "%-24s clocked by %s (%s, %d loads)" [$inst getName] [$driver getName] \
+        [[$driver getMaster] getName] $loads]
+    $inst setDoNotTouch 1
+    incr spare_sinks
+}
+puts "$spare_sinks spare flip-flops on the trees and held"
+
+# ============================================================================
 # Timing repair against the built tree
 # ============================================================================
 

@@ -4,10 +4,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "rounds"}]
-# The repair stage works on the routed database; the fix stage makes the last,
-# measured edits on the repaired one (fix.tcl).
+# The repair stage works on the routed database, the recover stage takes out
+# what the repaired one does not need (recover.tcl), and the fix stage makes
+# the last, measured edits (fix.tcl).
 set kind [expr {[info exists ::env(ECO_KIND)] ? $::env(ECO_KIND) : "repair"}]
-if {$kind ni {repair fix}} { error "unknown ECO_KIND $kind" }
+if {$kind ni {repair fix recover}} { error "unknown ECO_KIND $kind" }
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -27,13 +28,35 @@ if {$step eq "extract"} {
     exit
 }
 
+# ---- hold cells of the tree stage ------------------------------------------------
+if {$step eq "tree_holds"} {
+    read_db $build/4_cts.odb
+    set list [open $::env(ECO_LIST) w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold\d+$} [$inst getName]]} { puts $list [$inst getName] }
+    }
+    close $list
+    exit
+}
+
 # ============================================================================
 # Routed database and its parasitics
 # ============================================================================
 
-set stage [expr {$kind eq "fix" ? "5_4_fix" : "5_3_eco"}]
-set input [expr {$kind eq "fix" ? "$build/5_3_eco.odb" : "$build/5_route.odb"}]
-if {$kind eq "fix"} { source [file join [file dirname [info script]] fix.tcl] }
+#                   kind     stage        input
+set stages {
+                    repair   5_3_eco      5_route
+                    recover  5_4_recover  5_3_eco
+                    fix      5_5_fix      5_4_recover
+}
+foreach {name stage_name input_name} $stages {
+    if {$name eq $kind} {
+        set stage $stage_name
+        set input $build/$input_name.odb
+    }
+}
+if {$kind in {fix recover}} { source [file join [file dirname [info script]] fix.tcl] }
+if {$kind eq "recover"} { source [file join [file dirname [info script]] recover.tcl] }
 
 # Each round's routed database is extracted in a session of its own and its
 # corners read here.
@@ -257,8 +280,10 @@ if {$step eq "shift"} {
 
     # A second round repairs against the wires of the first, and its setup
     # margin adds whatever the first round lost between estimate and route.
+    # The recover stage adds no cell, so it has rounds of its own.
     set setup_margin $eco_setup_margin
-    set rounds [expr {$kind eq "fix" ? $fix_rounds : $eco_rounds}]
+    set rounds [expr {$kind eq "fix" ? $fix_rounds : $kind eq "recover" ? 0 : $eco_rounds}]
+    if {$kind eq "recover"} { recover_rounds }
     for {set round 1} {$round <= $rounds} {incr round} {
 
         snapshot
@@ -381,11 +406,14 @@ if {$step eq "shift"} {
             [expr {$estimated - $setup}] $setup_margin]
     }
 
-    write_db $build/$stage.func.odb
-    set ::env(ECO_STEP) shift
-    exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
-    file delete $build/$stage.func.odb
-    exit
+    # Shift hold is left to the fix stage, which runs after this one.
+    if {$kind ne "recover"} {
+        write_db $build/$stage.func.odb
+        set ::env(ECO_STEP) shift
+        exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
+        file delete $build/$stage.func.odb
+        exit
+    }
 }
 
 # ============================================================================

@@ -9,7 +9,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_libraries slow
-read_db $build/5_4_fix.odb
+read_db $build/5_5_fix.odb
 set ::clock_tree_built 1
 read_constraints $root/constraints/lsi_func.sdc
 source $platform/setRC.tcl

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # eco.tcl sources this file for the fix stage (ECO_KIND=fix). It takes the
-# repaired, routed database with its extracted parasitics at slow and fast,
+# recovered, routed database with its extracted parasitics at slow and fast,
 # and each round edits only what those parasitics show to miss:
 #
 #   - an SRAM clock pin that leads its DOUT registers by more than the target,

@@ -15,7 +15,7 @@ PYTHON_EXE ?= python3
 SDC_FILES := constraints/lsi_func.sdc constraints/lsi_shift.sdc
 
 .PHONY: synth floorplan macros pins scan pdn place report check-floorplan FORCE
-.PHONY: cts groute route eco fix final gds picture views-release
+.PHONY: cts groute route eco fix recover final gds picture views-release
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -29,7 +29,8 @@ cts:       $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts/summary.txt
 groute:    $(FLOW_DIR)/5_1_groute.odb $(FLOW_DIR)/reports/5_1_groute/summary.txt
 route:     $(FLOW_DIR)/5_route.odb
 eco:       $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/reports/5_3_eco/summary.txt
-fix:       $(FLOW_DIR)/5_4_fix.odb $(FLOW_DIR)/reports/5_4_fix/summary.txt
+recover:   $(FLOW_DIR)/5_4_recover.odb $(FLOW_DIR)/reports/5_4_recover/summary.txt
+fix:       $(FLOW_DIR)/5_5_fix.odb $(FLOW_DIR)/reports/5_5_fix/summary.txt
 final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final/summary.txt
 gds:       $(FLOW_DIR)/6_final.gds
 picture:   doc/layout.png
@@ -52,15 +53,16 @@ $(STAMPS)/macros:    $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl $(SETTINGS) F
 $(STAMPS)/pins:      $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/scan:      $(FLOW_DIR)/2_3_pins.odb flow/scan.tcl $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/pdn:       $(FLOW_DIR)/2_4_scan.odb flow/pdn.tcl $(SETTINGS) FORCE ; $(stamp)
-$(STAMPS)/place_gp:  $(FLOW_DIR)/2_5_pdn.odb flow/place.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/place_gp:  $(FLOW_DIR)/2_5_pdn.odb flow/place.tcl flow/spares.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/place:     $(FLOW_DIR)/3_1_place_gp.odb flow/repair.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/report:    $(FLOW_DIR)/3_place.odb flow/report.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/cts:       $(FLOW_DIR)/3_place.odb flow/cts.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/groute:    $(FLOW_DIR)/4_cts.odb flow/route.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/route:     $(FLOW_DIR)/5_1_groute.odb flow/route.tcl $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/eco:       $(FLOW_DIR)/5_route.odb flow/eco.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
-$(STAMPS)/fix:       $(FLOW_DIR)/5_3_eco.odb flow/eco.tcl flow/fix.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
-$(STAMPS)/final:     $(FLOW_DIR)/5_4_fix.odb flow/finish.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/recover:   $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/4_cts.odb flow/eco.tcl flow/fix.tcl flow/recover.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/fix:       $(FLOW_DIR)/5_4_recover.odb flow/eco.tcl flow/fix.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/final:     $(FLOW_DIR)/5_5_fix.odb flow/finish.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW_DIR)/6_final.odb flow/gds.py FORCE ; $(stamp)
 $(STAMPS)/picture:   $(FLOW_DIR)/6_final.def flow/picture.py FORCE ; $(stamp)
 $(STAMPS)/views:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/views.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
@@ -107,8 +109,11 @@ $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
 
-$(FLOW_DIR)/5_4_fix.odb: $(STAMPS)/fix
-	$(FLOW_ENV) ECO_KIND=fix $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_4_fix.log 2>&1 || { tail -20 $(LOGS)/5_4_fix.log; exit 1; }
+$(FLOW_DIR)/5_4_recover.odb: $(STAMPS)/recover
+	$(FLOW_ENV) ECO_KIND=recover $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_4_recover.log 2>&1 || { tail -20 $(LOGS)/5_4_recover.log; exit 1; }
+
+$(FLOW_DIR)/5_5_fix.odb: $(STAMPS)/fix
+	$(FLOW_ENV) ECO_KIND=fix $(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_5_fix.log 2>&1 || { tail -20 $(LOGS)/5_5_fix.log; exit 1; }
 
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/final
 	$(FLOW_ENV) $(OPENROAD) -no_splash -exit flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.py : small PNG of the final floorplan and clock trunk
+# picture.py : small PNG of floorplan, clock trunk and spares
 # ============================================================================
 
 # Run as: klayout -zz -r flow/picture.py -rd def_file=DEF -rd png=PNG
@@ -16,6 +16,7 @@ design = "lsi"
 width = 800
 
 trunk = re.compile(r"clock_(spine|rib|express|tap)")
+spare = re.compile(r"spare_")
 filler = re.compile(r"sg13g2_(fill|decap)_\d+$")
 signal_layers = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
@@ -59,6 +60,7 @@ macros = pya.Region()
 cells = pya.Region()
 logic = pya.Region()
 trunk_cells = pya.Region()
+spare_cells = pya.Region()
 for instance in top.each_inst():
     master = instance.cell.name
     if master not in sizes:
@@ -72,6 +74,8 @@ for instance in top.each_inst():
         logic += box
     if trunk.match(name_of(instance.prop_id)):
         trunk_cells += box
+    if spare.match(name_of(instance.prop_id)):
+        spare_cells += box
 
 # Routing is dimmed to one faint layer, and the trunk's own wires are drawn
 # over it at full strength.
@@ -93,8 +97,10 @@ for index in layout.layer_indexes():
 # A trunk buffer is a few um wide, so it is marked by a square of 16 um.
 marker = int(8.0 / layout.dbu)
 trunk_cells = trunk_cells.merged().sized(marker)
+spare_cells = spare_cells.merged().sized(marker)
 die = top.bbox()
-print(f"{macros.count()} macros, {trunk_cells.count()} trunk cell markers, {trunk_wires.merged().count()} trunk wire shapes")
+print(f"{macros.count()} macros, {trunk_cells.count()} trunk cell markers, {trunk_wires.merged().count()} trunk wire shapes, "
+      f"{spare_cells.count()} spare group markers")
 
 # ---- picture layout and colours -----------------------------------------------
 picture = pya.Layout()
@@ -109,6 +115,7 @@ planes = [
     ("macros", macros.merged(), "#1f4e79", "#4f7fad", 1, 0),
     ("trunk_wires", trunk_wires.merged(), "#d01010", "#d01010", 1, 0),
     ("trunk_cells", trunk_cells, "#8a0000", "#d01010", 1, 0),
+    ("spares", spare_cells, "#0b6b2a", "#1fa34a", 1, 0),
 ]
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

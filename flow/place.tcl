@@ -159,6 +159,12 @@ foreach entry $regions {
 }
 
 # ============================================================================
+# Spare cells and the revision field
+# ============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -315,6 +321,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 }
-puts "$count scan flip-flops in $scan_chains chains, $lockups lockup latches"
+# Spare flip-flops are chained like any other, and each must have been taken.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $scan_flop_cell} continue
+    if {[[$inst findITerm SCD] getNet] eq "NULL"} { error "spare flip-flop [$inst getName] is in no chain" }
+    incr spare_flops
+}
+puts "$count scan flip-flops in $scan_chains chains, $spare_flops of them spares, $lockups lockup latches"
 
 stage_done 3_1_place_gp

@@ -29,8 +29,33 @@ foreach port {test_mode scan_en} {
 }
 
 # Synthesis left one tie cell for every constant, so each load gets its own.
+# repair_tie_fanout passes over held ties and nets only, so the spares' and
+# the revision field's are held again by name first, and their loads are
+# counted before and after.
+proc held_tie_loads {} {
+    set loads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![spare_cell $inst] || [[$inst getMaster] getName] ni [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} continue
+        $inst setDoNotTouch 1
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            lappend loads [list [$inst getName] open]
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend loads [list [$inst getName] [$net getName] [lsort [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]]]
+    }
+    return [lsort -index 0 $loads]
+}
+set held_ties [held_tie_loads]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+if {[held_tie_loads] ne $held_ties} {
+    error "tie fanout repair changed the spares' or the revision field's ties"
+}
+puts "[llength $held_ties] spare and revision ties held through tie fanout repair"
 
 # repair_design passes over nets under case analysis, so scan_en and
 # test_mode are freed while their trees are built.

@@ -62,7 +62,8 @@ module ctl_regs (
   import lsi_pkg::LAG_MIN;
   import lsi_pkg::LAG_MAX;
 
-  localparam logic [31:0] ID_VALUE    = 32'h4C53_4901;
+  localparam logic [23:0] ID_PREFIX   = 24'h4C_5349;
+  localparam logic [7:0]  REVISION    = 8'h01;
   localparam logic [31:0] TABLE_RESET = 32'hE4E4_E4E4;
   localparam logic [7:0]  LAG_RESET   = 8'(LAG_MIN);
 
@@ -129,6 +130,7 @@ module ctl_regs (
   logic        access_error;
   logic [4:0]  read_index;
   logic [31:0] read_data;
+  logic [7:0]  revision;
   logic        address_lag;
   logic        lag_index;
   logic        lag_write;
@@ -192,6 +194,12 @@ module ctl_regs (
   // Read multiplexer
   // ==========================================================================
 
+  rev_field #(
+    .VALUE (REVISION)
+  ) u_rev_field (
+    .rev (revision)
+  );
+
   // Core-domain registers are read directly, since hclk is core_clk / 2 and
   // edge-aligned.
   assign read_index = (phase_q == PHASE_WAIT) ? index_q : address_index;
@@ -199,7 +207,7 @@ module ctl_regs (
   always_comb begin
     read_data = '0;
     case (read_index)
-      REG_ID:          read_data = ID_VALUE;
+      REG_ID:          read_data = {ID_PREFIX, revision};
       REG_CTRL:        read_data[2:0] = pair_en_q;
       REG_STATUS:      read_data[14:0] = status_q;
       REG_IRQ_EN:      read_data[14:0] = irq_en_q;

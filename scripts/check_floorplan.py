@@ -55,7 +55,7 @@ def dump(odb_path, json_path, scan_cell, lockup_cell):
 
     facts = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()),
              "macros": [], "cells": [], "ports": [], "chains": [], "scan_flops": 0,
-             "other_flops": [], "supply_layers": [], "signal_layers": []}
+             "spare_flops": [], "other_flops": [], "supply_layers": [], "signal_layers": []}
 
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -67,6 +67,8 @@ def dump(odb_path, json_path, scan_cell, lockup_cell):
                                "placed": inst.isPlaced(), "box": box(inst.getBBox())})
         if master.getName() == scan_cell:
             facts["scan_flops"] += 1
+            if inst.getName().startswith("spare_"):
+                facts["spare_flops"].append(inst.getName())
         elif master.isSequential() and master.getName() != lockup_cell \
                 and "gcp" not in master.getName():
             facts["other_flops"].append(inst.getName().replace("\\", ""))
@@ -105,7 +107,7 @@ def dump(odb_path, json_path, scan_cell, lockup_cell):
     facts["signal_layers"] = sorted(signal)
 
     # chains from scan_in[i] through SCD and Q, or a lockup latch's D and Q,
-    # across any buffers that repair put on the way
+    # across any buffers and hold delay cells that repair put on the way
     def successors(start):
         found, ports, nets, seen = [], [], [start], set()
         while nets:
@@ -123,7 +125,7 @@ def dump(odb_path, json_path, scan_cell, lockup_cell):
                 pin = iterm.getMTerm().getName()
                 if (master == scan_cell and pin == "SCD") or (master == lockup_cell and pin == "D"):
                     found.append(inst)
-                elif master.startswith("sg13g2_buf_"):
+                elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                     nets.append(inst.findITerm("X").getNet())
         return found, ports
 
@@ -349,6 +351,16 @@ def check(facts, s):
                      % (chain["index"], len(flops), len(members) - len(flops)))
     if stitched != facts["scan_flops"]:
         fail("%d of %d scan flip-flops are in a chain" % (stitched, facts["scan_flops"]))
+
+    # Spare flip-flops are counted with the others and must sit in a chain on a
+    # clock tree like them.
+    members = {m["name"]: m for c in chains for m in c["members"]}
+    for name in facts["spare_flops"]:
+        if name not in members:
+            fail("spare flip-flop %s is in no chain" % name)
+        elif not members[name]["tree"]:
+            fail("spare flip-flop %s is clocked from no tree" % name)
+    notes.append("%d of the scan flip-flops are spares" % len(facts["spare_flops"]))
     lengths = [len([m for m in c["members"] if m["master"] == s["scan_flop_cell"]]) for c in chains]
     if lengths and max(lengths) - min(lengths) > 2:
         fail("chains differ in length from %d to %d" % (min(lengths), max(lengths)))

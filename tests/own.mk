@@ -6,7 +6,7 @@ OWN_FLOW   ?= build/lsi
 SKEW_DIR   ?= $(OWN_FLOW)/reports/skew
 OPENROAD   ?= openroad
 
-.PHONY: xcheck scan-sim skew-report tgt-cone no-path power-breakdown power-estimate
+.PHONY: xcheck scan-sim skew-report tgt-cone no-path power-breakdown power-estimate spare-check spare-check-bad
 
 # ---- four-state reset simulation ---------------------------------------------
 xcheck:
@@ -24,6 +24,41 @@ tgt-cone:
 # ---- scan shift through every chain ------------------------------------------
 scan-sim:
 	$(MAKE) -C tests/scan check FLOW=$(abspath $(OWN_FLOW))
+
+# ---- spares and revision field against the spare list --------------------------
+# The verdict is the PASS line alone, so a missing database or list, an
+# unparsed line or a crash fails the target.
+SPARE_DB   ?= $(OWN_FLOW)/6_final.odb
+SPARE_LIST ?= $(OWN_FLOW)/spares.list
+SPARE_DIR  ?= build/own/spares
+
+define spare_run
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(SPARE_DIR)/$(1).log
+	-timeout 1800 $(OPENROAD) -python -exit tests/spares/spare_check.py --odb $(2) --list $(3) \
+	  > $(SPARE_DIR)/$(1).log 2>&1
+	@grep -h '^SPARE\|^note' $(SPARE_DIR)/$(1).log | head -20 || tail -5 $(SPARE_DIR)/$(1).log
+endef
+
+spare-check:
+	$(call spare_run,check,$(SPARE_DB),$(SPARE_LIST))
+	@grep -q '^SPARE PASS' $(SPARE_DIR)/check.log
+
+# The check must fail on a moved cell, on a line that it cannot read and on a
+# missing list, each made from a copy of the list.
+spare-check-bad:
+	@mkdir -p $(SPARE_DIR)
+	@test -f $(SPARE_LIST) || { echo "SPARE FAIL no list at $(SPARE_LIST)"; exit 1; }
+	awk 'NR == 3 { $$4 = sprintf("%.3f", $$4 + 0.48) } { print }' $(SPARE_LIST) > $(SPARE_DIR)/moved.list
+	{ cat $(SPARE_LIST); echo "grid0_0 spare_grid0_0_nand0"; } > $(SPARE_DIR)/unparsed.list
+	$(call spare_run,moved,$(SPARE_DB),$(SPARE_DIR)/moved.list)
+	$(call spare_run,unparsed,$(SPARE_DB),$(SPARE_DIR)/unparsed.list)
+	$(call spare_run,missing,$(SPARE_DB),$(SPARE_DIR)/missing.list)
+	@for case in moved unparsed missing; do \
+	  if grep -q '^SPARE PASS' $(SPARE_DIR)/$$case.log || ! grep -q '^SPARE FAIL' $(SPARE_DIR)/$$case.log; then \
+	    echo "spare check passed the $$case list"; exit 1; \
+	  fi; \
+	done; echo "spare check failed each bad list, as it must"
 
 # ---- clock tree and transmit window, slow and fast ---------------------------
 # The database after the clock tree must exist. The routed one is reported too

@@ -1,0 +1,607 @@
+# ============================================================================
+# eco_stage.tcl : revision C on spare cells, metal only
+# ============================================================================
+
+source [file join $::env(ECO_SRC) flow settings.tcl]
+set release $::env(RELEASE_BUILD)
+set step    [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "edit"}]
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+
+# ============================================================================
+# Wires as lists
+# ============================================================================
+
+# A net's wire as the decoder's operations, with layers, vias and pins by
+# name, so that it can be compared and rebuilt in another database. The
+# decoder's patch rectangles cannot be read from Tcl, so they are taken from
+# the wire's data, where each is opcode 14 and three operands.
+proc wire_ops {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set rects {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+            incr index 3
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {1} {
+        set op [$decoder next]
+        switch -- $op {
+            0  { lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+            1  { lappend ops [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+            2  { lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+            3  { lappend ops [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+            4  { lappend ops [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+            5  { lappend ops [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+            6  { lappend ops [list via [[$decoder getVia] getName] [$decoder getJunctionId]] }
+            7  { lappend ops [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]] }
+            8  { set rects [lassign $rects rect]; lappend ops [list rect {*}$rect] }
+            9  { lappend ops [list iterm [[[$decoder getITerm] getInst] getName] [[[$decoder getITerm] getMTerm] getName]] }
+            10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
+            11 { lappend ops [list rule [[$decoder getRule] getName]] }
+            12 break
+            default { lappend ops [list other $op] }
+        }
+    }
+    return $ops
+}
+
+# Junction ids are positions in the wire's data, so they are mapped from the
+# old wire's to the new one's as the points are added.
+proc wire_build {net ops} {
+    set block [$net getBlock]
+    set tech  [[$block getDataBase] getTech]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set ids [dict create]
+    foreach op $ops {
+        set args [lassign $op kind]
+        switch -- $kind {
+            path      { lassign $args layer type; $encoder newPath [$tech findLayer $layer] $type }
+            junction  { lassign $args id layer type; $encoder newPath [dict get $ids $id] $type }
+            short     { lassign $args id layer type; $encoder newPathShort [dict get $ids $id] [$tech findLayer $layer] $type }
+            vwire     { lassign $args id layer type; $encoder newPathVirtualWire [dict get $ids $id] [$tech findLayer $layer] $type }
+            point     { lassign $args x y id; dict set ids $id [$encoder addPoint $x $y] }
+            point_ext { lassign $args x y ext id; dict set ids $id [$encoder addPoint $x $y $ext] }
+            via       { lassign $args name id; dict set ids $id [$encoder addVia [$block findVia $name]] }
+            tech_via  { lassign $args name id; dict set ids $id [$encoder addTechVia [$tech findVia $name]] }
+            rect      { $encoder addRect {*}$args }
+            iterm     { lassign $args inst pin; $encoder addITerm [[$block findInst $inst] findITerm $pin] }
+            bterm     { $encoder addBTerm [$block findBTerm [lindex $args 0]] }
+            default   { error "wire of [$net getName]: cannot rebuild $op" }
+        }
+    }
+    $encoder end
+}
+
+proc pins_of {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+# ============================================================================
+# Frozen check
+# ============================================================================
+
+# Every cell keeps its master, place and orientation, and every net outside
+# the changed ones keeps its pins and wire exactly. Returns the number of
+# differences.
+proc frozen_check {start_path block changed} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $start_path
+    set start [[$start_db getChip] getBlock]
+    set faults 0
+    set cells 0
+    foreach inst [$start getInsts] {
+        incr cells
+        set now [$block findInst [$inst getName]]
+        if {$now eq "NULL"} {
+            puts "FROZEN cell [$inst getName] removed"
+            incr faults
+            continue
+        }
+        set was [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        set is  [list [[$now getMaster] getName] {*}[$now getLocation] [$now getOrient]]
+        if {$was ne $is} {
+            puts "FROZEN cell [$inst getName] was $was, is $is"
+            incr faults
+        }
+    }
+    if {[llength [$block getInsts]] != $cells} {
+        puts "FROZEN [expr {[llength [$block getInsts]] - $cells}] cells added"
+        incr faults
+    }
+    set nets 0
+    foreach net [$start getNets] {
+        if {[$net isSpecial] || [$net getName] in $changed} continue
+        set now [$block findNet [$net getName]]
+        if {$now eq "NULL" || [pins_of $now] ne [pins_of $net]} {
+            puts "FROZEN net [$net getName] lost or changed its pins"
+            incr faults
+            continue
+        }
+        if {[wire_ops $now] ne [wire_ops $net]} {
+            puts "FROZEN net [$net getName] changed its wire"
+            incr faults
+        }
+        incr nets
+    }
+    odb::dbDatabase_destroy $start_db
+    puts "frozen check: $cells cells, $nets unchanged nets compared, [llength $changed] changed nets, $faults differences"
+    return $faults
+}
+
+# Runs the check alone on two databases, to see it fail on a bad one.
+if {$step eq "check"} {
+    read_db $::env(ECO_DB)
+    set changed [split [string trim [exec cat $::env(ECO_CHANGED)]] "\n"]
+    if {[frozen_check $::env(ECO_START) [ord::get_db_block] $changed]} { error "frozen check failed" }
+    exit
+}
+
+# ============================================================================
+# Scratch route of the changed nets
+# ============================================================================
+
+# The router moves neighbouring wires and clock trunks even when they are
+# fixed, so in this session every other net is special, with its shapes as
+# special wires. It reads the DEF, since the conversion crashes on the
+# database.
+proc hold_as_special {net} {
+    set block [$net getBlock]
+    set tech  [[$block getDataBase] getTech]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set layer ""
+    set width 0
+    set last ""
+    set points [dict create]
+    foreach op [wire_ops $net] {
+        set args [lassign $op kind]
+        switch -- $kind {
+            path - junction - short - vwire {
+                set layer [$tech findLayer [lindex $args end-1]]
+                set width [$layer getWidth]
+                set last [expr {$kind eq "path" ? "" : [dict get $points [lindex $args 0]]}]
+            }
+            rule {
+                set rule [[$block findNonDefaultRule [lindex $args 0]] getLayerRule $layer]
+                if {$rule ne "NULL"} { set width [$rule getWidth] }
+            }
+            point - point_ext {
+                lassign $args x y
+                set ext [expr {$kind eq "point_ext" ? [lindex $args 2] : $width / 2}]
+                if {$last ne ""} {
+                    lassign $last x0 y0 ext0
+                    set half [expr {$width / 2}]
+                    if {$x0 == $x} {
+                        set box [list [expr {$x - $half}] [expr {min($y0, $y) - ($y0 < $y ? $ext0 : $ext)}] \
+                                      [expr {$x + $half}] [expr {max($y0, $y) + ($y0 < $y ? $ext : $ext0)}]]
+                    } else {
+                        set box [list [expr {min($x0, $x) - ($x0 < $x ? $ext0 : $ext)}] [expr {$y - $half}] \
+                                      [expr {max($x0, $x) + ($x0 < $x ? $ext : $ext0)}] [expr {$y + $half}]]
+                    }
+                    odb::dbSBox_create $swire $layer {*}$box NONE
+                }
+                set last [list $x $y $ext]
+                dict set points [lindex $args end] $last
+            }
+            via - tech_via {
+                set via [expr {$kind eq "via" ? [$block findVia [lindex $args 0]] : [$tech findVia [lindex $args 0]]}]
+                lassign $last x y
+                odb::dbSBox_create $swire $via $x $y NONE
+                set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                set width [$layer getWidth]
+                set last [list $x $y [expr {$width / 2}]]
+                dict set points [lindex $args end] $last
+            }
+            rect {
+                lassign $last x y
+                lassign $args x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+            }
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+}
+
+if {$step eq "scratch"} {
+    read_def $::env(ECO_DEF)
+    set block [ord::get_db_block]
+    set changed [split [string trim [exec cat $::env(ECO_CHANGED)]] "\n"]
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $changed} continue
+        if {[$net getWire] ne "NULL"} {
+            hold_as_special $net
+        } else {
+            $net setSpecial
+        }
+        incr held
+    }
+    puts "$held nets held as special wiring, [llength $changed] nets to route"
+
+    set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
+    global_route -verbose
+    detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $route_iterations -disable_via_gen -verbose 1
+
+    # No diode can be added in metal, so antennas are repaired by layer
+    # changes alone.
+    for {set pass 0} {$pass < $antenna_rounds} {incr pass} {
+        tee -variable antenna_log [list check_antennas -report_file $::env(ECO_OUT).antenna.rpt]
+        if {![regexp {Found (\d+) net violations} $antenna_log -> violations] || $violations == 0} break
+        repair_antennas -jumper_only -iterations 5 -ratio_margin $antenna_margin
+        detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $route_iterations -disable_via_gen -verbose 1
+    }
+
+    set handle [open $::env(ECO_OUT) w]
+    foreach name $changed {
+        set net [$block findNet $name]
+        puts $handle [list $name [wire_ops $net]]
+    }
+    close $handle
+    exit
+}
+
+# ============================================================================
+# Timing of one mode at one corner
+# ============================================================================
+
+# Sign-off times one corner a session, and so does this step.
+if {$step eq "time"} {
+    set corner $::env(ECO_CORNER)
+    set mode   $::env(ECO_MODE)
+    read_libraries $corner
+    read_db $build/6_final.odb
+    read_extracted $build/6_final.spef [list $corner] 0
+    set ::clock_tree_built 1
+    read_constraints $::env(ECO_SRC)/constraints/lsi_$mode.sdc
+    set report [open $build/reports/eco_timing.$mode.$corner.txt w]
+    puts $report [format "%-6s %-5s worst setup %8.3f ns, worst hold %8.3f ns" $mode $corner \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    foreach name [split [string trim [exec cat $build/eco_spares_used.txt]] "\n"] {
+        set slacks {}
+        foreach check {max min} {
+            set path [lindex [find_timing_paths -through [get_cells $name] -path_delay $check] 0]
+            lappend slacks [expr {$path eq "" ? "none" : [format %.3f [sta::time_sta_ui [$path slack]]]}]
+        }
+        puts $report [format "%-6s %-5s %-32s setup %8s ns, hold %8s ns" $mode $corner $name {*}$slacks]
+    }
+    close $report
+    exit
+}
+
+# ============================================================================
+# Release database
+# ============================================================================
+
+file mkdir $build/logs
+read_libraries slow
+read_db $release/6_final.odb
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# revision field, new flip-flops, gates and moved pins from eco/eco_map.py,
+# with each reference to a net, gate or flip-flop in one canonical form
+source $build/eco_map.tcl
+proc canonical {reference} { lassign $reference kind name; list $kind $name }
+set eco_flops       [lmap entry $eco_flops {lreplace $entry 1 1 [canonical [lindex $entry 1]]}]
+set eco_gates       [lmap entry $eco_gates {lreplace $entry 2 2 [lmap input [lindex $entry 2] {canonical $input}]}]
+set eco_connections [lmap entry $eco_connections {lreplace $entry 2 2 [canonical [lindex $entry 2]]}]
+
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_pins [$net getName] [pins_of $net]
+}
+
+proc inst_named {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { error "no cell $name in the release database" }
+    return $inst
+}
+
+proc net_named {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "no net $name in the release database" }
+    return $net
+}
+
+proc tie_driven {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc loads_of {net} {
+    if {$net eq "NULL"} { return 0 }
+    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# ============================================================================
+# Free spares by query
+# ============================================================================
+
+# A spare is a dont-touch cell whose inputs all hang on tie cells and whose
+# output is open. A spare flip-flop drives its scan chain, so it is free while
+# its D hangs on a tie cell.
+set functions {
+    inv   {sg13g2_inv_*}
+    nor2  {sg13g2_nor2_*}
+    nand2 {sg13g2_nand2_*}
+    flop  {sg13g2_sdfrbpq_*}
+    delay {sg13g2_dlygate*}
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    foreach {function pattern} $functions {
+        if {![string match $pattern $master]} continue
+        if {$function eq "flop"} {
+            set spare [tie_driven [[$inst findITerm D] getNet]]
+        } else {
+            set spare 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && ![tie_driven [$iterm getNet]]} { set spare 0 }
+                if {[$iterm isOutputSignal] && [loads_of [$iterm getNet]]} { set spare 0 }
+            }
+        }
+        if {$spare} { dict lappend free $function $inst }
+    }
+}
+foreach {function pattern} $functions {
+    puts [format "free spares %-6s %d" $function [expr {[dict exists $free $function] ? [llength [dict get $free $function]] : 0}]]
+}
+
+proc place_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+
+# The nearest free spare of a function to the mean place of some cells
+proc take_spare {function near label} {
+    if {![llength $near]} { error "$label connects to no placed cell" }
+    set xs [lmap inst $near {lindex [place_of $inst] 0}]
+    set ys [lmap inst $near {lindex [place_of $inst] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set best ""
+    foreach inst [dict get $::free $function] {
+        lassign [place_of $inst] sx sy
+        set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $inst] }
+    }
+    if {$best eq ""} { error "no free spare $function left" }
+    lassign $best cost inst
+    dict set ::free $function [lsearch -all -inline -not -exact [dict get $::free $function] $inst]
+    puts $::changes [format "%-6s %-36s on %-28s %7.1f um from its cells" $function $label [$inst getName] \
+        [expr {double($cost) / $::dbu}]]
+    return $inst
+}
+
+# A spare's pin leaves its tie for another net. dont-touch is lifted for the
+# edit only, because odb refuses to reconnect a dont-touch cell (ODB-0370).
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+# ============================================================================
+# Mapping
+# ============================================================================
+
+# A new flip-flop goes on the free spare flip-flop nearest its twin, the
+# release register whose clock and reset it shares, and each gate on the
+# nearest spare to the cells that it connects.
+file mkdir $build/reports
+set changes [open $build/reports/eco_changes.txt w]
+set spare_of [dict create]
+foreach entry $eco_flops {
+    lassign $entry name d_ref twin_name
+    set twin [inst_named $twin_name]
+    set inst [take_spare flop [list $twin] $name]
+    dict set spare_of [list flop $name] $inst
+    dict set twin_of $name $twin
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc cells_near {reference} {
+    lassign $reference kind name
+    if {$kind eq "net"} {
+        set driver [driver_of [net_named $name]]
+        return [expr {$driver eq "" ? {} : [list $driver]}]
+    }
+    if {[dict exists $::spare_of $reference]} { return [list [dict get $::spare_of $reference]] }
+    return {}
+}
+
+# Gates are taken from the register end of each cone, so that a cone stays
+# in the spare group beside the register that it feeds.
+foreach entry [lreverse $eco_gates] {
+    lassign $entry name function inputs
+    set near {}
+    foreach connection $eco_connections {
+        lassign $connection cell pin reference
+        if {$reference eq [list gate $name]} { lappend near [inst_named $cell] }
+    }
+    foreach flop $eco_flops {
+        if {[lindex $flop 1] eq [list gate $name]} { lappend near [dict get $spare_of [list flop [lindex $flop 0]]] }
+    }
+    foreach gate $eco_gates {
+        if {[list gate $name] in [lindex $gate 2] && [dict exists $spare_of [list gate [lindex $gate 0]]]} {
+            lappend near [dict get $spare_of [list gate [lindex $gate 0]]]
+        }
+    }
+    if {![llength $near]} {
+        foreach reference $inputs { lappend near {*}[cells_near $reference] }
+    }
+    dict set spare_of [list gate $name] [take_spare $function $near "gate $name"]
+}
+
+# ============================================================================
+# Rewiring
+# ============================================================================
+
+proc output_net {reference} {
+    set inst  [dict get $::spare_of $reference]
+    set pin   [expr {[lindex $reference 0] eq "flop" ? "Q" : "Y"}]
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $::block eco2_[$inst getName]]
+        rewire $iterm $net
+    }
+    return [$iterm getNet]
+}
+
+proc net_of {reference} {
+    if {[lindex $reference 0] eq "net"} { return [net_named [lindex $reference 1]] }
+    return [output_net $reference]
+}
+
+foreach entry $eco_field {
+    lassign $entry bit net_name old old_pin new new_pin
+    set net [net_named $net_name]
+    set old_tie [inst_named $old]
+    $old_tie setDoNotTouch 0
+    [$old_tie findITerm $old_pin] disconnect
+    $old_tie setDoNotTouch 1
+    rewire [[inst_named $new] findITerm $new_pin] $net
+    puts $changes "field  bit $bit from $old to $new"
+}
+
+foreach entry $eco_gates {
+    lassign $entry name function inputs
+    set inst [dict get $spare_of [list gate $name]]
+    set pins [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $pins] \
+            reference $inputs {
+        rewire $iterm [net_of $reference]
+    }
+    output_net [list gate $name]
+}
+
+# The spare flip-flop's clock, scan data and scan enable stay, as it is
+# already a sink of its tree and a link of its chain.
+foreach entry $eco_flops {
+    lassign $entry name d_ref twin_name
+    set inst [dict get $spare_of [list flop $name]]
+    rewire [$inst findITerm D] [net_of $d_ref]
+    rewire [$inst findITerm RESET_B] [[[dict get $twin_of $name] findITerm RESET_B] getNet]
+    output_net [list flop $name]
+}
+
+set handle [open $build/eco_spares_used.txt w]
+puts $handle [join [lsort -unique [lmap inst [dict values $spare_of] {$inst getName}]] "\n"]
+close $handle
+
+foreach entry $eco_connections {
+    lassign $entry cell pin reference
+    set iterm [[inst_named $cell] findITerm $pin]
+    set old [[$iterm getNet] getName]
+    rewire $iterm [net_of $reference]
+    puts $changes "pin    $cell/$pin from $old to [[$iterm getNet] getName]"
+}
+
+# ============================================================================
+# Changed nets
+# ============================================================================
+
+set changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pins_of $net]} {
+        lappend changed $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+puts "[llength $changed] nets changed"
+foreach name $changed { puts $changes "net    $name" }
+close $changes
+puts [exec cat $build/reports/eco_changes.txt]
+set handle [open $build/eco_changed.txt w]
+puts $handle [join $changed "\n"]
+close $handle
+
+# ============================================================================
+# Scratch route and splice
+# ============================================================================
+
+write_def $build/6_0_edit.def
+set ::env(ECO_STEP)    scratch
+set ::env(ECO_DEF)     $build/6_0_edit.def
+set ::env(ECO_CHANGED) $build/eco_changed.txt
+set ::env(ECO_OUT)     $build/6_0_route.tcl
+exec openroad -no_splash -exit [info script] > $build/logs/6_0_route.log 2>@1
+
+set handle [open $build/6_0_route.tcl]
+set routes [read $handle]
+close $handle
+foreach entry [split [string trim $routes] "\n"] {
+    lassign $entry name ops
+    set net [net_named $name]
+    if {[llength $ops] == 0} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "changed net $name was not routed" }
+        continue
+    }
+    wire_build $net $ops
+}
+puts "wires of [llength [split [string trim $routes] "\n"]] nets spliced"
+
+set drc [regexp -all {violation type} [exec cat $build/6_0_route.tcl.drc.rpt]]
+puts "route DRC of the changed nets: $drc"
+if {$drc} { error "$drc routing violations on the changed nets" }
+
+# ============================================================================
+# Frozen check and final views
+# ============================================================================
+
+if {[frozen_check $release/6_final.odb $block $changed]} {
+    error "the ECO changed cells or nets beyond its own"
+}
+
+write_db  $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+file copy -force $::env(ECO_SRC)/constraints/lsi_func.sdc $build/6_final.sdc
+
+# The kit's extraction rules hold one nominal corner.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/6_final.spef
+
+# ============================================================================
+# Timing at slow and fast
+# ============================================================================
+
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        set ::env(ECO_STEP)   time
+        set ::env(ECO_MODE)   $mode
+        set ::env(ECO_CORNER) $corner
+        exec openroad -no_splash -exit [info script] > $build/logs/6_time.$mode.$corner.log 2>@1
+        puts [exec cat $build/reports/eco_timing.$mode.$corner.txt]
+    }
+}

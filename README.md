@@ -277,7 +277,8 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutants checks, the
+It runs the sign-off's lock, design, bench, coverage and mutants checks,
+revision C's lock, design and bench checks on its patched copy, the
 Gray pointer check, the target-port cone check, the flow through placement,
 the early sign-off of the placed database and the floorplan check, and ends
 with a count of passed and failed steps. Other targets:
@@ -287,7 +288,7 @@ with a count of passed and failed steps. Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route` | Flow stages, each redone when its inputs' content changes |
 | `make eco`, `fix` | Repair on the routed database, then the last fixes measured on its extracted wires |
 | `make final`, `gds`, `picture` | Final database, GDS and the layout picture |
-| `make views` | Hand-off views of the routed block |
+| `make views` | Hand-off views of release 2.1 and of revision C |
 | `make bench` | Sign-off's lock, design and bench checks |
 | `make model` | Murphi models of the link protocol (outside CI) |
 | `make gray-check` | Exhaustive check of the elastic-buffer pointer code |
@@ -300,7 +301,11 @@ with a count of passed and failed steps. Other targets:
 | `make power-breakdown` | Sign-off's per-instance power summed by unit and by cell role |
 | `make power-estimate POWER_STAGE=4_cts` | Workload power of a placed or clocked database on a sign-off run's activity, by cell role |
 | `make early` | Early sign-off of the placed database |
-| `make signoff` | The flow to GDS and views, the sign-off on 8 cores and every own check |
+| `make eco2-src`, `eco2-synth` | Revision C's patched copy in `build/lsi_eco2/src` and its synthesis |
+| `make eco2`, `eco2-gds` | Revision C's ECO stage on release 2.1's routed database, and its GDS |
+| `make eco2-bench` | Sign-off's lock, design and bench checks of revision C |
+| `make eco2-own` | Every own check on revision C's database, sources and netlist |
+| `make signoff` | Both levels to GDS and views, their sign-off on 8 cores and every own check of each |
 
 ## Repository
 
@@ -312,6 +317,7 @@ with a count of passed and failed steps. Other targets:
 | `constraints/` | SDC of the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `scripts/`, `tests/` | The project's own checks |
-| `signoff/` | Sign-off configuration of lsi, locked limits, pending items |
+| `eco/` | Revision C's RTL patch, its make targets and design file generator |
+| `signoff/` | Sign-off configurations of lsi and lsi_eco2, locked limits, pending items |
 | `doc/` | Specification, plan, review table, integration notes |
 | `runs/` | Table of runs and their records |
