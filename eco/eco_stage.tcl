@@ -395,12 +395,13 @@ proc take_spare {function near label} {
 # A spare's pin leaves its tie for another net. dont-touch is lifted for the
 # edit only, because odb refuses to reconnect a dont-touch cell (ODB-0370).
 proc rewire {iterm net} {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
+    set objects [list [$iterm getInst] $net]
+    if {[$iterm getNet] ne "NULL"} { lappend objects [$iterm getNet] }
+    set kept [lmap object $objects {$object isDoNotTouch}]
+    foreach object $objects { $object setDoNotTouch 0 }
     $iterm disconnect
     $iterm connect $net
-    $inst setDoNotTouch $kept
+    foreach object $objects flag $kept { $object setDoNotTouch $flag }
 }
 
 # ============================================================================
@@ -485,9 +486,11 @@ foreach entry $eco_field {
     lassign $entry bit net_name old old_pin new new_pin
     set net [net_named $net_name]
     set old_tie [inst_named $old]
-    $old_tie setDoNotTouch 0
+    set kept [$net isDoNotTouch]
+    foreach object [list $old_tie $net] { $object setDoNotTouch 0 }
     [$old_tie findITerm $old_pin] disconnect
     $old_tie setDoNotTouch 1
+    $net setDoNotTouch $kept
     rewire [[inst_named $new] findITerm $new_pin] $net
     puts $changes "field  bit $bit from $old to $new"
 }
@@ -524,6 +527,64 @@ foreach entry $eco_connections {
     rewire $iterm [net_of $reference]
     puts $changes "pin    $cell/$pin from $old to [[$iterm getNet] getName]"
 }
+
+# ============================================================================
+# Pin access and the level's spare list
+# ============================================================================
+
+# The release keeps each open spare output free on Metal2 under an
+# obstruction of its own, which comes off once the pin is wired.
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set opened 0
+foreach inst [concat [dict values $spare_of] [lmap entry $eco_field {inst_named [lindex $entry 4]}]] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] ne $metal2} continue
+            if {[$box xMin] == [$pin xMin] && [$box yMin] == [$pin yMin] && [$box xMax] == [$pin xMax]
+                && [$box yMax] == [$pin yMax]} {
+                odb::dbObstruction_destroy $obstruction
+                incr opened
+            }
+        }
+    }
+}
+puts "$opened spare output obstructions taken off"
+
+# Used spares and the revision field are listed as they are now wired, and
+# every other line of the release's list stands as it is.
+proc listed_pin {inst iterm} {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { return $pin=open }
+    switch -- $pin {
+        CLK     { return $pin=clock:[clock_source $iterm] }
+        SCE     { return $pin=scan_en }
+        SCD - Q { if {[[$inst getMaster] getName] eq $::scan_flop_cell} { return $pin=chain } }
+    }
+    return $pin=[$net getName]
+}
+set used [lmap inst [dict values $spare_of] {$inst getName}]
+set lines {}
+foreach line [split [string trim [exec cat $release/spares.list]] "\n"] {
+    set name [lindex [split $line " "] 1]
+    if {[lindex [split $line " "] 0] ne "revision" && $name ni $used} {
+        lappend lines $line
+        continue
+    }
+    set inst [inst_named $name]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        lappend pins [listed_pin $inst $iterm]
+    }
+    lappend lines [join [concat [lrange [split $line " "] 0 5] $pins] " "]
+}
+set handle [open $build/spares.list w]
+puts $handle [join $lines "\n"]
+close $handle
 
 # ============================================================================
 # Changed nets

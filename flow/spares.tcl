@@ -134,7 +134,9 @@ proc spare_line {group inst connections} {
 proc spare_keep_access {inst} {
     set metal2 [[[ord::get_db] getTech] findLayer Metal2]
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
         set box [$iterm getBBox]
         odb::dbObstruction_create $::spare_block $metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         incr ::spare_obstructions
