@@ -474,3 +474,72 @@ fixes stand in plan section 10.
      - minor
      - They are not candidates.
      - Plan section 10.2
+
+6 Review of release 2.1
+=======================
+
+Release 2.1 adds spare cells and a revision field to the base layers, and
+revision C is a metal-only ECO on them (plan section 11). The plan was
+reviewed from the requirements, the architecture plan and the routed
+figures of release 2.0 before any change. Three findings were serious and one
+minor. The fixes stand in plan section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - SP-1
+     - A group of the first plan is about 245 um2 with its delay cell and the
+       three tie cells that its 22 tied inputs need at a fanout of 8. 108
+       groups take 26,500 um2 (0.69% of the core), where R16 leaves 2,185 um2.
+       The tree stage's hold cells are mostly cells that the repair stage
+       would otherwise add after routing, so they give little.
+     - serious
+     - Eight full groups where fixes are likely, gate-only groups on a grid at
+       the finest pitch that the measured room allows and never coarser than
+       400 um. The recover stage frees the room first, and the pitch is
+       derived from the routed utilization that it reaches (250 um).
+     - Run record of the recover stage on R16 (R17b: cells, area, power and
+       slacks before and after), the utilization of release 2.1's routed
+       database
+   * - SP-2
+     - The placement's tie fanout repair deletes the revision field's ties
+       and places new ones beside the read path. The tie sharing of the tree
+       and repair stages reconnects every load but the first of eight in a
+       bin, so a spare pin that is not first stops the stage (ODB-0370), and
+       a dont-touch tie left without loads stops it too (ODB-0362). The tree
+       builder stops on a dont-touch flip-flop.
+     - serious
+     - The tie handling of every stage skips the spare groups and the
+       revision field by name. Gates and ties are dont-touch at once, and the
+       spare flip-flops join the tree and the chains as ordinary sinks and
+       become dont-touch after the tree is built.
+     - ``make spare-check`` on release 2.1's routed database (every spare's
+       place, ties and connections against the spare script's list), and ID
+       read as 0x4C534901 by the locked testbench
+   * - SP-3
+     - The router also moves neighbouring wires and clock trunks, and fixed
+       wires and dont-touch do not stop it. With 15 ps of room on core_clk's
+       skew and no buffer allowed, a shifted leaf beside the flag registers
+       fails the 0.6 ns limit. A whole reroute (R14c) fell to -2.241 ns of
+       setup and -0.558 ns of hold.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF with
+       every clock net and unchanged signal net held as special wiring, and
+       their wires are spliced into the patched database. The stage compares
+       every other net's wiring with the release and fails on a difference.
+     - lsi_eco2's frozen check, its sign-off timing and the skew report on
+       the ECO's database
+   * - SP-4
+     - The floorplan check fails when the stitched flip-flops differ in
+       number from the scan cells, and the chain stitching stops on a
+       flip-flop clocked from no net.
+     - minor
+     - The spare flip-flops join the trees and the chains, and the floorplan
+       check and the stitching count them.
+     - The floorplan check and the scan shift simulation on both levels

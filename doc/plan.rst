@@ -853,3 +853,168 @@ buffers of long nets draw 12.3 mW, most of it in the switching of the wires
 they drive. A further saving of that size needs a change that the
 specification allows in what those registers load, or shorter nets across the
 DMA channel.
+
+11 Release 2.1: spare cells and revision C
+==========================================
+
+Release 2.1 keeps the function of release 2.0 at every port and adds what a
+late fix in metal alone needs: spare cells in the base layers and a revision
+field that metal can set. Revision C is the first change made that way
+(section 11.6). The behaviour of both is stated in the Goldeye-LSI Interface
+Specification, section 11.4.
+
+11.1 Spare groups
+-----------------
+
+Spares stand in groups. The cells of a group are listed below with their area
+by the slow Liberty. Every input is tied, at most 8 inputs a tie cell, and
+every output of a gate is open.
+
+================================= ===== ============ ================================
+Cell                              Count Area (um2)   Tied inputs
+================================= ===== ============ ================================
+sg13g2_sdfrbpq_1 (scan flip-flop) 2     127.01       D low, RESET_B high
+sg13g2_nand2_1                    2     14.52        4
+sg13g2_nor2_1                     2     14.52        4
+sg13g2_inv_1                      2     10.89        2
+sg13g2_a21oi_1                    1     9.07         3
+sg13g2_mux2_1                     1     18.14        3
+sg13g2_buf_4                      1     14.52        1
+sg13g2_dlygate4sd3_1              1     16.33        1
+sg13g2_tiehi, sg13g2_tielo        3     21.77        --
+Full group                        15    246.76       22
+Gate-only group (no flip-flops)   13    119.75       18
+================================= ===== ============ ================================
+
+Eight full groups stand where a fix is most likely: two beside the control
+port's registers (their flip-flops on hclk) and two beside each pair's compare
+and flag registers (on core_clk). Gate-only groups stand on a regular grid
+over the core at the pitch of section 11.3. ``flow/spares.tcl`` builds them
+after global placement, each in the free row space found by query nearest its
+point, away from macros, keep-outs and other spares. The cells are placed
+firm, so that legalization moves the logic around them, and their names
+(``spare_<group>_<cell>``) are kept by every later stage. The script writes
+``spares.list``, one line a cell with its place and the intended net of each
+pin, and ``make spare-check`` compares the final database with it.
+
+Gates and tie cells are dont-touch from the start. The placement's tie fanout
+repair and the tie sharing of the tree and repair stages skip them and the
+revision field by name, since they would otherwise delete or share their
+ties. The spare flip-flops are ordinary sinks: the script hangs each on the
+clock net of the nearest register of its point, the tree builder takes it as
+a sink of the nearest leaf, and the chain stitching puts it on a scan chain,
+so each is a timed endpoint and a used one is already on a chain. They become
+dont-touch right after the tree is built, because the tree builder stops on a
+dont-touch flip-flop. Every open output is covered on Metal2 by an
+obstruction of its own, so that no wire of the release blocks its access.
+The ECO takes the obstruction off each output it wires.
+
+11.2 Revision field
+-------------------
+
+ID[7:0] comes from ``rtl/rev_field.sv``, in which each bit has a tie-high and
+a tie-low cell side by side, and only the cell of the bit's value drives it.
+Both cells of a bit stay through synthesis under the same names whatever the
+value, and the spare script places each pair beside the read data register of
+its bit. A revision moves a bit from one cell to the other in metal. Release
+2.1 reads 0x4C534901 and revision C 0x4C534902 (bits 0 and 1 change).
+
+11.3 Room for the spares
+------------------------
+
+Utilization is cell and macro area over the 3,834,067 um2 core, at most 52%,
+on release 2.0's outline. Release 2.0 (R16) left 2,182 um2, which the eight
+full groups alone (1,974 um2) would take. The room comes from cells that the
+routed timing does not need, taken out by the recover stage between the
+repair and fix stages (``flow/recover.tcl``), in this order:
+
+1. Sizing down. Each cell with slack is tried one size smaller with
+   ``replace_cell``, which keeps its nets' extracted wires, and kept where the
+   slack through it stays above its floor (0.20 ns of setup, the flow's
+   0.07 ns hold margin, 0.22 ns at SRAM data inputs), the design's worst
+   slacks do not fall and its nets meet their limits. After the reroute a
+   cell that the routed wires take below its floor is put back.
+2. The tree stage's hold cells. A cell is taken where the hold slack at its
+   endpoints, less its own delay and less what other cells taken in the same
+   round use on those endpoints, stays above the hold margin, and its path
+   has 0.5 ns of setup for the joined wire, which is not timed until it is
+   routed.
+3. Setup repair buffers were not taken. A buffer taken out joins two nets,
+   and the one-net placement estimate of this OpenROAD build stops with a
+   segmentation fault, so the joined net can only be timed without a wire.
+   The trial of R17a lost up to 2.3 ns of setup that way.
+
+On R16's database (run R17b) the stage freed the area below, and the fix stage
+put 16 hold cells and 12 shift-mode limit buffers back.
+
+======================================= ======= ============= =====================
+Lever                                   Cells   Area (um2)    Route loss, setup
+======================================= ======= ============= =====================
+Sizing down (1,401 tried and kept)      1,259   6,800         0.19 ns at the 90th
+                                                              percentile
+Tree-stage hold cells (434 with room)   95      1,586         none; hold 0.016 ns
+Setup repair buffers                    0       --            not timed (above)
+After the fix stage                     --      7,419 net     --
+======================================= ======= ============= =====================
+
+R17b ends at 51.750%, with 9,601 um2 under 52%, setup +0.079 ns and hold
++0.057 ns, 149.86 mW in all and 81.35 mW without the SRAMs. Most of the tree
+stage's hold cells are still needed on the routed wires: only 95 of 1,222 had
+room.
+
+A trial with a 400 um grid (R17c, 28 groups, 4,369 um2) ended at 1,125,329
+um2 of cells, only 196 um2 above R16, because its synthesis with the revision
+field came out 92 cells smaller. Taking that trial as the base, the recover
+stage's 7,419 um2 off, and a grid of pitch p, the grid's pitch follows:
+
+========== ====== ============== ================ ==================
+Pitch (um) Groups Spares (um2)   Estimate         Under 52% (um2)
+========== ====== ============== ================ ==================
+400        28     4,369          51.755%          9,405
+300        43     6,165          51.802%          7,609
+250        64     8,680          51.867%          5,094
+200        88     11,554         51.942%          2,220
+========== ====== ============== ================ ==================
+
+The grid's pitch is 250 um, the finest that keeps more than the 4,200 um2 by
+which the cells other than spares differed between R16 and R17c.
+
+11.4 Revision C
+---------------
+
+Each flag register gets a hold register and an OR ahead of it (flag <= event
+or held, held <= event), so the flags stay driven directly by registers.
+Synthesis merges release 2.1's flag_div register with the control port's
+status event register of the same pair, since both load ev_div, so the
+patched netlist needs six new flip-flops (flag_div of each pair and the hold
+register of each flag_err) and an OR ahead of each of the six, which the spare
+functions give as a nor2 and an inverter. ``eco/eco_map.py`` finds them by
+comparing every register's next state and every output of the release's
+netlist and the patched synthesis, by name, on 1,024 random vectors, and
+checks the edited netlist the same way.
+
+11.5 Metal-only ECO
+-------------------
+
+``eco/eco_stage.tcl`` works on release 2.1's routed database. Each new
+flip-flop and gate goes on the nearest free spare of its function, found by
+query (a dont-touch cell whose inputs hang on ties and whose output is open,
+or a spare flip-flop whose D hangs on a tie). The spare flip-flop keeps its
+clock, scan data and scan enable, and takes its twin register's reset. The
+two revision bits move to their other tie. No cell is added, removed, moved
+or resized, and fill, ties and diodes stay.
+
+The router moves neighbouring wires and clock trunks even when they are fixed
+or dont-touch, so the changed nets are routed in a scratch session read from
+the DEF, in which every clock net and every unchanged signal net is special
+wiring. Their wires are copied back into the database, and the stage fails
+if a route violation is left or if any cell, or the wiring of any unchanged
+net, differs from the release. No diode can be added, so antennas are
+repaired by layer changes alone. A used spare beside a route violation is
+passed over and the edit is made again, twice at most.
+
+The sign-off configuration ``lsi_eco2`` holds the same locked limits, a
+[frozen] table whose start is release 2.1's routed database and which keeps
+base layers, ports, pins, pin order and outline, goals of 0 cells added,
+removed, moved and resized, and the patched RTL's synthesis as the netlist to
+prove the ECO against.

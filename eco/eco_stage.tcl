@@ -344,9 +344,11 @@ set functions {
     flop  {sg13g2_sdfrbpq_*}
     delay {sg13g2_dlygate*}
 }
+# Spares whose pins the held wires blocked in an earlier attempt
+set passed_over [expr {[info exists ::env(ECO_PASSED_OVER)] ? $::env(ECO_PASSED_OVER) : {}}]
 set free [dict create]
 foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} continue
+    if {![$inst isDoNotTouch] || [$inst getName] in $passed_over} continue
     set master [[$inst getMaster] getName]
     foreach {function pattern} $functions {
         if {![string match $pattern $master]} continue
@@ -632,9 +634,42 @@ foreach entry [split [string trim $routes] "\n"] {
 }
 puts "wires of [llength [split [string trim $routes] "\n"]] nets spliced"
 
-set drc [regexp -all {violation type} [exec cat $build/6_0_route.tcl.drc.rpt]]
+set report [exec cat $build/6_0_route.tcl.drc.rpt]
+set drc [regexp -all {violation type} $report]
 puts "route DRC of the changed nets: $drc"
-if {$drc} { error "$drc routing violations on the changed nets" }
+
+# A used spare beside a violation is passed over and the edit is made again
+# from the release database, at most twice, because the held wires leave the
+# router no other way to its pins.
+if {$drc} {
+    set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+    set blocked {}
+    foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+            {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+        set nets [lmap {all name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+        set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+        set best ""
+        foreach inst [dict values $spare_of] {
+            set near 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $nets} { set near 1 }
+            }
+            if {!$near} continue
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+            if {$distance < 30 * $dbu && ($best eq "" || $distance < [lindex $best 0])} { set best [list $distance [$inst getName]] }
+        }
+        if {$best ne "" && [lindex $best 1] ni $blocked} { lappend blocked [lindex $best 1] }
+    }
+    if {![llength $blocked] || $attempt >= 3} { error "$drc routing violations on the changed nets" }
+    puts "attempt $attempt: [llength $blocked] spares beside the violations are passed over: $blocked"
+    set ::env(ECO_PASSED_OVER) [concat $passed_over $blocked]
+    set ::env(ECO_ATTEMPT)     [expr {$attempt + 1}]
+    set ::env(ECO_STEP)        edit
+    exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
+    exit
+}
 
 # ============================================================================
 # Frozen check and final views
