@@ -58,8 +58,13 @@ R15   c57085b     final   +0.055     0         +0.064    0         0        51.8
 R16a  5821e9e     final   +0.080     0         +0.069    0         0        51.94% util  candidate, shift cap miss; r15
 R16b  4c9bab7     final   +0.084     0         +0.070    0         0        51.94% util  candidate, record only; r15
 R16   bf15716     final   +0.084     0         +0.070    0         0        51.94% util  release 2.0, 150.27 mW; r15
+R17a  (working)   recover -0.994     -16.29    +0.066    --        --       --           trial edits, wireless nets; r17
+R17b  (working)   final   +0.079     0         +0.057    0         0        51.75% util  recover stage on R16, 149.86 mW; r17
+R17c  (working)   final   +0.020     0         +0.053    0         0        51.95% util  spares, 400 um grid; r17
+R17d  (working)   eco     --         --        --        --        12       --           revision C on R17c, blocked pins; r17
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not
 kept, only their figures. R02a to R03 ran on the trial netlist, and R12d, R13a
-to R13e and R14a were trials of release 2.0.
+to R13e and R14a were trials of release 2.0, R17a to R17d of release 2.1.
+Their scripts were folded into commit 70db0e0.
