@@ -215,6 +215,8 @@ proc hold_as_special {net} {
     $net setSpecial
 }
 
+set eco_route_iterations 16
+
 if {$step eq "scratch"} {
     read_def $::env(ECO_DEF)
     set block [ord::get_db_block]
@@ -233,7 +235,8 @@ if {$step eq "scratch"} {
 
     set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
     global_route -verbose
-    detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $route_iterations -disable_via_gen -verbose 1
+    # A violation beside a held wire stays, so a few passes tell.
+    detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $eco_route_iterations -disable_via_gen -verbose 1
 
     # No diode can be added in metal, so antennas are repaired by layer
     # changes alone.
@@ -241,7 +244,7 @@ if {$step eq "scratch"} {
         tee -variable antenna_log [list check_antennas -report_file $::env(ECO_OUT).antenna.rpt]
         if {![regexp {Found (\d+) net violations} $antenna_log -> violations] || $violations == 0} break
         repair_antennas -jumper_only -iterations 5 -ratio_margin $antenna_margin
-        detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $route_iterations -disable_via_gen -verbose 1
+        detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $eco_route_iterations -disable_via_gen -verbose 1
     }
 
     set handle [open $::env(ECO_OUT) w]
@@ -639,8 +642,8 @@ set drc [regexp -all {violation type} $report]
 puts "route DRC of the changed nets: $drc"
 
 # A used spare beside a violation is passed over and the edit is made again
-# from the release database, at most twice, because the held wires leave the
-# router no other way to its pins.
+# from the release database, three times at most, because the held wires
+# leave the router no other way to its pins.
 if {$drc} {
     set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
     set blocked {}
@@ -662,7 +665,7 @@ if {$drc} {
         }
         if {$best ne "" && [lindex $best 1] ni $blocked} { lappend blocked [lindex $best 1] }
     }
-    if {![llength $blocked] || $attempt >= 3} { error "$drc routing violations on the changed nets" }
+    if {![llength $blocked] || $attempt >= 4} { error "$drc routing violations on the changed nets" }
     puts "attempt $attempt: [llength $blocked] spares beside the violations are passed over: $blocked"
     set ::env(ECO_PASSED_OVER) [concat $passed_over $blocked]
     set ::env(ECO_ATTEMPT)     [expr {$attempt + 1}]

@@ -141,7 +141,7 @@ set place_wns_floor -0.375
 # Gate-only groups stand on a grid of this pitch. A trial with a 400 um grid
 # ended at 1,125,329 um2 of cells, and the recover stage took 7,419 um2 out
 # of release 2.0's routed cells. A 250 um grid adds 36 groups (4,311 um2) and
-# leaves about 5,900 um2 under 52% for the spread of the repairs from run to
+# leaves about 5,100 um2 under 52% for the spread of the repairs from run to
 # run, which was 4,200 um2 between those two runs. Spares and the revision
 # field's tie cells are found by these names, and every stage's tie handling
 # and repair leaves them alone.

@@ -128,9 +128,11 @@ proc spare_line {group inst connections} {
         [expr {$x / double($::spare_dbu)}] [expr {$y / double($::spare_dbu)}] [$inst getOrient] [join $connections " "]]
 }
 
-# An open output's pin is covered on Metal2 by an obstruction of its own,
-# so that no wire of the release blocks the pin's access, which a metal-only
-# change cannot move. The change takes the obstruction off a pin it uses.
+# The revision field's open tie output is covered on Metal2 by an
+# obstruction of its own, so that no wire of the release blocks its access,
+# because a revision cannot take another cell. The change takes it off a pin
+# it uses. A gate's output pin spans its inputs' access points, so gates get
+# none, and the ECO passes over a spare whose pin the wires block (R18).
 proc spare_keep_access {inst} {
     set metal2 [[[ord::get_db] getTech] findLayer Metal2]
     foreach iterm [$inst getITerms] {
@@ -211,7 +213,6 @@ proc spare_group {group x y clock} {
                 if {[$iterm getNet] eq "NULL"} { lappend connections [[$iterm getMTerm] getName]=open }
             }
         }
-        spare_keep_access $inst
         spare_line $group $inst $connections
         set box [$inst getBBox]
         spare_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -347,4 +348,4 @@ foreach inst [$spare_block getInsts] {
 }
 puts [format "spares: %d groups, %d cells, %.1f um2 by the slow Liberty, %d grid points skipped, list in %s" \
     $spare_groups $spare_count $spare_area $skipped $spare_list]
-puts "$spare_obstructions open outputs kept free on Metal2"
+puts "$spare_obstructions open revision outputs kept free on Metal2"
