@@ -905,9 +905,12 @@ clock net of the nearest register of its point, the tree builder takes it as
 a sink of the nearest leaf, and the chain stitching puts it on a scan chain,
 so each is a timed endpoint and a used one is already on a chain. They become
 dont-touch right after the tree is built, because the tree builder stops on a
-dont-touch flip-flop. Every open output is covered on Metal2 by an
-obstruction of its own, so that no wire of the release blocks its access.
-The ECO takes the obstruction off each output it wires.
+dont-touch flip-flop. The release's wires can block an open output's
+access, which metal alone cannot free. The revision field's open tie outputs
+are therefore covered on Metal2 by an obstruction of their own, which the
+ECO takes off the outputs it wires. A gate's output pin spans its inputs'
+access points, so a gate gets none (R18), and the ECO passes over a spare
+whose pin the wires block (section 11.5).
 
 11.2 Revision field
 -------------------
@@ -1011,7 +1014,7 @@ wiring. Their wires are copied back into the database, and the stage fails
 if a route violation is left or if any cell, or the wiring of any unchanged
 net, differs from the release. No diode can be added, so antennas are
 repaired by layer changes alone. A used spare beside a route violation is
-passed over and the edit is made again, twice at most.
+passed over and the edit is made again, three times at most.
 
 The sign-off configuration ``lsi_eco2`` holds the same locked limits, a
 [frozen] table whose start is release 2.1's routed database and which keeps

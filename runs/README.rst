@@ -62,6 +62,7 @@ R17a  (working)   recover -0.994     -16.29    +0.066    --        --       --  
 R17b  (working)   final   +0.079     0         +0.057    0         0        51.75% util  recover stage on R16, 149.86 mW; r17
 R17c  (working)   final   +0.020     0         +0.053    0         0        51.95% util  spares, 400 um grid; r17
 R17d  (working)   eco     --         --        --        --        12       --           revision C on R17c, blocked pins; r17
+R18   adfb3f6     route   stopped    --        --        0         895      --           gate pins obstructed, Metal2 shorts; r17
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not

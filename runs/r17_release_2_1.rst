@@ -80,7 +80,25 @@ spacing at two other pins::
         srcs: net:_04214_ net:u_ctl_regs.revision\[1\]
         bbox = (2128.2200, 1543.3000) - (2128.4200, 1543.4350) on Layer Metal2
 
-Metal alone cannot move the held wires, so from R18 on every open output is
-kept free on Metal2 by an obstruction of its own in the base layers, and the
-ECO takes it off the outputs it wires. A used spare beside a violation is
-passed over and the edit made again.
+Metal alone cannot move the held wires. A used spare beside a violation is
+now passed over and the edit made again; on R17d the second attempt passed
+over three spares of pair 0's error group. The revision field's bit cannot
+take another cell, so its free pin needs room kept in the base layers.
+
+R18
+---
+
+R18 (commit adfb3f6) covered every open output, gates and revision ties, by a
+Metal2 obstruction of the pin's size. Synthesis to global route ran clean (0
+overflow, 848 obstructions), but detailed routing stood at 895 violations
+after five passes, 850 of them Metal2 shorts, against 25 in R17c's third
+pass. A gate's output pin spans most of the cell, so its obstruction covered
+the input pins' access points, whose tie wires then had no legal way in::
+
+    Viol/Layer      Metal2 Metal4
+    Metal Spacing       43      0
+    Short              850      2
+
+R18 was stopped in detailed routing. From R19 on only the revision field's
+open tie outputs, which are single small pins with no input beside them in
+the cell, keep an obstruction.
