@@ -21,6 +21,27 @@ routing dimmed. The core_clk trunk is drawn in red, with the spine down the
 DMA channel, a rib along each band's channel, the express lines and the taps,
 each buffer marked by a square.
 
+**Release 2.1 is in progress on this branch and not released.** It adds
+spare cells and a metal-programmable revision field to the base layers, with
+the function at the ports unchanged, and revision C, a metal-only change on
+them that holds each flag for two core_clk cycles, as its own sign-off level
+`lsi_eco2` (`doc/plan.rst`, section 11; `doc/interface.rst`, section 11.4).
+What stands on main:
+
+- 64 spare groups (`flow/spares.tcl`): eight full groups at the control
+  port and the flag registers and 56 gate-only groups on a 250 um grid, 848
+  cells and 8,680 um2, with their own check (`make spare-check`);
+- the revision field behind `rtl/rev_field.sv`, reading 0x4C534901;
+- the recover stage between the repair and fix stages, which took 8,386 um2
+  out of R16's routed cells (R17b: 51.750%, 149.86 mW, sign-off as R16's);
+- revision C's RTL and testbench patches (`eco/`), the ECO stage onto spares
+  with a scratch route, `signoff/lsi_eco2.toml`, and own checks and views on
+  both levels; CI runs revision C's bench.
+
+The trials and the first whole run are in `runs/r17_release_2_1.rst`. The
+release run from an empty build folder has not been made. Until it is, the
+figures, picture and views below are release 2.0's, from bf15716.
+
 **Release 2.0 (R16) is not signed off: every check and own script passes
 except the power goal outside the SRAMs, which stands open.** Release 2.0 takes revision B into
 the RTL, the testbench and the shift SDC, and recovers power with lighter
@@ -174,6 +195,25 @@ Open:
   in R12. They cost about 0.3% of utilization, and 1.36 mW in R16 for every
   hold cell of the block.
 
+Open in release 2.1 (work on main, `runs/r17_release_2_1.rst`):
+
+- the release run of release 2.1 and revision C from an empty build folder,
+  and with it both levels' sign-off and own checks, is not made. R19, the
+  first whole run with every part, was started at aea477e;
+- the ECO stage has not yet run on a database of release 2.1. On R17c's
+  database (no revision obstruction) it mapped revision C onto 18 spares, but
+  the held wires blocked a spare nor2's and the revision field's open pins,
+  and three attempts left 12 route violations, 8 of them at revision bit 1;
+- setup repair buffers are not taken out after routing: a joined net can only
+  be timed without a wire, because the one-net estimate of this OpenROAD
+  build stops with a segmentation fault (R17a lost up to 2.3 ns that way);
+- only 95 of the tree stage's 1,222 hold cells had room on R16's routed
+  wires, so that stage still puts in most of the block's hold cells;
+- the recover stage's sizing checks the functional limits only, and the fix
+  stage then put 12 buffers in for shift-mode limits (R17b);
+- the spare map's own check of the edited netlist (random vectors against
+  the patched synthesis) has not been seen to fail on a bad input.
+
 Known weaknesses:
 
 - The compare queue holds a record one cycle longer than the pipeline model,
@@ -222,6 +262,13 @@ Known weaknesses:
   (R16).
 - The new views were read by OpenSTA only.
 - The scan shift simulation checks shifting only, without delays.
+- Revision C's bench tells events apart at the pins, so two events exactly
+  one cycle apart would read as three; no case makes them. Writing it showed
+  two weaknesses of the locked bench: its model times the responses in
+  flight at a disable by the LAG value after hrst_n has reset it (the new
+  hrst_n cases set every lag to 16 first), and the commit watcher of
+  reset_ctl failed on release 2.1's RTL once new cases shifted its random
+  stream, so they stand at the end of their runs; the cause is not found.
 - Whether the tools repeat at another thread count than the pinned one was
   not checked.
 
