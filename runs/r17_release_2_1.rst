@@ -102,3 +102,33 @@ the input pins' access points, whose tie wires then had no legal way in::
 R18 was stopped in detailed routing. From R19 on only the revision field's
 open tie outputs, which are single small pins with no input beside them in
 the cell, keep an obstruction.
+
+R19
+---
+
+R19 is the first whole run of release 2.1, ``make signoff`` in a clean
+checkout of aea477e with an empty build folder, started at the pinned thread
+counts. The figures below were read while it ran; the fix stage, finish, the
+ECO stage and both levels' sign-off had not ended when this record was
+written, so no sign-off line stands here.
+
+================================ ================================
+Stage                            Result
+================================ ================================
+Spares                           64 groups, 848 cells, 8,680 um2; 8 revision
+                                 outputs kept free; 16 spare flip-flops in
+                                 the 8 chains
+Global route                     0 overflow; setup -1.570 ns, hold -0.770 ns
+Detailed route                   0 violations
+Repair stage                     round 2 routed: setup -0.213 ns, hold
+                                 +0.069 ns; 52.128% (4,887 um2 over)
+Recover stage                    1,116 cells sized down (5,253 um2) and 129
+                                 tree hold cells out (2,143 um2) once
+                                 routed, 72 put back; setup -0.096 ns, hold
+                                 +0.067 ns; 51.944% (2,139 um2 under 52%)
+================================ ================================
+
+The margin under 52% after the recover stage is 2,139 um2, not the 5,094 um2
+that plan section 11.3 estimated from R17c, because R19's repair stage came
+out 52.128% with the spares in, about 3,000 um2 above the estimate's base.
+The fix stage still adds its cells.

@@ -199,7 +199,9 @@ Open in release 2.1 (work on main, `runs/r17_release_2_1.rst`):
 
 - the release run of release 2.1 and revision C from an empty build folder,
   and with it both levels' sign-off and own checks, is not made. R19, the
-  first whole run with every part, was started at aea477e;
+  first whole run with every part (`make signoff` at aea477e), routed with 0
+  violations and stood at 51.944% after the recover stage, 2,139 um2 under
+  52%; its later stages had not ended when this was written;
 - the ECO stage has not yet run on a database of release 2.1. On R17c's
   database (no revision obstruction) it mapped revision C onto 18 spares, but
   the held wires blocked a spare nor2's and the revision field's open pins,
