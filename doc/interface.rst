@@ -174,11 +174,12 @@ granted, and one edge later the slot counter and the active tables hold their
 reset values. The write data of that last transfer are mcN_hwdata as sampled
 at the first edge after the pin falls, so a main core must keep HWDATA valid
 until that edge when it shares core_rst_n. Likewise the configuration registers of the control
-port, its shadow tables and pending commits take a synchronous copy of hrst_n,
+port, its shadow tables, pending commits and the clear of a W1C write towards the
+core_clk domain take a synchronous copy of hrst_n,
 which is 0 from the first hclk edge after the pin falls and 1 from the third
 hclk edge after the pin rises. They hold their reset values from the second
 edge after the fall, and a write in the first transfer after the release is
-taken as usual. No commit is offered to the arbiter after the first
+taken as usual. A W1C write that completed before the fall clears its bits. No commit is offered to the arbiter after the first
 edge, so a shadow write cut by the reset never reaches an active table. A
 control-port write whose data phase ends on that edge is lost, because the bus
 side is in reset from the fall.
@@ -235,21 +236,31 @@ One 5-bit slot counter counts every core cycle from 0 to 31 and wraps. It is 0
 in the first two cycles after core reset, because it takes the synchronous copy
 of core_rst_n (section 3), and 1 in the third. Each target k has an active table of 32
 entries of 2 bits. Entry s names the core (0, 1 or 2) that owns slot s at that
-target, or 3 for a guard slot with no owner. At reset entry s of every table is
-s mod 4, so each core owns 8 slots of each target and every fourth slot is a
-guard slot.
+target, or 3 for a guard slot with no owner. At reset every odd entry and entry
+30 of every table are guard slots, and even entry s below 30 names core
+(s / 2) mod 3: each core owns 5 slots of each target (core 0 slots 0, 6, 12, 18
+and 24, core 1 slots 2, 8, 14, 20 and 26, core 2 slots 4, 10, 16, 22 and 28),
+and every owned slot follows a guard slot. These tables meet the rule of section
+5.2 for a target with no wait state: a transfer to it that is accepted at the end
+of cycle t is granted by the end of cycle t+8 and completes by cycle t+11,
+whatever the other cores request.
 
 Each table has a shadow copy in the control port (section 11). Writing 1 to
 bit k of SLOT_COMMIT marks table k pending. At the first wrap of the counter
 (31 to 0) that comes at least two core cycles after the write's data phase, the
-active table takes the whole shadow table and the pending bit clears. While
+active table takes the whole shadow table, and the pending bit clears at the
+first hclk edge after that wrap edge. While
 the pending bit of table k is 1, a write to SLOTk_LO or SLOTk_HI gets an ERROR
 response and changes nothing, so the table that lands is exactly the committed
 one. Software writes both words, then SLOT_COMMIT, and waits for the pending bit
 to clear before it writes the table again. A table is therefore never used half
 written. A core reset returns the active tables to
 their reset value and keeps a pending commit, which lands at the first wrap
-after the reset.
+after the reset. A commit is pending for this rule until its wrap edge: when
+core_rst_n falls before that edge, in the wrap cycle or earlier, the pending bit
+stays 1 through the reset, and the table lands whole at the first wrap after the
+reset. When it falls after the wrap edge, the table has landed and the pending
+bit clears as usual.
 
 5.2 Grant
 ---------
@@ -263,8 +274,16 @@ is not granted waits, with the core's data phase extended, for a later slot.
 
 If the owner of slot s at target k has a request waiting for target k and the
 target is not ready because of another core's transfer, the grant is delayed and
-OVERRUN bit k is set. The slot tables must hold guard slots that cover each
-target's wait states to avoid this.
+OVERRUN bit k is set. A grant in cycle c makes target k not ready in cycles c+1
+to c+1+w, where w is the number of wait states of that transfer, so a slot that
+comes less than w+2 slots after another core's slot can be lost each time that
+core is granted, and while that core issues back-to-back transfers the wait has
+no bound. A core's requests to target k are granted within one round of the
+counter, whatever the other cores request, when at least one entry s of table k
+names the core and each of the w+1 entries before it (counted modulo 32) is a
+guard slot or names the same core, with w the largest number of wait states of
+target k. For a target with no wait state that is one guard slot before an owned
+slot.
 
 5.3 Target port
 ---------------
@@ -295,12 +314,13 @@ Bits      Field  Content
 79        grant  1 if the transfer accepted at the end of cycle t was granted at the end of cycle t+1
 ========= ====== ==================================================================
 
-Whether cycle t is a write data-phase cycle is decided from the records of the
-trace alone, so that recording and replay agree. Cycle t is a write data-phase
-cycle when an earlier record of the trace has HREADY 1 and HTRANS not IDLE, the
-latest such record has HWRITE 1, and no record after it and before t has
-HREADY 1. The first cycle of a trace is therefore never a write data-phase
-cycle.
+Whether cycle t is a write data-phase cycle is decided when the record is made,
+from the records of the trace: cycle t is a write data-phase cycle when an
+earlier record of the trace has HREADY 1 and HTRANS not IDLE, the latest such
+record has HWRITE 1, and no record after it and before t has HREADY 1. The first
+cycle of a trace is therefore never a write data-phase cycle. The decision is
+stored with the record (section 7.3), so the replay and compare of a record
+depend on that record's codeword alone.
 
 7 Delay line and replay
 =======================
@@ -350,14 +370,16 @@ responses that depart in cycles d to d+3 are replayed as usual.
 7.3 ECC
 -------
 
-Each record is stored as a (96,88) SEC-DED codeword whose 88 data bits are the
-80-bit record and the 8-bit write address. Codeword bits 79:0 are the record,
-87:80 the address and 95:88 the check bits. On readback a single-bit error is
-corrected, ECC_COUNTN.CE is incremented and STATUS.ECC_CE[N] is set. A double
+Each record is stored as a 96-bit SEC-DED codeword. Codeword bits 79:0 are the
+record, 86:80 bits 6:0 of the write address, 87 the record's write data-phase
+bit (section 6) and 95:88 the check bits. The check bits cover bits 87:0 and
+bit 7 of the write address, which is not stored. On readback a single-bit error
+is corrected, ECC_COUNTN.CE is incremented and STATUS.ECC_CE[N] is set. A double
 error, or an address that is not the expected one after correction, is
 uncorrectable. The response is then replayed from the uncorrected record bits,
-ECC_COUNTN.UE is incremented, STATUS.ECC_UE[N] is set and flag_err[N] pulses
-once.
+with the record's own uncorrected write data-phase bit, ECC_COUNTN.UE is
+incremented, STATUS.ECC_UE[N] is set and flag_err[N] pulses once. Every other
+record is replayed and compared as recorded.
 
 ECC_INJ (section 11) inverts one or two codeword bits of exactly one record of
 the selected pair, written within four core cycles after the write's data phase
@@ -575,12 +597,12 @@ Offset Name           Type Domain Reset        Fields
 0x070  CMP_COUNT0     RO   core   0x0          [31:0] compares of pair 0, wrapping
 0x074  CMP_COUNT1     RO   core   0x0          As CMP_COUNT0
 0x078  CMP_COUNT2     RO   core   0x0          As CMP_COUNT0
-0x100  SLOT0_LO       RW   hclk   0xE4E4E4E4   Shadow table 0, entries 15:0, entry s at [2s+1:2s]
-0x104  SLOT0_HI       RW   hclk   0xE4E4E4E4   Shadow table 0, entries 31:16
-0x108  SLOT1_LO       RW   hclk   0xE4E4E4E4   Shadow table 1, entries 15:0
-0x10C  SLOT1_HI       RW   hclk   0xE4E4E4E4   Shadow table 1, entries 31:16
-0x110  SLOT2_LO       RW   hclk   0xE4E4E4E4   Shadow table 2, entries 15:0
-0x114  SLOT2_HI       RW   hclk   0xE4E4E4E4   Shadow table 2, entries 31:16
+0x100  SLOT0_LO       RW   hclk   0xDCEDCEDC   Shadow table 0, entries 15:0, entry s at [2s+1:2s]
+0x104  SLOT0_HI       RW   hclk   0xFEDCEDCE   Shadow table 0, entries 31:16
+0x108  SLOT1_LO       RW   hclk   0xDCEDCEDC   Shadow table 1, entries 15:0
+0x10C  SLOT1_HI       RW   hclk   0xFEDCEDCE   Shadow table 1, entries 31:16
+0x110  SLOT2_LO       RW   hclk   0xDCEDCEDC   Shadow table 2, entries 15:0
+0x114  SLOT2_HI       RW   hclk   0xFEDCEDCE   Shadow table 2, entries 31:16
 ====== ============== ==== ====== ============ ================================================
 
 A W1C bit that is written with 1 in the same cycle as an event sets it stays

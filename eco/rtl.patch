@@ -1,5 +1,5 @@
 diff --git a/rtl/ctl_regs.sv b/rtl/ctl_regs.sv
-index 33f02bd..01cc66f 100644
+index a8cf946..da3f01f 100644
 --- a/rtl/ctl_regs.sv
 +++ b/rtl/ctl_regs.sv
 @@ -63,7 +63,7 @@ module ctl_regs (
@@ -8,9 +8,9 @@ index 33f02bd..01cc66f 100644
    localparam logic [23:0] ID_PREFIX   = 24'h4C_5349;
 -  localparam logic [7:0]  REVISION    = 8'h01;
 +  localparam logic [7:0]  REVISION    = 8'h02;
-   localparam logic [31:0] TABLE_RESET = 32'hE4E4_E4E4;
+   localparam logic [31:0] TABLE_LO_RESET = 32'hDCED_CEDC;
+   localparam logic [31:0] TABLE_HI_RESET = 32'hFEDC_EDCE;
    localparam logic [7:0]  LAG_RESET   = 8'(LAG_MIN);
- 
 diff --git a/rtl/pair_cmp.sv b/rtl/pair_cmp.sv
 index ace3495..25064c8 100644
 --- a/rtl/pair_cmp.sv

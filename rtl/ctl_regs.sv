@@ -38,8 +38,8 @@ module ctl_regs (
   // slot tables, shadow k in slice k
   output logic [191:0] slot_shadow,
   output logic [2:0]   slot_pending,
-  input  logic [2:0]   slot_commit_now,
-  input  logic [2:0]   slot_commit_q,
+  input  logic [2:0]   slot_landed,
+  input  logic [2:0]   slot_landed_q,
   input  logic [4:0]   slot_count,
 
   // events, core_clk domain, pair or target N in bit N
@@ -64,7 +64,8 @@ module ctl_regs (
 
   localparam logic [23:0] ID_PREFIX   = 24'h4C_5349;
   localparam logic [7:0]  REVISION    = 8'h01;
-  localparam logic [31:0] TABLE_RESET = 32'hE4E4_E4E4;
+  localparam logic [31:0] TABLE_LO_RESET = 32'hDCED_CEDC;
+  localparam logic [31:0] TABLE_HI_RESET = 32'hFEDC_EDCE;
   localparam logic [7:0]  LAG_RESET   = 8'(LAG_MIN);
 
   // register index
@@ -367,7 +368,7 @@ module ctl_regs (
         lag_q[n] <= LAG_RESET;
       end
       for (int i = 0; i < 6; i++) begin
-        shadow_q[i] <= TABLE_RESET;
+        shadow_q[i] <= (i % 2 == 1) ? TABLE_HI_RESET : TABLE_LO_RESET;
       end
     end else if (write_en) begin
       if (index_q == REG_CTRL) begin
@@ -425,12 +426,14 @@ module ctl_regs (
   // Slot table commit
   // ==========================================================================
 
-  // The arbiter copies a table at a wrap edge, which is an hclk edge or the
-  // core edge just before one. A commit seen through slot_commit_q is one
-  // core cycle old, so a write at the previous hclk edge was too late for it
-  // and keeps its pending bit.
+  // The arbiter copies a table at a wrap edge and reports a landing that the
+  // core reset leaves in force on slot_landed in the cycle after that edge,
+  // and on slot_landed_q one cycle later, so the first hclk edge after the
+  // wrap edge clears the pending bit. A SLOT_COMMIT write at the previous hclk
+  // edge came less than two core cycles before the wrap edge, too late for
+  // that landing, and keeps its pending bit.
   assign commit_set   = {3{write_en && index_q == REG_SLOT_COMMIT}} & ctl_hwdata[2:0];
-  assign commit_clear = slot_commit_now | (slot_commit_q & ~commit_written_q);
+  assign commit_clear = (slot_landed | slot_landed_q) & ~commit_written_q;
 
   always_ff @(posedge hclk) begin
     if (!hrst_sync_n) begin
@@ -454,8 +457,11 @@ module ctl_regs (
                    & ((index_q == REG_STATUS)
                     | (index_q >= REG_DIV_CAUSE0 && index_q <= REG_LINK_STATUS0 + 5'd2));
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  // The strobe and its data are read by core_clk registers that hrst_n does
+  // not reset, one core cycle after the write's last edge, so they take the
+  // synchronous copy and change only on hclk edges.
+  always_ff @(posedge hclk) begin
+    if (!hrst_sync_n) begin
       w1c_strobe_q <= 1'b0;
       w1c_select_q <= '0;
       w1c_data_q   <= '0;

@@ -5,6 +5,7 @@
 module ecc_dec (
   input  logic        clk,
   input  logic [95:0] codeword,
+  input  logic        addr_hi,
   output logic [87:0] data_raw,
   output logic [87:0] data_fixed,
   output logic        corrected,
@@ -31,9 +32,11 @@ module ecc_dec (
   logic [7:0]  syndrome_q;
   logic [87:0] data_q;
 
+  // addr_hi is bit 7 of the address that the codeword is expected to hold
   ecc_enc encoder (
-    .data  (codeword[87:0]),
-    .check (recomputed)
+    .data    (codeword[87:0]),
+    .addr_hi (addr_hi),
+    .check   (recomputed)
   );
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@
 
 module ecc_enc (
   input  logic [87:0] data,
+  input  logic        addr_hi,
   output logic [7:0]  check
 );
 
@@ -31,9 +32,15 @@ module ecc_enc (
     return mask;
   endfunction
 
+  // Bit 7 of the write address is coded but not stored. Its column has
+  // weight 7, which no stored bit uses, so a read at an address that differs
+  // in bit 7 gives a syndrome that matches no column, and with one more bit
+  // in error an even syndrome: both uncorrectable.
+  localparam logic [7:0] ADDR_HI_COLUMN = 8'h7F;
+
   for (genvar i = 0; i < 8; i++) begin : g_check
     localparam logic [87:0] MASK = row_mask(3'(i));
-    assign check[i] = ^(data & MASK);
+    assign check[i] = ^(data & MASK) ^ (addr_hi & ADDR_HI_COLUMN[i]);
   end
 
 endmodule

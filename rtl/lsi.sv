@@ -283,8 +283,8 @@ module lsi
   logic         inj_double;
   logic [191:0] slot_shadow;
   logic [2:0]   slot_pending;
-  logic [2:0]   slot_commit_now;
-  logic [2:0]   slot_commit_q;
+  logic [2:0]   slot_landed;
+  logic [2:0]   slot_landed_q;
   logic [4:0]   slot_count;
 
   logic [2:0]   ev_div;
@@ -330,8 +330,8 @@ module lsi
     .inj_double      (inj_double),
     .slot_shadow     (slot_shadow),
     .slot_pending    (slot_pending),
-    .slot_commit_now (slot_commit_now),
-    .slot_commit_q   (slot_commit_q),
+    .slot_landed     (slot_landed),
+    .slot_landed_q   (slot_landed_q),
     .slot_count      (slot_count),
     .ev_div          (ev_div),
     .ev_cause_addr   (ev_cause_addr),
@@ -434,8 +434,8 @@ module lsi
     .ev_overrun_tgt  (ev_overrun_tgt),
     .slot_shadow     (slot_shadow),
     .slot_pending    (slot_pending),
-    .slot_commit_now (slot_commit_now),
-    .slot_commit_q   (slot_commit_q),
+    .slot_landed     (slot_landed),
+    .slot_landed_q   (slot_landed_q),
     .slot_count      (slot_count)
   );
 
@@ -516,6 +516,7 @@ module lsi
     logic              link_tx_drift;
     logic [RSP_W-1:0]  rsp_payload;
     logic [REC_W-1:0]  record;
+    logic              record_wp;
     logic              record_valid;
     logic              replay_valid;
     logic [CMPQ_W-1:0] replay_entry;
@@ -594,6 +595,7 @@ module lsi
       .mc_hresp     (mc_hresp[n]),
       .grant        (grant_q[n]),
       .record       (record),
+      .record_wp    (record_wp),
       .record_valid (record_valid)
     );
 
@@ -607,6 +609,7 @@ module lsi
       .inj_bit_b    (inj_bit_b),
       .inj_double   (inj_double),
       .record       (record),
+      .record_wp    (record_wp),
       .record_valid (record_valid),
       .rsp_payload  (rsp_payload),
       .replay_valid (replay_valid),

@@ -14,6 +14,7 @@ module pair_dline
   input  logic [6:0]        inj_bit_b,
   input  logic              inj_double,
   input  logic [REC_W-1:0]  record,
+  input  logic              record_wp,
   input  logic              record_valid,
   output logic [RSP_W-1:0]  rsp_payload,
   output logic              replay_valid,
@@ -87,12 +88,15 @@ module pair_dline
   logic [7:0]  wr_addr_q;
   logic [95:0] wr_data_q;
 
+  // codeword: check bits, write data-phase bit, address bits 6:0, record;
+  // address bit 7 enters the check bits only
   ecc_enc encoder (
-    .data  ({address_count, record}),
-    .check (check)
+    .data    ({record_wp, address_count[6:0], record}),
+    .addr_hi (address_count[7]),
+    .check   (check)
   );
 
-  assign codeword = {check, address_count, record} ^ inj_mask;
+  assign codeword = {check, record_wp, address_count[6:0], record} ^ inj_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +189,7 @@ module pair_dline
   // Decode
   // ==========================================================================
 
-  // the raw tag is never replayed
+  // the raw address bits are never replayed
   /* verilator lint_off UNUSEDSIGNAL */
   logic [87:0] data_raw;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -193,37 +197,36 @@ module pair_dline
   logic        corrected;
   logic        uncorrectable;
 
+  // The syndrome is formed one cycle ahead of the tag check, so the expected
+  // address is one more there.
+  logic [7:0] syndrome_tag;
+
+  assign syndrome_tag = address_count - lag_q + TAG_OFFSET + 8'd1;
+
   ecc_dec decoder (
     .clk           (clk),
     .codeword      (dout_q),
+    .addr_hi       (syndrome_tag[7]),
     .data_raw      (data_raw),
     .data_fixed    (data_fixed),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
   );
 
-  logic [7:0]       expected_tag;
+  logic [6:0]       expected_tag;
   logic             tag_ok;
   logic             record_bad;
   logic [REC_W-1:0] replayed;
 
-  assign expected_tag = address_count - lag_q + TAG_OFFSET;
-  assign tag_ok       = data_fixed[87:80] == expected_tag;
+  assign expected_tag = 7'(address_count - lag_q + TAG_OFFSET);
+  assign tag_ok       = data_fixed[86:80] == expected_tag;
   assign record_bad   = uncorrectable | ~tag_ok;
   assign replayed     = record_bad ? data_raw[REC_W - 1:0] : data_fixed[REC_W - 1:0];
 
-  // write data-phase bit of the replayed record, same recurrence as pair_rec
+  // the record's own write data-phase bit, uncorrected for a bad record
   logic replay_write_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      replay_write_phase <= 1'b0;
-    end else if (!read_valid[3]) begin
-      replay_write_phase <= 1'b0;
-    end else if (replayed[REC_HREADY]) begin
-      replay_write_phase <= (replayed[REC_HTRANS +: 2] != 2'b00) & replayed[REC_HWRITE];
-    end
-  end
+  assign replay_write_phase = record_bad ? data_raw[87] : data_fixed[87];
 
   // ==========================================================================
   // Output stage

@@ -20,6 +20,7 @@ module pair_rec
   input  logic             mc_hresp,
   input  logic             grant,
   output logic [REC_W-1:0] record,
+  output logic             record_wp,
   output logic             record_valid
 );
 
@@ -48,8 +49,8 @@ module pair_rec
 
   // write data-phase tracking
   // write_phase holds the bit of the record in stage 1. It is cleared ahead of
-  // the first record of a trace, so that recording and replay, which runs the
-  // same recurrence on the records read back, agree.
+  // the first record of a trace. The bit is stored with the record, so the
+  // replay of each record depends on that record's codeword alone.
   logic write_phase;
   logic write_phase_next;
 
@@ -76,6 +77,7 @@ module pair_rec
 
   logic [44:0] address_phase_q;
   logic [31:0] data_q;
+  logic        wp_q;
   logic        hready_q;
   logic        hresp_q;
   logic        trace_q;
@@ -83,6 +85,7 @@ module pair_rec
   always_ff @(posedge clk) begin
     address_phase_q <= {rec_hprot, rec_hburst, rec_hsize, rec_hwrite, rec_htrans, rec_haddr};
     data_q          <= write_phase ? rec_hwdata : hrdata_d;
+    wp_q            <= write_phase;
     hready_q        <= hready_d;
     hresp_q         <= hresp_d;
   end
@@ -106,6 +109,7 @@ module pair_rec
   assign record[REC_HREADY]              = hready_q;
   assign record[REC_HRESP]               = hresp_q;
   assign record[REC_GRANT]               = grant & accepted;
+  assign record_wp                       = wp_q;
   assign record_valid                    = trace_q;
 
 endmodule

@@ -25,8 +25,8 @@ module xbar_arb (
   // shadow tables and commit handshake with the control port
   input  logic [191:0] slot_shadow,
   input  logic [2:0]   slot_pending,
-  output logic [2:0]   slot_commit_now,
-  output logic [2:0]   slot_commit_q,
+  output logic [2:0]   slot_landed,
+  output logic [2:0]   slot_landed_q,
   output logic [4:0]   slot_count
 );
 
@@ -35,12 +35,15 @@ module xbar_arb (
   // target port that loaded on a partly cleared grant would drive a mixed
   // address to a target that is not in this reset.
 
-  // entry s = s mod 4
-  localparam logic [63:0] TABLE_RESET = 64'hE4E4_E4E4_E4E4_E4E4;
+  // Every odd entry and entry 30 are guard slots (3); even entry s below 30
+  // names core (s / 2) mod 3. Each core owns 5 slots, each after a guard.
+  localparam logic [63:0] TABLE_RESET = 64'hFEDC_EDCE_DCED_CEDC;
 
   logic [4:0]  count_q;
   logic [63:0] table_q [0:2];
   logic [2:0]  pending_seen_q;
+  logic [2:0]  slot_commit_now;
+  logic [2:0]  slot_commit_q;
   logic [2:0]  wrap;
   logic [1:0]  owner [0:2];
   logic        table_clk;
@@ -69,18 +72,28 @@ module xbar_arb (
 
   // A commit needs the pending bit in this cycle and the one before, so the
   // SLOT_COMMIT write ended at least two cycles before the wrap edge.
+  //
+  // A table that lands at a wrap edge while the reset copy is 0 in the cycle
+  // after it is returned to its reset value one edge later, so that landing
+  // does not count: the pending bit clears only on slot_landed, which is 1
+  // in the cycle after a landing that the reset leaves in force, and on its
+  // copy one cycle later, so that the first hclk edge after the wrap edge
+  // sees exactly one of the two.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_seen_q <= '0;
       slot_commit_q  <= '0;
+      slot_landed_q  <= '0;
     end else begin
       pending_seen_q <= slot_pending;
       slot_commit_q  <= slot_commit_now;
+      slot_landed_q  <= slot_landed;
     end
   end
 
   assign wrap            = {3{count_q == 5'd31}};
-  assign slot_commit_now = wrap & slot_pending & pending_seen_q;
+  assign slot_commit_now = wrap & slot_pending & pending_seen_q & {3{rst_n}};
+  assign slot_landed     = slot_commit_q & {3{rst_n}};
 
   // The tables load only at a wrap, so their clock runs in the wrap cycle
   // and in reset. The clock gate's latch samples count_q and rst_n, both
