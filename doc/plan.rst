@@ -65,9 +65,15 @@ and the rule that makes a cycle a write data-phase cycle are in the Goldeye-LSI
 Interface Specification, section 6. The grant bit is the last to arrive, two
 cycles after the address phase.
 
-``pair_dline`` appends the 8-bit write address to the 80-bit record and encodes
-the 88 bits as one (96,88) SEC-DED codeword, stored as bits 32k+31:32k in macro
-k of the pair. The write address advances every cycle. The read address trails
+``pair_dline`` stores the 80-bit record, its write data-phase bit from
+``pair_rec`` and bits 6:0 of the write address as the 88 data bits of one
+SEC-DED codeword, stored as bits 32k+31:32k in macro k of the pair. Bit 7 of the
+address enters only the check bits, with a column of weight 7 that no stored
+bit has. A read at an address that differs in bit 7 then gives a syndrome that
+matches no column, and with one more bit in error an even one, so it stays
+uncorrectable with no stored bit spent on it. Storing the write data-phase bit
+keeps the replay and compare of each record independent of every other record,
+so an uncorrectable record affects its own response only. The write address advances every cycle. The read address trails
 it by L minus the depth of the read pipeline, so the corrected response of
 cycle t is presented to ``link_tx`` in cycle t + L - D_TX (D_TX is 4). The two
 addresses differ by at least 5 and at most 240, so they never meet and no entry
