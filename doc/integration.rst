@@ -218,9 +218,10 @@ tx_clkN that follows, or on a rising edge that it delays by about half a
 period. In R16 every bit changed between 0.160 ns and 0.010 ns before its edge
 at the slow corner and between 0.066 ns and 0.006 ns before it at the fast
 corner, without OCV. While link N is down, tx_clkN is low and tx_dataN
-holds the idle response with good parity (0x200020000). Note that tx_clkN is
-the checker's own clock returned after two die crossings, so the checker needs
-its own crossing from tx_clkN into its core.
+holds the idle response with good parity (0x200020000). When a reset takes the
+link down, tx_clkN is low from the end of any high phase under way at the fall.
+Note that tx_clkN is the checker's own clock returned after two die crossings,
+so the checker needs its own crossing from tx_clkN into its core.
 
 The checker's turnaround is the number of rx_clkN cycles from the edge on which
 response t departs to the edge on which request t is captured. It holds the

@@ -133,10 +133,17 @@ core_rst_n   mcN_hready, mcN_hresp and mcN_hrdata are 0, and no transfer is
              first core_clk edge after the pin falls (see below). A target
              port in an address phase, or whose data phase is open, keeps
              address, control and write data until tgtN_hready is 1, and then
-             drives IDLE. The slot counter, active slot tables, delay lines, compare
+             drives IDLE. A free target port drives 0 on tgtN_haddr,
+             tgtN_hwrite, tgtN_hsize, tgtN_hprot and tgtN_hwdata from the
+             second core_clk edge after the fall until its next address phase.
+             A port that is busy at that edge does the same from the edge
+             that ends its data phase, if that edge is no later than the third
+             after the pin rises.
+             The slot counter, active slot tables, delay lines, compare
              queues, flags, counters and sticky status return to their reset
              values. Both sides of every link are held in reset, so rx requests
-             are ignored, tx_clkN is low and tx_dataN holds its reset value.
+             are ignored, tx_clkN is low from the end of any high phase under
+             way at the fall, and tx_dataN holds its reset value.
              dma_pipe is not reset and keeps its two-cycle latency.
              Configuration registers of the control port keep their values.
              After release, mcN_hready rises at the next rising edge (the third
@@ -148,16 +155,24 @@ hrst_n       ctl_hreadyout, ctl_hresp, ctl_hrdata and ctl_irq are 0, and no
              pair is disabled from that edge (section 7.4) and the
              shadow slot tables and pending commits are cleared. The active
              slot tables, counters and sticky status (core_clk domain) keep
-             their values. After release, ctl_hreadyout rises at the next hclk
-             rising edge.
+             their values, and an ECC injection that waits for the next trace
+             is kept with its bits (section 7.3). After release, ctl_hreadyout
+             rises at the next hclk rising edge.
 rx_rst_nN    Link N only. Its capture and elastic buffer are held in reset, so
-             requests are ignored, tx_clkN is low and tx_dataN holds its reset
+             requests are ignored, tx_clkN is low from the end of any high
+             phase under way at the fall, and tx_dataN holds its reset
              value. Pair N's compare stops and its queue is emptied. Recording
              and the main-core port of pair N are not affected. When the link
              is up again, replay resumes with its normal alignment, but
              compares of pair N stay off until the pair is disabled and enabled
              again. If pair N is enabled when the reset is asserted,
-             LINK_STATUSN.RESET is set and flag_err[N] pulses once.
+             LINK_STATUSN.RESET is set and flag_err[N] pulses once. A pair
+             that is enabled while its link is in reset raises no RESET and
+             records as usual. Its queue is held empty until the core side of
+             the link leaves reset and then fills as usual, and its compare
+             starts at the checker's first start-of-trace request with good
+             parity. If that request never comes, the queue overflows
+             (OVERRUN).
 ============ =================================================================
 
 A FIFO that spans two domains is held in reset while either side's reset is
@@ -221,7 +236,8 @@ held until mcN_hready is 1, as AHB-Lite requires.
 
 A two-cycle ERROR from a target is passed to the core as a two-cycle ERROR one
 cycle later. An unmapped transfer gets a two-cycle ERROR in the two cycles
-after it is accepted (mcN_hready 0 with mcN_hresp 1, then both 1).
+after it is accepted (mcN_hready 0 with mcN_hresp 1, then both 1). An unmapped
+read has mcN_hrdata 0.
 
 mcN_hrdata is 0 in every cycle except the last cycle of a read data phase.
 HMASTLOCK is not supported. Each beat of a burst is an independent transfer.
@@ -291,7 +307,7 @@ slot.
 Each beat is issued with tgtK_htrans NONSEQ and tgtK_hburst SINGLE, with the
 core's HADDR, HWRITE, HSIZE and HPROT. tgtK_hwdata holds the write data during
 the whole data phase. Outside address phases tgtK_htrans is IDLE and the other
-outputs hold their last values.
+outputs hold their last values, except in a core reset (section 3).
 
 6 Record
 ========
@@ -365,7 +381,9 @@ HRESP 0.
 A response enters the transmit buffer four cycles before it departs. When a
 pair is disabled in cycle d, every response that enters from cycle d on is
 idle, so every response that departs from cycle d+4 on is idle. The four
-responses that depart in cycles d to d+3 are replayed as usual.
+responses that depart in cycles d to d+3 are replayed as usual, at the trace's
+lag. This holds also when hrst_n returns LAGN to 16 at the edge that clears
+CTRL.PAIR_EN[N].
 
 7.3 ECC
 -------
@@ -378,13 +396,15 @@ is corrected, ECC_COUNTN.CE is incremented and STATUS.ECC_CE[N] is set. A double
 error, or an address that is not the expected one after correction, is
 uncorrectable. The response is then replayed from the uncorrected record bits,
 with the record's own uncorrected write data-phase bit, ECC_COUNTN.UE is
-incremented, STATUS.ECC_UE[N] is set and flag_err[N] pulses once. Every other
-record is replayed and compared as recorded.
+incremented, STATUS.ECC_UE[N] is set and flag_err[N] pulses once. The compare
+takes the same uncorrected record, and a difference in a compared field is a
+divergence as usual. Every other record is replayed and compared as recorded.
 
 ECC_INJ (section 11) inverts one or two codeword bits of exactly one record of
 the selected pair, written within four core cycles after the write's data phase
 while the pair is enabled. If the pair is disabled the injection waits for the
-next trace.
+next trace. A waiting injection is dropped by core_rst_n and kept, with its
+bits, by hrst_n.
 
 7.4 Lag
 -------
@@ -469,15 +489,21 @@ hwdata against record data       record's cycle is a write data phase  data
 
 A difference in any compared field is a divergence. flag_div[N] is 1 for one
 cycle, STATUS.DIV[N] is set, and DIV_CAUSEN records the classes that differed.
-CMP_COUNTN counts every compare.
+CMP_COUNTN counts every compare. A request that is taken with its record in the
+last enabled cycle is compared, counted and flagged as usual. No request is
+taken from the first disabled cycle on, or once rx_rst_nN has fallen.
 
 9.3 Link faults
 ---------------
 
 Each event below is a link fault of pair N. PARITY, UNDERRUN and OVERRUN are
 raised only while the pair is enabled and its compare has not been stopped by a
-link reset. Requests in other cycles are discarded with no fault. flag_err[N] is 1 for one cycle per
-cycle with one or more events, and the matching LINK_STATUSN bit is set.
+link reset. Requests in other cycles are discarded with no fault. EB_OVERFLOW
+and TX_DRIFT are raised whenever the link is out of reset, whether or not the
+pair is enabled. flag_err[N] is 1 for one cycle per cycle with one or more
+events, and the matching LINK_STATUSN bit and STATUS.LINK_ERR[N] are set. An
+ECC error is not a link fault. It sets STATUS.ECC_CE[N] or STATUS.ECC_UE[N] and
+no LINK_ERR bit (section 7.3).
 
 ================ =================================================================
 Bit              Event
@@ -554,11 +580,12 @@ ctl_hsel, ctl_hready and ctl_htrans[1] are 1. Only 32-bit accesses to
 word-aligned addresses are supported, and other sizes get an ERROR response.
 Reads and writes complete with no wait state, with two exceptions. A 32-bit
 write to LAG0, LAG1 or LAG2 gets one wait state (section 11.3). A read that
-directly follows a completed write gets one wait state and returns the written
-value, and a read that follows a refused write gets none. An ERROR response
-takes two cycles. Writes to read-only registers are ignored. Unmapped addresses
-get an ERROR response. ctl_irq is 1 while any STATUS bit is set whose IRQ_EN
-bit is 1.
+directly follows a completed write gets one wait state and returns the
+register's value after the write, and a read that follows a refused write gets
+none. A write to a read-only register is ignored, completes with OKAY and
+counts as completed. Every write that is answered with ERROR counts as refused.
+An ERROR response takes two cycles. Unmapped addresses get an ERROR response.
+ctl_irq is 1 while any STATUS bit is set whose IRQ_EN bit is 1.
 
 Every control-port output depends on registers alone, so no control-port input
 reaches a control-port output in the same hclk cycle.
@@ -605,9 +632,13 @@ Offset Name           Type Domain Reset        Fields
 0x114  SLOT2_HI       RW   hclk   0xFEDCEDCE   Shadow table 2, entries 31:16
 ====== ============== ==== ====== ============ ================================================
 
-A W1C bit that is written with 1 in the same cycle as an event sets it stays
-set. Core-domain registers read as their reset values while core_clk's domain
-is in reset.
+Bits outside the listed fields read 0 and ignore writes, except that a LAG
+write is checked on all 32 bits (section 11.3). ECC_INJ[31] also reads 0. A W1C
+bit that is written with 1 in the same cycle as an event sets it stays set.
+Writing 0 to a SLOT_COMMIT bit has no effect on its pending bit. An ECC_INJ bit
+number above 95 or a PAIR of 3 inverts nothing, and DOUBLE with BIT_A equal to
+BIT_B inverts one bit. Core-domain registers read as their reset values while
+core_clk's domain is in reset.
 
 11.3 LAG writes
 ---------------
@@ -742,10 +773,12 @@ Grant in the cycle in which core_rst_n falls      Issued in the next cycle and c
                                                   Nothing is granted after it until the reset ends.
 Shadow table written while its commit is pending  ERROR response, no change (section 5.1).
 W1C clear and a new event in one cycle            The bit stays set.
-Read directly after a write to the same register  One wait state, the written value is returned.
+Read directly after a write to the same register  One wait state. The read returns the register's value
+                                                  after the write.
 Request with sot 1 and bad parity in start state  Not taken as start. PARITY fault.
 Request with sot 1 after the start                Compared as usual, sot ignored.
-Request before the first record is queued         UNDERRUN fault, not compared, not taken as the start.
+Request with sot 1 before any record is queued    UNDERRUN fault if its parity is good. Not compared, not
+                                                  taken as the start.
 ================================================ ============================================================
 
 13 Test mode

@@ -268,9 +268,13 @@ D3   After the second synchronizer stage the EB word is read into a register and
 D4   In the start state, a request with sot 1 and good parity that finds the queue
      empty raises UNDERRUN and is not taken as start. The next request with sot 1
      and good parity can still start the compare.
-D5   PARITY, UNDERRUN, OVERRUN and EB_OVERFLOW are raised only while the pair is
-     enabled and its compare has not been stopped by a link reset. Requests while
-     the pair is disabled or its compare is off are discarded with no fault.
+D5   PARITY, UNDERRUN and OVERRUN are raised only while the pair is enabled and
+     its compare has not been stopped by a link reset. Requests while the pair is
+     disabled or its compare is off are discarded with no fault. EB_OVERFLOW and
+     TX_DRIFT are raised whenever the link is out of reset, whether or not the
+     pair is enabled. The message model raises EB_OVERFLOW only in the start and
+     compare states, because an overflow in any other state drops a request that
+     would be discarded anyway.
 D6   A pair enabled while its link is in reset starts its trace with compares off,
      and RESET is raised in the first cycle of the trace. The design differs here:
      it raises RESET only for a link reset that starts while the pair is enabled,
