@@ -99,11 +99,11 @@
       "+test=divergence",
       "+test=lag_phase",
       "+test=reset_core",
-      "+test=reset_ctl",
-      "+test=reset_link",
+      "+test=reset_ctl,w1c_reset",
+      "+test=reset_link,commit_reset",
       "+test=parity",
-      "+test=ecc",
-      "+test=slots",
+      "+test=ecc,ecc_neighbours",
+      "+test=slots,slot_starve",
       "+test=bursts_errors",
       "+test=start_turn",
       "+test=model_cases"

@@ -115,7 +115,7 @@ index a998a99..19efbc1 100644
  
  endmodule
 diff --git a/tb/lsi_ref.sv b/tb/lsi_ref.sv
-index 3fca65b..ec7866e 100644
+index a1517d1..84bd835 100644
 --- a/tb/lsi_ref.sv
 +++ b/tb/lsi_ref.sv
 @@ -55,7 +55,12 @@ module lsi_ref (
@@ -132,7 +132,7 @@ index 3fca65b..ec7866e 100644
  );
  
    localparam logic [1:0]  IDLE    = 2'd0;
-@@ -168,7 +173,7 @@ module lsi_ref (
+@@ -181,7 +186,7 @@ module lsi_ref (
    // read value and mask of the fields that the model predicts
    function automatic logic [63:0] read_value(input logic [11:0] a);
      case (a)
@@ -141,7 +141,7 @@ index 3fca65b..ec7866e 100644
        12'h004: return {32'h0000_0007, 29'd0, pair_en};
        12'h00C: return {32'h0000_7FFF, 17'd0, irq_en};
        12'h010: return {32'h0000_00FF, 24'd0, lag[0]};
-@@ -591,4 +596,25 @@ module lsi_ref (
+@@ -611,4 +616,25 @@ module lsi_ref (
      end
    end
  
@@ -168,12 +168,12 @@ index 3fca65b..ec7866e 100644
 +
  endmodule
 diff --git a/tb/lsi_tb.sv b/tb/lsi_tb.sv
-index 134ef0f..db35332 100644
+index f830272..46f8058 100644
 --- a/tb/lsi_tb.sv
 +++ b/tb/lsi_tb.sv
-@@ -23,6 +23,9 @@ module lsi_tb;
-   localparam logic [11:0] CMP_COUNT0   = 12'h070;
-   localparam logic [11:0] SLOT0_LO     = 12'h100;
+@@ -27,6 +27,9 @@ module lsi_tb;
+   localparam logic [31:0] SLOT_LO_RESET = 32'hDCED_CEDC;
+   localparam logic [31:0] SLOT_HI_RESET = 32'hFEDC_EDCE;
  
 +  // identification of revision C
 +  localparam logic [31:0] ID_VALUE     = 32'h4C53_4902;
@@ -181,7 +181,7 @@ index 134ef0f..db35332 100644
    // LINK_STATUS bits
    localparam logic [31:0] L_PARITY   = 32'h01;
    localparam logic [31:0] L_UNDERRUN = 32'h02;
-@@ -265,6 +268,13 @@ module lsi_tb;
+@@ -269,6 +272,13 @@ module lsi_tb;
    logic [31:0] ctl_hrdata_mask;
    logic [2:0]  pair_en_p;
    logic [7:0]  lag_p [3];
@@ -195,7 +195,7 @@ index 134ef0f..db35332 100644
  
    lsi_ref u_ref (
      .core_clk        (core_clk),
-@@ -312,7 +322,11 @@ module lsi_tb;
+@@ -316,7 +326,11 @@ module lsi_tb;
      .ctl_hrdata_p    (ctl_hrdata_p),
      .ctl_hrdata_mask (ctl_hrdata_mask),
      .pair_en         (pair_en_p),
@@ -208,7 +208,7 @@ index 134ef0f..db35332 100644
    );
  
    // main cores, targets and checker links
-@@ -370,8 +384,9 @@ module lsi_tb;
+@@ -374,8 +388,9 @@ module lsi_tb;
        .rx_par     (rx_par[n]),
        .tx_clk     (tx_clk[n]),
        .tx_data    (tx_data[n]),
@@ -220,7 +220,7 @@ index 134ef0f..db35332 100644
      );
    end
  
-@@ -460,7 +475,37 @@ module lsi_tb;
+@@ -464,7 +479,37 @@ module lsi_tb;
        fail("control port outputs not cleared at once by hrst_n");
    end
  
@@ -259,7 +259,7 @@ index 134ef0f..db35332 100644
    int          err_log  [3][512];
    int          err_size [3] = '{0, 0, 0};
    bit          err_logging = 1'b0;
-@@ -469,11 +514,46 @@ module lsi_tb;
+@@ -473,11 +518,46 @@ module lsi_tb;
    always @(posedge core_clk)
      if (err_logging)
        for (int n = 0; n < 3; n++)
@@ -308,7 +308,7 @@ index 134ef0f..db35332 100644
    always @(posedge hclk)
      if (irq_watch && ctl_irq !== 1'b1)
        fail("ctl_irq fell while its STATUS bit had an event in every cycle");
-@@ -975,6 +1055,7 @@ module lsi_tb;
+@@ -979,6 +1059,7 @@ module lsi_tb;
          "div_any":  g_pair[0].u_link.div_any   = value[0];
          "err_any":  g_pair[0].u_link.err_any   = value[0];
          "inject":   g_pair[0].u_link.inj_class = value;
@@ -316,7 +316,7 @@ index 134ef0f..db35332 100644
          "noise":    g_pair[0].u_link.noise     = value[0];
          "sot_off":  g_pair[0].u_link.sot_off   = value[0];
          "spur_sot": g_pair[0].u_link.spur_sot  = value[0];
-@@ -1004,6 +1085,7 @@ module lsi_tb;
+@@ -1008,6 +1089,7 @@ module lsi_tb;
          "div_any":  g_pair[1].u_link.div_any   = value[0];
          "err_any":  g_pair[1].u_link.err_any   = value[0];
          "inject":   g_pair[1].u_link.inj_class = value;
@@ -324,7 +324,7 @@ index 134ef0f..db35332 100644
          "noise":    g_pair[1].u_link.noise     = value[0];
          "sot_off":  g_pair[1].u_link.sot_off   = value[0];
          "spur_sot": g_pair[1].u_link.spur_sot  = value[0];
-@@ -1033,6 +1115,7 @@ module lsi_tb;
+@@ -1037,6 +1119,7 @@ module lsi_tb;
          "div_any":  g_pair[2].u_link.div_any   = value[0];
          "err_any":  g_pair[2].u_link.err_any   = value[0];
          "inject":   g_pair[2].u_link.inj_class = value;
@@ -332,7 +332,7 @@ index 134ef0f..db35332 100644
          "noise":    g_pair[2].u_link.noise     = value[0];
          "sot_off":  g_pair[2].u_link.sot_off   = value[0];
          "spur_sot": g_pair[2].u_link.spur_sot  = value[0];
-@@ -1467,6 +1550,8 @@ module lsi_tb;
+@@ -1471,6 +1554,8 @@ module lsi_tb;
            if (ctl_irq !== 1'b0)
              fail("ctl_irq high after STATUS was cleared");
          end
@@ -341,7 +341,7 @@ index 134ef0f..db35332 100644
      for (int n = 0; n < 3; n++)
        if (link_get(n, "worst") > worst)
          worst = link_get(n, "worst");
-@@ -1475,6 +1560,29 @@ module lsi_tb;
+@@ -1479,6 +1564,29 @@ module lsi_tb;
      cycles(40);
    endtask
  
@@ -371,7 +371,7 @@ index 134ef0f..db35332 100644
    // ==========================================================================
    // lag_phase: lags 16 and 240, phases near the aperture, phase steps
    // ==========================================================================
-@@ -1641,8 +1749,8 @@ module lsi_tb;
+@@ -1645,8 +1753,8 @@ module lsi_tb;
        end
      end
      wait (!stream_busy);
@@ -382,7 +382,7 @@ index 134ef0f..db35332 100644
                       n, periods, p, rise, count));
  
      // a read taken two or more edges before the flag shows no TX_DRIFT, one taken after it shows it
-@@ -1803,6 +1911,116 @@ module lsi_tb;
+@@ -1807,6 +1915,116 @@ module lsi_tb;
        expect_link_status(n, 32'h0, "after the drift");
    endtask
  
@@ -499,7 +499,7 @@ index 134ef0f..db35332 100644
    // ==========================================================================
    // reset_core: core reset in traffic, in every phase of a target access
    // ==========================================================================
-@@ -1894,6 +2112,14 @@ module lsi_tb;
+@@ -1898,6 +2116,14 @@ module lsi_tb;
      cycles(30);
      expect_no_overrun_drift("reset_core end");
  
@@ -514,7 +514,7 @@ index 134ef0f..db35332 100644
      test_mode_case();
    endtask
  
-@@ -2048,7 +2274,7 @@ module lsi_tb;
+@@ -2052,7 +2278,7 @@ module lsi_tb;
  
      // control port on core_clk edges
      ctl_xfer_core(ID, 1'b0, '0, d, e);
@@ -523,7 +523,7 @@ index 134ef0f..db35332 100644
        fail($sformatf("test mode: ID read %h, error %b", d, e));
      ctl_xfer_core(LAG0, 1'b1, 32'd37, d, e);
      if (e)
-@@ -2108,7 +2334,7 @@ module lsi_tb;
+@@ -2112,7 +2338,7 @@ module lsi_tb;
      #1.9;
      cycles(3);
      rd(ID, id);
@@ -532,7 +532,7 @@ index 134ef0f..db35332 100644
        fail($sformatf("ID read after hclk reset %h", id));
      wait (!pulse_busy);
      cycles(40);
-@@ -2141,6 +2367,18 @@ module lsi_tb;
+@@ -2145,6 +2371,18 @@ module lsi_tb;
  
      ctl_reset_traffic();
      lag_reset_cases();
@@ -551,7 +551,7 @@ index 134ef0f..db35332 100644
    endtask
  
    // An hclk reset pulse that falls `cut_offset` ns into data-phase cycle
-@@ -2382,6 +2620,10 @@ module lsi_tb;
+@@ -2386,6 +2624,10 @@ module lsi_tb;
      expect_link_status(2, 32'h0, "link reset of a disabled pair");
      enable_pairs(3'b100, 3'b011);
      cycles(100);
@@ -562,7 +562,7 @@ index 134ef0f..db35332 100644
      traffic(1'b0);
      cycles(30);
    endtask
-@@ -2982,8 +3224,9 @@ module lsi_tb;
+@@ -2986,8 +3228,9 @@ module lsi_tb;
      rd_error(12'hFFC);
      rd_error(ID, 3'd0);
      wr_error(IRQ_EN, 32'h1, 3'd1);
@@ -573,7 +573,7 @@ index 134ef0f..db35332 100644
      wr(CMP_COUNT0, 32'h0);
  
      // reads right after writes
-@@ -3653,6 +3896,7 @@ module lsi_tb;
+@@ -3657,6 +3900,7 @@ module lsi_tb;
      prior_cmp = link_get(2, "compared");
      link_set(2, "err_any", 1);
      link_set(2, "sot_off", 1);
@@ -581,7 +581,7 @@ index 134ef0f..db35332 100644
      wr(CTRL, 32'h7);
      cycles(100);
      irq_watch = 1'b1;
-@@ -3666,10 +3910,16 @@ module lsi_tb;
+@@ -3670,10 +3914,16 @@ module lsi_tb;
      link_set(2, "sot_off", 0);
      wr(CTRL, 32'h3);
      cycles(40);

@@ -41,6 +41,11 @@ module ahb_core (
   bit          busy_stream  = 1'b0;
   int          busy_pct     = 90;
   bit          tag          = 1'b0;
+  bit          fixed_addr   = 1'b0;
+
+  // one single word read of shot_addr, issued at the next ready edge
+  bit          shot         = 1'b0;
+  logic [31:0] shot_addr    = '0;
 
   // counts, read by the testbench
   int unsigned accepted = 0;
@@ -88,6 +93,8 @@ module ahb_core (
     else
       base = target_base();
     offset = {16'd0, rnd() & 32'h0000_FFFF};
+    if (fixed_addr)
+      offset = '0;
     if (tag)
       offset[25:24] = id;
     if (pick(error_pct))
@@ -203,7 +210,14 @@ module ahb_core (
         accepted++;
       if (beats_left > 0)
         next_beat();
-      else if (busy_stream)
+      else if (shot) begin
+        shot   = 1'b0;
+        htrans = NONSEQ;
+        hwrite = 1'b0;
+        hsize  = 3'd2;
+        hburst = SINGLE;
+        haddr  = shot_addr;
+      end else if (busy_stream)
         busy_cycle();
       else if (!run)
         idle_cycle();

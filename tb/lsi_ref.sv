@@ -127,6 +127,7 @@ module lsi_ref (
   logic [14:0] irq_en;
   logic [2:0]  commit_req;
   logic [2:0]  commit_ack;
+  logic [2:0]  commit_done;
   int unsigned commit_cycle [3];
   logic        status_clr_tog;
   logic [14:0] status_clr_val;
@@ -162,7 +163,19 @@ module lsi_ref (
   // a shadow write is refused while its table's commit is pending
   function automatic bit slot_refused(input logic [11:0] a);
     automatic int k = int'(a - 12'h100) >> 3;
-    return commit_req[k] != commit_ack[k];
+    return commit_req[k] != commit_done[k];
+  endfunction
+
+  // reset slot tables: guards at odd entries and entry 30, owners (s / 2) mod 3
+  function automatic logic [1:0] reset_owner(input int s);
+    return s % 2 == 1 || s == 30 ? 2'd3 : 2'((s / 2) % 3);
+  endfunction
+
+  function automatic logic [31:0] reset_word(input int half);
+    logic [31:0] w;
+    for (int s = 0; s < 16; s++)
+      w[2*s +: 2] = reset_owner(16 * half + s);
+    return w;
   endfunction
 
   // read value and mask of the fields that the model predicts
@@ -195,7 +208,7 @@ module lsi_ref (
       for (int n = 0; n < 3; n++)
         lag[n] <= 8'd16;
       for (int i = 0; i < 6; i++)
-        shadow[i] <= 32'hE4E4_E4E4;
+        shadow[i] <= reset_word(i % 2);
       commit_req <= commit_ack;
     end
 
@@ -355,7 +368,7 @@ module lsi_ref (
       for (int k = 0; k < 3; k++) begin
         tgt_addr_p[k] <= 1'b0;
         for (int s = 0; s < 32; s++)
-          table_a[k][s] <= 2'(s % 4);
+          table_a[k][s] <= reset_owner(s);
       end
       slot            <= '0;
       status_clr_seen <= status_clr_tog;
@@ -445,8 +458,10 @@ module lsi_ref (
 
       // Table commits are taken at the wrap, and none from the first hclk edge
       // of a control port reset, because a cut shadow write may have landed.
+      // A core reset pin that fell before the wrap edge keeps the commit for
+      // the first wrap after the reset.
       slot <= slot + 5'd1;
-      if (slot == 5'd31)
+      if (slot == 5'd31 && core_up)
         for (int k = 0; k < 3; k++)
           if (hclk_copy && commit_req[k] != commit_ack[k] && int'(mcyc + 1 - commit_cycle[k]) >= 2) begin
             for (int s = 0; s < 16; s++) begin
@@ -491,9 +506,14 @@ module lsi_ref (
            !tgt_addr_p[k] && !(dopen[k] && !tgt_hready[k]);
   endfunction
 
+  // the pending bit clears at the first hclk edge after the wrap edge
+  always @(posedge hclk)
+    commit_done <= commit_ack;
+
   initial begin
     commit_req     = '0;
     commit_ack     = '0;
+    commit_done    = '0;
     status_clr_tog = 1'b0;
     status_clr_val = '0;
   end

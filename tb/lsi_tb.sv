@@ -23,6 +23,10 @@ module lsi_tb;
   localparam logic [11:0] CMP_COUNT0   = 12'h070;
   localparam logic [11:0] SLOT0_LO     = 12'h100;
 
+  // reset values of the shadow tables
+  localparam logic [31:0] SLOT_LO_RESET = 32'hDCED_CEDC;
+  localparam logic [31:0] SLOT_HI_RESET = 32'hFEDC_EDCE;
+
   // LINK_STATUS bits
   localparam logic [31:0] L_PARITY   = 32'h01;
   localparam logic [31:0] L_UNDERRUN = 32'h02;
@@ -2118,7 +2122,7 @@ module lsi_tb;
     expect_reg(LAG0 + 8, 32'hFF, 32'd16, "LAG2 after hclk reset");
     expect_reg(ECC_INJ, 32'h0031_7F7F, 32'h0, "ECC_INJ after hclk reset");
     expect_reg(IRQ_EN, 32'h7FFF, 32'h0, "IRQ_EN after hclk reset");
-    expect_reg(SLOT0_LO, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table after hclk reset");
+    expect_reg(SLOT0_LO, 32'hFFFF_FFFF, SLOT_LO_RESET, "shadow table after hclk reset");
     expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset");
     expect_reg(STATUS, 32'h7, 32'h1, "STATUS.DIV kept through hclk reset");
     read_counts(later);
@@ -2321,7 +2325,7 @@ module lsi_tb;
     wait (!pulse_busy);
     expect_reg(CTRL, 32'h7, 32'h7, "CTRL written in the first transfer after hclk reset");
     expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "SLOT_COMMIT after hclk reset");
-    expect_reg(SLOT0_LO, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table 0 after hclk reset");
+    expect_reg(SLOT0_LO, 32'hFFFF_FFFF, SLOT_LO_RESET, "shadow table 0 after hclk reset");
   endtask
 
   // ==========================================================================
@@ -2912,7 +2916,7 @@ module lsi_tb;
     wait (!pulse_busy);
     cycles(4);
     expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset");
-    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table 1 after hclk reset");
+    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, SLOT_LO_RESET, "shadow table 1 after hclk reset");
     cycles(80);
     expect_spread(1, b, "table 1 after hclk reset with its commit pending");
 
@@ -2943,7 +2947,7 @@ module lsi_tb;
     wait (!pulse_busy);
     cycles(4);
     expect_reg(SLOT_COMMIT, 32'h7, 32'h0, "commit after hclk reset in a shadow write");
-    expect_reg(SLOT0_LO + 16, 32'hFFFF_FFFF, 32'hE4E4_E4E4, "shadow table 2 after hclk reset in its write");
+    expect_reg(SLOT0_LO + 16, 32'hFFFF_FFFF, SLOT_LO_RESET, "shadow table 2 after hclk reset in its write");
     cycles(80);
     expect_spread(1, b, "table 1 after hclk reset in a shadow write");
     expect_spread(2, a[2], "table 2 after hclk reset in its own write");
@@ -2993,7 +2997,7 @@ module lsi_tb;
     wr_rd(IRQ_EN, 32'h2AAA, IRQ_EN, d, waits);
     if (d[14:0] !== 15'h2AAA || waits != 1)
       fail($sformatf("read after write: %h with %0d wait states", d, waits));
-    wr_rd(SLOT0_LO + 20, 32'hE4E4_E4E4, SLOT0_LO + 16, d, waits);
+    wr_rd(SLOT0_LO + 20, SLOT_HI_RESET, SLOT0_LO + 16, d, waits);
     if (waits != 1)
       fail($sformatf("read after write to another register: %0d wait states", waits));
     wr(IRQ_EN, 32'h0);
@@ -3724,6 +3728,428 @@ module lsi_tb;
   endtask
 
   // ==========================================================================
+  // Fresh start for a test that follows another in one run
+  // ==========================================================================
+  // Both domains are reset together, so tables, lags, enables and commits
+  // hold their reset values, and the agents' settings are put back.
+  task automatic fresh_start();
+    traffic(1'b0);
+    busy_all(1'b0, 90);
+    tag_cores(1'b0);
+    for (int n = 0; n < 3; n++) begin
+      target_waits(n, 0, 0);
+      link_set(n, "noise", 0);
+      link_set(n, "monitor_off", 0);
+    end
+    cycles(40);
+    wr(CTRL, 32'h0);
+    cycles(20);
+    #2.7;
+    hrst_n     = 1'b0;
+    core_rst_n = 1'b0;
+    cycles(6);
+    #(period / 2.0 - 0.4);
+    hrst_n     = 1'b1;
+    core_rst_n = 1'b1;
+    cycles(10);
+    for (int n = 0; n < 3; n++) begin
+      link_set(n, "err_any", 0);
+      link_set(n, "div_any", 0);
+    end
+  endtask
+
+  // ==========================================================================
+  // slot_starve: a single read against back-to-back reads, reset tables
+  // ==========================================================================
+  function automatic logic [31:0] target_base(input int k);
+    return {4'(2 * k), 28'd0};
+  endfunction
+
+  task automatic core_hog(input int n, input int k, input bit on);
+    case (n)
+      0: begin g_pair[0].u_core.targets = 3'(1 << k); g_pair[0].u_core.run = on; end
+      1: begin g_pair[1].u_core.targets = 3'(1 << k); g_pair[1].u_core.run = on; end
+      default: begin g_pair[2].u_core.targets = 3'(1 << k); g_pair[2].u_core.run = on; end
+    endcase
+  endtask
+
+  task automatic core_shot(input int n, input logic [31:0] a);
+    case (n)
+      0: begin g_pair[0].u_core.shot_addr = a; g_pair[0].u_core.shot = 1'b1; end
+      1: begin g_pair[1].u_core.shot_addr = a; g_pair[1].u_core.shot = 1'b1; end
+      default: begin g_pair[2].u_core.shot_addr = a; g_pair[2].u_core.shot = 1'b1; end
+    endcase
+  endtask
+
+  task automatic base_reads(input bit on);
+    traffic(1'b0, 3'b111, 0, 0, 0);
+    g_pair[0].u_core.fixed_addr = on;
+    g_pair[1].u_core.fixed_addr = on;
+    g_pair[2].u_core.fixed_addr = on;
+    g_pair[0].u_core.size_mix   = !on;
+    g_pair[1].u_core.size_mix   = !on;
+    g_pair[2].u_core.size_mix   = !on;
+  endtask
+
+  task automatic test_slot_starve();
+    fresh_start();
+    base_reads(1'b1);
+    for (int k = 0; k < 3; k++)
+      for (int victim = 0; victim < 3; victim++) begin
+        starve_case(k, victim, 3'(1 << ((victim + 2) % 3)));
+        starve_case(k, victim, 3'b111 & ~3'(1 << victim));
+      end
+    base_reads(1'b0);
+    cycles(20);
+    expect_reg(STATUS, 32'h7000, 32'h0, "no overrun with the reset tables");
+  endtask
+
+  // The victim's read is issued at every slot count in turn while each core
+  // in hogs reads target k back to back.
+  task automatic starve_case(input int k, input int victim, input logic [2:0] hogs);
+    int worst = 0;
+    for (int n = 0; n < 3; n++)
+      if (hogs[n])
+        core_hog(n, k, 1'b1);
+    cycles(10);
+    for (int count = 0; count < 32; count++) begin
+      int accepted = -1;
+      int done     = -1;
+      int guard    = 0;
+      do begin
+        @(posedge core_clk);
+        #0.1;
+      end while (slot_p != 5'(count));
+      core_shot(victim, target_base(k) + 32'h100);
+      while (accepted < 0 && guard < 40) begin
+        @(posedge core_clk);
+        guard++;
+        if (mc_htrans[victim] == NONSEQ && mc_hready[victim] === 1'b1)
+          accepted = cycle;
+      end
+      while (accepted >= 0 && done < 0 && cycle < accepted + 200) begin
+        @(posedge core_clk);
+        if (mc_hready[victim] === 1'b1)
+          done = cycle;
+      end
+      if (accepted < 0 || done < 0 || done > accepted + 11) begin
+        fail($sformatf("target %0d: read of core %0d accepted in cycle %0d against cores %b completed in cycle %0d, bound %0d",
+                       k, victim, accepted, hogs, done, accepted + 11));
+        break;
+      end
+      if (done - accepted > worst)
+        worst = done - accepted;
+    end
+    for (int n = 0; n < 3; n++)
+      core_hog(n, k, 1'b0);
+    cycles(20);
+    $display("slot_starve: target %0d, core %0d read against back-to-back reads of cores %b: done by t+%0d",
+             k, victim, hogs, worst);
+  endtask
+
+  // ==========================================================================
+  // commit_reset: core reset in every cycle of a pending commit's round
+  // ==========================================================================
+  // SLOT_COMMIT is written so that its data phase ends less than two core
+  // cycles before a wrap, which leaves it pending through the whole next round.
+  // Each case drops core_rst_n in one cycle of that round, at one alignment to
+  // hclk, and the committed table must land whole at the first wrap after it.
+  task automatic test_commit_reset();
+    logic [63:0] reset_table [3];
+    logic [63:0] committed   [3];
+    bit          done [32][2];
+    int          order [32];
+    int          remaining = 64;
+    int          cases     = 0;
+    int          flips     = 0;
+    fresh_start();
+    for (int k = 0; k < 3; k++)
+      reset_table[k] = {SLOT_HI_RESET, SLOT_LO_RESET};
+    committed    = reset_table;
+    committed[1] = guarded_table(1, 1);
+    for (int c = 0; c < 32; c++) begin
+      order[c]   = (c + 30) % 32;
+      done[c][0] = 1'b0;
+      done[c][1] = 1'b0;
+    end
+    wr(SLOT0_LO + 8, committed[1][31:0]);
+    wr(SLOT0_LO + 12, committed[1][63:32]);
+    tag_cores(1'b1);
+    traffic(1'b1, 3'b010, 50, 0, 0);
+    cycles(40);
+
+    while (remaining > 0 && cases + flips < 200) begin
+      int          start;
+      int          count = -1;
+      bit          edge_aligned;
+      bit          wrapped = 1'b0;
+      int          hold;
+      real         offset;
+      string       place;
+      string       outcome;
+      logic [31:0] d;
+      int          errors_before = all_errors();
+
+      // an hclk edge in slot 25 or 26, which sets each count's alignment
+      do begin
+        @(posedge hclk);
+        #0.1;
+      end while (slot_p != 5'd25 && slot_p != 5'd26);
+      start = slot_p;
+      foreach (order[i])
+        if (count < 0 && !done[order[i]][(order[i] - start) % 2 == 0])
+          count = order[i];
+      if (count < 0) begin
+        core_reset(1 + flips % 2, 2.3);
+        flips++;
+        cycles(8);
+        continue;
+      end
+      edge_aligned = (count - start) % 2 == 0;
+      place        = edge_aligned ? "on an hclk edge" : "between hclk edges";
+
+      // a pin low for less than one period can fall between the link monitor's samples
+      hold   = 2 + (cases / 2) % 6;
+      offset = 0.3 + real'((cases * 13) % 69) / 10.0;
+
+      wr(SLOT_COMMIT, 32'h2);
+      #0.1;
+      if (slot_p != 5'd31 && slot_p != 5'd0)
+        fail($sformatf("commit_reset: SLOT_COMMIT data phase ended in slot %0d, not within two cycles of a wrap", slot_p));
+
+      // the cycle of the chosen count in the round after the wrap
+      while (!wrapped || slot_p != 5'(count)) begin
+        if (slot_p == 5'd0)
+          wrapped = 1'b1;
+        if (!wrapped || slot_p != 5'(count)) begin
+          @(posedge core_clk);
+          #0.1;
+        end
+      end
+      if ((hclk === 1'b1) != edge_aligned)
+        fail($sformatf("commit_reset: count %0d cycle alignment to hclk is not the one chosen", count));
+      reset_pulse(1'b1, hold, offset - 0.1, period / 2.0 - 0.4);
+
+      rd(SLOT_COMMIT, d);
+      if (d[2:0] !== 3'b010)
+        fail($sformatf("commit_reset: core_rst_n fell %0.1f ns into count %0d, starting %s: SLOT_COMMIT %h after the fall, expected 2",
+                       offset, count, place, d[2:0]));
+      wait (!pulse_busy);
+      watch_rounds(reset_table, committed);
+      expect_reg(SLOT_COMMIT, 32'h7, 32'h2, $sformatf("commit_reset: count %0d, pending after the reset", count));
+
+      // from the first wrap after the reset every grant follows the committed table
+      do begin
+        @(posedge core_clk);
+        #0.1;
+      end while (slot_p != 5'd31);
+      @(posedge core_clk);
+      #0.1;
+      expect_owners(1, committed[1]);
+      cycles(70);
+      for (int o = 0; o < 3; o++)
+        if (owner_grants[1][o] == 0)
+          fail($sformatf("commit_reset: count %0d, no grant of core %0d after the wrap", count, o));
+      if (!round_moved[1])
+        fail($sformatf("commit_reset: core_rst_n fell %0.1f ns into count %0d, starting %s: no round followed the committed table",
+                       offset, count, place));
+      owner_check[1] = 1'b0;
+      round_watch    = 1'b0;
+      expect_reg(SLOT_COMMIT, 32'h7, 32'h0, $sformatf("commit_reset: count %0d, pending after the landing wrap", count));
+      outcome = all_errors() == errors_before ? "table landed whole at the first wrap after it" : "MISMATCH";
+      $display("commit_reset: core_rst_n fell %0.1f ns into count %0d, starting %s, low for %0d edges: %s",
+               offset, count, place, hold, outcome);
+      done[count][edge_aligned] = 1'b1;
+      remaining--;
+      cases++;
+    end
+    if (remaining > 0)
+      fail($sformatf("commit_reset: %0d cases not reached", remaining));
+    expect_reg(SLOT0_LO + 8, 32'hFFFF_FFFF, committed[1][31:0], "commit_reset: shadow table 1 low kept");
+    expect_reg(SLOT0_LO + 12, 32'hFFFF_FFFF, committed[1][63:32], "commit_reset: shadow table 1 high kept");
+    traffic(1'b0);
+    tag_cores(1'b0);
+    cycles(30);
+    expect_no_overrun_drift("commit_reset end");
+    $display("commit_reset: %0d core resets inside a pending commit's round, %0d more to move the hclk alignment",
+             cases, flips);
+  endtask
+
+  // ==========================================================================
+  // ecc_neighbours: uncorrectable records among single transfers
+  // ==========================================================================
+  // Each injection makes one record uncorrectable in a control bit and a check
+  // bit. The link monitor holds every other replayed word to the model, and
+  // the checker's HWDATA is noise outside write data phases, so a record taken
+  // for the wrong phase shows as a wrong word or a data divergence.
+  task automatic test_ecc_neighbours();
+    int bits [4] = '{32, 33, 34, 77};
+    fresh_start();
+    guard_tables(3);
+    for (int k = 0; k < 3; k++)
+      target_waits(k, 0, 2);
+    set_lags(16, 16, 16);
+    link_set(0, "noise", 1);
+    g_pair[0].u_core.targets   = 3'b111;
+    g_pair[0].u_core.write_pct = 50;
+    g_pair[0].u_core.burst_pct = 0;
+    g_pair[0].u_core.gap_max   = 0;
+    g_pair[0].u_core.run       = 1'b1;
+    enable_pairs(3'b001);
+    cycles(40);
+    for (int i = 0; i < 32; i++) begin
+      g_pair[0].u_core.gap_max = i % 3;
+      neighbour_case(bits[i % 4], 88 + (i / 4 + i) % 8);
+    end
+    $display("ecc_neighbours: 32 uncorrectable records, each of bits 32, 33, 34 and 77 with every check bit");
+    traffic(1'b0);
+    cycles(30);
+    link_set(0, "noise", 0);
+    expect_reg(STATUS, 32'h01C0, 32'h0, "ecc_neighbours: no corrected error");
+
+    write_phase_starts();
+  endtask
+
+  task automatic neighbour_case(input int bit_a, input int bit_b);
+    string       what       = $sformatf("ECC_INJ bits %0d and %0d", bit_a, bit_b);
+    int          err_prior  = link_get(0, "err_count");
+    int          div_prior  = link_get(0, "div_count");
+    int          ue_prior   = link_get(0, "ue_seen");
+    int          divs;
+    logic [31:0] count_prior;
+    logic [31:0] cause;
+    logic [2:0]  classes   = bit_a == 77 ? 3'b000 : bit_a == 34 ? 3'b010 : 3'b011;
+    rd(ECC_COUNT0, count_prior);
+
+    // The uncorrected record itself is compared, so a flipped HTRANS or
+    // HWRITE may diverge once, in the address and control classes only.
+    link_set(0, "err_any", 1);
+    link_set(0, "div_any", bit_a != 77);
+    if (bit_a == 77)
+      g_pair[0].u_link.ue_mask = 34'h1_0000_0000;
+    wr(ECC_INJ, 32'h8001_0000 | 32'(bit_b << 8) | 32'(bit_a));
+    if (bit_a == 77) begin
+      link_set(0, "ue_lo", ctl_last_end - 1 + 16);
+      link_set(0, "ue_hi", ctl_last_end + 6 + 16);
+    end
+    cycles(50);
+    expect_reg(ECC_COUNT0, 32'hFFFF_FFFF, count_prior + 32'h0001_0000, {what, ": ECC_COUNT0"});
+    if (link_get(0, "err_count") != err_prior + 1)
+      fail($sformatf("%s: %0d flag_err pulses, expected 1", what, link_get(0, "err_count") - err_prior));
+    if (bit_a == 77 && link_get(0, "ue_seen") != ue_prior + 1)
+      fail($sformatf("%s: the flipped HREADY did not show in the replay", what));
+    divs = link_get(0, "div_count") - div_prior;
+    rd(DIV_CAUSE0, cause);
+    if (divs > 1 || (bit_a < 34 && divs != 1) || (divs == 0 && cause[2:0] !== 3'b000) ||
+        (divs == 1 && (cause[1] !== 1'b1 || (cause[2:0] & ~classes) !== 3'b000)))
+      fail($sformatf("%s: %0d flag_div pulses with DIV_CAUSE0 %b", what, divs, cause[2:0]));
+    link_set(0, "ue_lo", -1);
+    link_set(0, "ue_hi", -1);
+    link_set(0, "err_any", 0);
+    link_set(0, "div_any", 0);
+    wr(DIV_CAUSE0, 32'h7);
+    wr(STATUS, 32'h7FFF);
+
+    // write data are still compared after the uncorrected record
+    div_prior = link_get(0, "div_count");
+    link_set(0, "inject", 2);
+    wait_taken(0, "inject", 400);
+    cycles(24);
+    if (link_get(0, "div_count") != div_prior + 1)
+      fail($sformatf("%s: %0d flag_div pulses for a write data divergence after it", what,
+                     link_get(0, "div_count") - div_prior));
+    expect_reg(DIV_CAUSE0, 32'h7, 32'h4, {what, ": cause of the write data divergence after it"});
+    wr(DIV_CAUSE0, 32'h7);
+    wr(STATUS, 32'h7FFF);
+  endtask
+
+  // A pair enabled while its core is in the data phase of a write starts with
+  // records that are not write data phases, because the write was accepted
+  // before the trace. The checker's HWDATA is noise in those records.
+  task automatic write_phase_starts();
+    for (int k = 0; k < 3; k++)
+      target_waits(k, 1, 2);
+    for (int n = 0; n < 3; n++)
+      link_set(n, "noise", 1);
+    traffic(1'b1, 3'b111, 100, 0, 0);
+    wr(CTRL, 32'h0);
+    cycles(20);
+    enable_pairs(3'b111);
+    for (int i = 0; i < 12; i++) begin
+      restart_pair(i % 3);
+      cycles(30);
+    end
+    traffic(1'b0);
+    cycles(30);
+    for (int n = 0; n < 3; n++)
+      link_set(n, "noise", 0);
+    expect_reg(STATUS, 32'h0FFF, 32'h0, "ecc_neighbours: traces started in write data phases");
+    expect_no_overrun_drift("ecc_neighbours end");
+  endtask
+
+  // ==========================================================================
+  // w1c_reset: W1C clears that complete just before hrst_n falls
+  // ==========================================================================
+  task automatic test_w1c_reset();
+    real offsets [7] = '{0.1, 1.2, 2.5, 3.7, 4.9, 6.2, 7.4};
+    fresh_start();
+    guard_tables(1);
+    set_lags(16, 16, 16);
+    traffic(1'b1, 3'b111, 50, 20, 1);
+    enable_pairs(3'b111);
+    cycles(40);
+    for (int i = 0; i < 21; i++)
+      w1c_case(i / 7, i % 3, offsets[i % 7], 2 + i % 4);
+    traffic(1'b0);
+    cycles(30);
+    $display("w1c_reset: STATUS, DIV_CAUSEn and LINK_STATUSn each cleared by a write that hrst_n follows by 0.1 to 7.4 ns");
+  endtask
+
+  // Register 0 is STATUS with ECC_CE[n] set, 1 DIV_CAUSEn after an address
+  // divergence, 2 LINK_STATUSn after a parity error.
+  task automatic w1c_case(input int register, input int n, input real offset, input int hold);
+    string       names [3] = '{"STATUS", "DIV_CAUSE", "LINK_STATUS"};
+    logic [11:0] a         = register == 0 ? STATUS : register == 1 ? DIV_CAUSE0 + 12'(4 * n) : LINK_STATUS0 + 12'(4 * n);
+    logic [31:0] mask      = register == 0 ? 32'h7FFF : register == 1 ? 32'h7 : 32'h3F;
+    logic [31:0] bits      = register == 0 ? 32'(64 << n) : register == 1 ? 32'h1 : L_PARITY;
+    string       what      = $sformatf("%s%0s, hrst_n %0.1f ns after the W1C write", names[register],
+                                       register == 0 ? "" : $sformatf("%0d", n), offset);
+    clear_status();
+    case (register)
+      0: begin
+        wr(ECC_INJ, 32'h8000_0032 | 32'(n << 20));
+        cycles(50);
+      end
+      1: begin
+        link_set(n, "inject", 0);
+        wait_taken(n, "inject", 2000);
+        cycles(24);
+      end
+      default: begin
+        link_set(n, "err_any", 1);
+        link_set(n, "par_data", 0);
+        link_set(n, "par_lane", n);
+        wait_taken(n, "par_lane");
+        cycles(20);
+        link_set(n, "err_any", 0);
+      end
+    endcase
+    expect_reg(a, mask, bits, {what, ": before the write"});
+
+    // wr returns on the hclk edge that completes the write
+    wr(a, register == 0 ? bits : mask);
+    #(offset);
+    hrst_n = 1'b0;
+    cycles(hold);
+    #(period / 2.0 + 0.3);
+    hrst_n = 1'b1;
+    cycles(6);
+    expect_reg(a, mask, 32'h0, {what, ": after the reset"});
+    clear_status();
+    enable_pairs(3'b111);
+  endtask
+
+  // ==========================================================================
   // Test selection, watchdog and verdict
   // ==========================================================================
   task automatic set_phases(input real p0, input real p1, input real p2);
@@ -3739,11 +4165,42 @@ module lsi_tb;
     g_pair[2].u_link.shift_free = p2 < 0.05 || p2 > period - 0.05;
   endtask
 
+  // a run names one test, or several separated by commas that run in order
+  string names [$];
+
+  function automatic int test_index(input string name);
+    case (name)
+      "workload":       return 0;
+      "divergence":     return 1;
+      "lag_phase":      return 2;
+      "reset_core":     return 3;
+      "reset_ctl":      return 4;
+      "reset_link":     return 5;
+      "parity":         return 6;
+      "ecc":            return 7;
+      "slots":          return 8;
+      "bursts_errors":  return 9;
+      "start_turn":     return 10;
+      "model_cases":    return 11;
+      "slot_starve":    return 12;
+      "commit_reset":   return 13;
+      "ecc_neighbours": return 14;
+      "w1c_reset":      return 15;
+      default:          return -1;
+    endcase
+  endfunction
+
   initial begin
+    int from = 0;
     $timeformat(-9, 1, " ns", 8);
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period));
-    case (test)
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    case (names[0])
       "divergence": set_phases(0.9, 3.75, 6.6);
       "lag_phase":  set_phases(0.5, 7.0, 3.75);
       "reset_core": set_phases(2.5, 4.0, 5.5);
@@ -3755,41 +4212,36 @@ module lsi_tb;
       default:      set_phases(2.0, 3.75, 5.5);
     endcase
     start_up();
-    case (test)
-      "workload":      selected = 0;
-      "divergence":    selected = 1;
-      "lag_phase":     selected = 2;
-      "reset_core":    selected = 3;
-      "reset_ctl":     selected = 4;
-      "reset_link":    selected = 5;
-      "parity":        selected = 6;
-      "ecc":           selected = 7;
-      "slots":         selected = 8;
-      "bursts_errors": selected = 9;
-      "start_turn":    selected = 10;
-      "model_cases":   selected = 11;
-      default: begin
-        fail($sformatf("unknown test %s", test));
-        finish();
+    foreach (names[i]) begin
+      if (test_index(names[i]) < 0) begin
+        fail($sformatf("unknown test %s", names[i]));
+        break;
       end
-    endcase
+      selected = test_index(names[i]);
+      wait (selected < 0);
+    end
+    finish();
   end
 
   // one process per test, which keeps each compiled coroutine small
   int selected = -1;
 
-  initial begin wait (selected ==  0); test_workload();       finish(); end
-  initial begin wait (selected ==  1); test_divergence();     finish(); end
-  initial begin wait (selected ==  2); test_lag_phase();      finish(); end
-  initial begin wait (selected ==  3); test_reset_core();     finish(); end
-  initial begin wait (selected ==  4); test_reset_ctl();      finish(); end
-  initial begin wait (selected ==  5); test_reset_link();     finish(); end
-  initial begin wait (selected ==  6); test_parity();         finish(); end
-  initial begin wait (selected ==  7); test_ecc();            finish(); end
-  initial begin wait (selected ==  8); test_slots();          finish(); end
-  initial begin wait (selected ==  9); test_bursts_errors();  finish(); end
-  initial begin wait (selected == 10); test_start_turn();     finish(); end
-  initial begin wait (selected == 11); test_model_cases();    finish(); end
+  initial begin wait (selected ==  0); test_workload();       selected = -1; end
+  initial begin wait (selected ==  1); test_divergence();     selected = -1; end
+  initial begin wait (selected ==  2); test_lag_phase();      selected = -1; end
+  initial begin wait (selected ==  3); test_reset_core();     selected = -1; end
+  initial begin wait (selected ==  4); test_reset_ctl();      selected = -1; end
+  initial begin wait (selected ==  5); test_reset_link();     selected = -1; end
+  initial begin wait (selected ==  6); test_parity();         selected = -1; end
+  initial begin wait (selected ==  7); test_ecc();            selected = -1; end
+  initial begin wait (selected ==  8); test_slots();          selected = -1; end
+  initial begin wait (selected ==  9); test_bursts_errors();  selected = -1; end
+  initial begin wait (selected == 10); test_start_turn();     selected = -1; end
+  initial begin wait (selected == 11); test_model_cases();    selected = -1; end
+  initial begin wait (selected == 12); test_slot_starve();    selected = -1; end
+  initial begin wait (selected == 13); test_commit_reset();   selected = -1; end
+  initial begin wait (selected == 14); test_ecc_neighbours(); selected = -1; end
+  initial begin wait (selected == 15); test_w1c_reset();      selected = -1; end
 
   task automatic finish();
     int words = 0;
