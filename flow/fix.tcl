@@ -24,7 +24,7 @@
 # timed again before the next round.
 
 # ---- settings of this stage ---------------------------------------------------
-set fix_rounds          2
+set fix_rounds          3
 # an SRAM clock pin is delayed where it leads its DOUT registers by more than
 # fix_sram_most, to about fix_sram_early
 set fix_sram_early      0.32
@@ -374,6 +374,7 @@ proc fix_buffer_runs {cells} {
 # router sees each pin change. Returns what puts the run back.
 proc fix_bypass {run} {
     set feed  [[[lindex $run 0] findITerm A] getNet]
+    lappend ::fix_bypassed [$feed getName]
     set names [lmap inst $run {$inst getName}]
     set cells {}
     set loads {}
@@ -497,12 +498,48 @@ proc fix_setup {} {
 # A round, and the test after it
 # ============================================================================
 
+# Where the trials leave the worst path below the margin, the repair stage's
+# setup repair runs too, with the round's margin, which counts the loss of the
+# last round's route. A net whose pins changed after its global route (an
+# antenna diode put in after routing, or the loads of a run taken out) has a
+# route to only some of its pins, and buffering stops on it (RSZ-0074), so
+# such nets are held untouched while the repair runs, and from the second
+# round on the repair runs ahead of the trials.
+set fix_bypassed {}
+
+proc fix_repair {round} {
+    if {[fix_setup_slack] >= $::fix_setup_margin} return
+    set names [lsort -unique $::fix_bypassed]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::antenna_cell} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend names [[$iterm getNet] getName] }
+        }
+    }
+    set held {}
+    foreach name [lsort -unique $names] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    transmit_untouched 1
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -max_passes $::repair_passes \
+        -skip_buffer_removal
+    transmit_untouched 0
+    foreach net $held { $net setDoNotTouch 0 }
+    slack_line "round $round, setup repair, [llength $held] nets held"
+}
+
 proc fix_round {round} {
     fix_sram_clocks $round
     fix_sram_outputs $round
     fix_limits $round
     fix_transmit $round
+    if {$round > 1} { fix_repair $round }
     fix_setup
+    if {$round == 1} { fix_repair $round }
     slack_line "round $round, fixes"
 }
 
