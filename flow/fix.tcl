@@ -532,6 +532,31 @@ proc fix_repair {round} {
     slack_line "round $round, setup repair, [llength $held] nets held"
 }
 
+# The shift session's limit repair buffers nets that carry functional paths
+# too (R20: three sg13g2_buf_1 on the arbiter's reset copy, which then missed
+# setup by 0.876 ns into the slot tables), and that session times shift only.
+# Every buffer that its repair_design puts in takes the detour buffer's size.
+proc fix_shift_enter {args} {
+    set ::fix_shift_cells [dict create]
+    foreach inst [$::block getInsts] { dict set ::fix_shift_cells [$inst getName] 1 }
+}
+
+proc fix_shift_leave {args} {
+    set sized 0
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::fix_shift_cells [$inst getName]]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        replace_cell [$inst getName] $::eco_detour_buffer
+        incr sized
+    }
+    puts "shift, $sized buffers of the limit repair take $::eco_detour_buffer"
+}
+
+if {$::step eq "shift"} {
+    trace add execution repair_design enter fix_shift_enter
+    trace add execution repair_design leave fix_shift_leave
+}
+
 proc fix_round {round} {
     fix_sram_clocks $round
     fix_sram_outputs $round
