@@ -653,10 +653,16 @@ if {$drc} {
         set x [expr {($x0 + $x1) / 2.0 * $dbu}]
         set y [expr {($y0 + $y1) / 2.0 * $dbu}]
         set best ""
+        # A used spare's inputs left its group's tie net, whose wire is routed
+        # again, so a violation on a tie net points at the group's used spares.
+        set groups [lmap {all group} [regexp -all -inline {spare_(\S+)_tie_(?:high|low)\d+_net} [join $nets " "]] {set group}]
         foreach inst [dict values $spare_of] {
             set near 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $nets} { set near 1 }
+            }
+            foreach group $groups {
+                if {[string match spare_${group}_* [$inst getName]]} { set near 1 }
             }
             if {!$near} continue
             set box [$inst getBBox]

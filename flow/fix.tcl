@@ -498,13 +498,13 @@ proc fix_setup {} {
 # A round, and the test after it
 # ============================================================================
 
-# Where the trials leave the worst path below the margin, the repair stage's
-# setup repair runs too, with the round's margin, which counts the loss of the
-# last round's route. A net whose pins changed after its global route (an
-# antenna diode put in after routing, or the loads of a run taken out) has a
-# route to only some of its pins, and buffering stops on it (RSZ-0074), so
-# such nets are held untouched while the repair runs, and from the second
-# round on the repair runs ahead of the trials.
+# Where the trials of the first round leave the worst path below the margin,
+# the repair stage's setup repair runs too. A net whose pins changed after its
+# global route (an antenna diode put in after routing, or the loads of a run
+# taken out) has a route to only some of its pins, and buffering stops on it
+# (RSZ-0074), so such nets are held untouched while the repair runs. After a
+# round's route that happens on nets that the round changed, so later rounds
+# make trials only.
 set fix_bypassed {}
 
 proc fix_repair {round} {
@@ -562,7 +562,6 @@ proc fix_round {round} {
     fix_sram_outputs $round
     fix_limits $round
     fix_transmit $round
-    if {$round > 1} { fix_repair $round }
     fix_setup
     if {$round == 1} { fix_repair $round }
     slack_line "round $round, fixes"
