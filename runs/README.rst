@@ -63,7 +63,9 @@ R17b  (working)   final   +0.079     0         +0.057    0         0        51.7
 R17c  (working)   final   +0.020     0         +0.053    0         0        51.95% util  spares, 400 um grid; r17
 R17d  (working)   eco     --         --        --        --        12       --           revision C on R17c, blocked pins; r17
 R18   adfb3f6     route   stopped    --        --        0         895      --           gate pins obstructed, Metal2 shorts; r17
-R19   aea477e     recover -0.096     -0.10     +0.067    0         0        51.94% util  release 2.1 candidate, running; r17
+R19   aea477e     recover -0.096     -0.10     +0.067    0         0        51.94% util  release 2.1 candidate, end not kept; r17
+R20   973ca36     final   -0.876     -23.42    +0.054    0         0        51.93% util  port repairs, old bench model; r20
+R21   2d0421e     recover stopped    --        --        0         0        --           R20's databases to repair stage; r20
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not

@@ -108,9 +108,9 @@ R19
 
 R19 is the first whole run of release 2.1, ``make signoff`` in a clean
 checkout of aea477e with an empty build folder, started at the pinned thread
-counts. The figures below were read while it ran; the fix stage, finish, the
-ECO stage and both levels' sign-off had not ended when this record was
-written, so no sign-off line stands here.
+counts. The figures below were read while it ran. Its build folder was lost
+with its machine before the fix stage, finish, the ECO stage and both levels'
+sign-off had been read, so no sign-off line stands here.
 
 ================================ ================================
 Stage                            Result

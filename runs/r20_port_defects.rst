@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. r20_port_defects.rst : layout of the port-defect repairs
+.. ===========================================================================
+
+R20 to R22 Layout of the port-defect repairs
+=============================================
+
+The repaired RTL (commit 973ca36) changes the reset slot tables, the commit
+handshake of the slot tables, the codeword of the delay line and the W1C
+strobe's reset, with release 2.1's spares and flow. R20 is ``make signoff`` at
+973ca36 from an empty build folder, run beside the testbench work, so its
+bench still held the model of the old tables. R21 is ``make signoff`` at
+2d0421e (the testbench and model of the repairs) from an empty build folder.
+Its synthesis netlist and its databases to the repair stage are identical to
+R20's byte for byte (1_synth.v, 3_place, 4_cts, 5_route, 5_3_eco), so it was
+stopped in the recover stage once R20 had shown the misses below. R22 is
+``make signoff`` at 3451d59 on a copy of R21's build folder, from the recover
+stage on, with the fix stage and ECO stage changes that R20 called for.
+
+R20
+---
+
+Synthesis gave 40,836 cells (35,146 logic cells, 10,932 registers). Global
+route had no overflow, at -1.517 ns of setup, and detailed route ended with 0
+violations. The repair stage left -0.374 ns, the recover stage sized 1,030
+cells down (4,855 um2) and took 126 tree hold cells out (2,061 um2), and the
+fix stage ended at -0.252 ns. Utilization is 51.932%. Sign-off::
+
+    FAIL  slack        41 of 42 items passed, 166 s
+            fail setup/func/slow_1p08V_125C: -0.8761 ns (at least 0), u_core_rst_sync.sync_reg/Q to u_xbar_arb.table_q[2][41]/D; 114 of 22449 endpoints miss, by 23.42 ns in all
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail logic_power_mw: 80.149 (at most 77.89) [open: ...]
+    SIGNOFF FAIL lsi (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, slack, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The bench, coverage, mutants and gatesim failures are the old model's reset
+tables (0xE4E4E4E4 expected), which 2d0421e replaces. Power is 148.65 mW, and
+80.15 mW outside the SRAMs. Three misses follow.
+
+Setup into the slot tables. The arbiter's reset copy now also qualifies the
+commit, so it reaches each table bit's load through the commit logic and not
+only through the reset mux. The shift session of the fix stage repairs limits
+that only shift judges, and its repair_design put three sg13g2_buf_1 on that
+net (fanout29916 to fanout29918), one of them at 1.47 ns on 290 fF. That
+session times shift only, so the functional miss was first seen at sign-off::
+
+    8    0.29    1.83    1.47    4.93 ^ fanout29918/X (sg13g2_buf_1)
+    6    0.03    0.54    0.93    5.86 v _57149_/Y (sg13g2_inv_1)
+    ...
+                                 -0.88   slack (VIOLATED)
+
+Setup from tgt2_hready to main core 0's hrdata_q. The tree stage's setup
+repair had strung 13 rebuffer cells in series, all within 15 um, on this path
+(rebuffer27942 to rebuffer27975, in 4_cts already). The path crosses the die
+twice: from the pin at the bottom edge to the select logic beside main core
+0's port, down again to the target's read-data gates and back up to hrdata_q.
+The fix stage took the run out, with the joined net timed without a wire (the
+known weakness of the trial), and lost 0.221 ns of it to the route::
+
+    setup -0.342 -> -0.305 ns: repair buffers rebuffer27975, ..., rebuffer27942 taken out
+    round 1, routed              setup -0.257 ns, hold 0.053 ns, setup tns -3.260 ns
+    setup -0.249 ns at g_mc[0].u_mc_port.hrdata_q[13]/D: no larger size and no repair buffer run taken out helps
+
+core_clk skew. The skew report reads 0.658 ns for the flip-flops at the slow
+corner, against 0.6 ns, from u_xbar.hwdata_q (1.934 ns) to the DOUT registers
+and u_dma_pipe.rd_stage2_q (2.591 ns). After the tree the estimate was 0.344
+ns (2.139 to 2.482 ns), and the repair stage's routed database already reads
+1.946 to 2.596 ns, so the routed wires of the tree, not a later stage, make
+the spread. Release 2.0 routed to 0.585 ns.
+
+The ECO stage of revision C mapped the change onto spares, and its first
+attempt left 3 route violations, passing over spare_pair0_div_inv1. The second
+left one, a Metal2 spacing violation between a held wire and
+spare_pair0_err_tie_high0_net, and the stage stopped because no used spare had
+a pin on the violation's nets. A used spare's inputs leave its group's tie
+net, whose wire is then routed again.
+
+Every other own check passed on R20's database: no-path in func and shift,
+xcheck on RTL and netlist, tgt-cone, scan-sim (8 chains, 10,948 flip-flops),
+views-check (LEF, Liberty at three corners, SDC in both modes) and
+spare-check (864 cells as listed).
+
+Fix-stage trials
+----------------
+
+Two trials ran the fix stage alone on a copy of R20's recover database. With
+the repair stage's setup repair added behind the fix stage's own moves, the
+first round reached +0.052 ns before its route and -0.202 ns after it. The
+second round's repair then stopped with RSZ-0074 on a net whose antenna diode
+had been put in after routing. With antenna nets and the feed nets of runs
+taken out held untouched, the first round read +0.024 ns before its route and
+-0.233 ns after it, and the second round's repair stopped with RSZ-0074 again,
+on a net that the first round had changed (net27207). The repair therefore
+runs in the first round only (3451d59). Neither trial reached a positive
+routed slack on the hrdata_q path, because every trial on it is timed before
+its joined nets are routed.
+
+R22
+---
+
+R22 ran from the recover stage on with three changes: the shift session's
+limit-repair buffers take sg13g2_buf_8 (0e20ef9), the fix stage's first round
+repairs setup and the stage has three rounds (52e2721, 3451d59), and the ECO
+stage passes over a group's used spares when its tie net breaks a rule
+(3451d59).
