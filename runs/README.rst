@@ -66,6 +66,7 @@ R18   adfb3f6     route   stopped    --        --        0         895      --  
 R19   aea477e     recover -0.096     -0.10     +0.067    0         0        51.94% util  release 2.1 candidate, end not kept; r17
 R20   973ca36     final   -0.876     -23.42    +0.054    0         0        51.93% util  port repairs, old bench model; r20
 R21   2d0421e     recover stopped    --        --        0         0        --           R20's databases to repair stage; r20
+R22   3451d59     final   -0.253     -2.90     +0.056    0         0        51.93% util  port repairs, R21's folder; r20
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not

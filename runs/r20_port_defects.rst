@@ -102,3 +102,51 @@ limit-repair buffers take sg13g2_buf_8 (0e20ef9), the fix stage's first round
 repairs setup and the stage has three rounds (52e2721, 3451d59), and the ECO
 stage passes over a group's used spares when its tie net breaks a rule
 (3451d59).
+
+The recover stage gave R20's figures again (1,030 cells sized, 126 hold cells
+out). In the fix stage the first round's setup repair took the worst path
+from -0.037 to +0.024 ns before the route, and the route lost 0.257 ns of it;
+the second and third rounds found no size that helped::
+
+    round 1, setup repair, 825 nets held setup 0.024 ns, hold 0.005 ns, setup tns 0.000 ns
+    round 1, routed              setup -0.233 ns, hold 0.054 ns, setup tns -2.507 ns
+    round 3, routed              setup -0.245 ns, hold 0.055 ns, setup tns -2.743 ns
+    shift, 10 buffers of the limit repair take sg13g2_buf_8
+
+The slot tables' path went from -0.876 to +0.39 ns. Sign-off of lsi::
+
+    FAIL  slack        41 of 42 items passed, 214 s
+            fail setup/func/slow_1p08V_125C: -0.25281 ns (at least 0), tgt2_hready to g_mc[0].u_mc_port.hrdata_q[13]/D; 23 of 22449 endpoints miss, by 2.895 ns in all
+    FAIL  record       17 of 19 items passed, 0 s
+    SIGNOFF FAIL lsi (not signed off): 27 passed; failed: slack, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+================================ ============ ============ ============
+Figure                           R16 (2.0)    R20          R22
+================================ ============ ============ ============
+Setup, func slow (ns)            +0.084       -0.876       -0.253
+Hold, fast (ns)                  +0.070       +0.054       +0.056
+Utilization                      51.943%      51.932%      51.935%
+Power in all (mW)                150.27       148.65       148.66
+Power without the SRAMs (mW)     81.76        80.15        80.15
+core_clk skew, flip-flops (ns)   0.585        0.658        0.658
+================================ ============ ============ ============
+
+The record check fails because ``runs/signoff.csv`` holds release 2.0's
+figures; no run of this state has been recorded, since it is not a release.
+
+Own checks of R22: no-path, xcheck, tgt-cone, scan-sim (8 chains of 1,368 to
+1,369 flip-flops, 0 mismatches), views-check and spare-check pass; the skew
+report fails as in R20 (0.658 ns).
+
+Revision C's ECO stage on R22's database passed over spare_pair0_div_inv1 and
+spare_pair0_err_flop0 after the first attempt (3 violations), then
+spare_pair0_err_nor1 and spare_pair0_err_nor0, and stopped after the third
+with the violation of R20 at the same place::
+
+    violation type: Metal Spacing
+        srcs: net:g_mc\[0\].u_mc_port.rec_hsize\[0\]$_DFF_P_.Q net:spare_pair0_err_tie_high0_net
+        bbox = (2073.2200, 1359.6050) - (2073.4000, 1359.6400) on Layer Metal2
+
+Any used spare of group pair0_err leaves that group's tie net, so its wire is
+routed again whichever of them is passed over. lsi_eco2 was not built, and
+its sign-off and own checks were not run.

@@ -15,32 +15,77 @@ Divergences and link faults leave on `flag_div` and `flag_err`.
 
 ![Layout of lsi](doc/layout.png)
 
-The picture shows release 2.0's routed block (R16): the nine SRAMs in blue,
+The picture shows R22's routed block: the nine SRAMs in blue, the spare groups in green,
 the standard-cell rows in light beige, darker where logic stands, and the
 routing dimmed. The core_clk trunk is drawn in red, with the spine down the
 DMA channel, a rib along each band's channel, the express lines and the taps,
 each buffer marked by a square.
 
-**Release 2.1 is in progress on this branch and not released.** It adds
-spare cells and a metal-programmable revision field to the base layers, with
-the function at the ports unchanged, and revision C, a metal-only change on
-them that holds each flag for two core_clk cycles, as its own sign-off level
-`lsi_eco2` (`doc/plan.rst`, section 11; `doc/interface.rst`, section 11.4).
-What stands on main:
+**The block on main is release 2.1 with four port repairs, laid out and not
+signed off.** Release 2.1 adds spare cells and a metal-programmable revision
+field to the base layers, and revision C, a metal-only change on them that
+holds each flag for two core_clk cycles, is its own sign-off level `lsi_eco2`
+(`doc/plan.rst`, section 11; `doc/interface.rst`, section 11.4). The port
+repairs change the RTL and the specification where the block broke its own
+rules at the ports:
+
+| Repair | Behaviour now | Specification | Test |
+|---|---|---|---|
+| Reset slot tables | A guard slot before every owned slot, each core owning 5 slots of each target (SLOTk_LO 0xDCEDCEDC, SLOTk_HI 0xFEDCEDCE). A transfer to a zero-wait target accepted at the end of cycle t completes by cycle t+11 whatever the other cores do; with entry s = s mod 4 a core reading back to back starved the next core | 5.1, 5.2, 11.2 | `slot_starve` |
+| Slot-table commit across a core reset | A commit pending as core_rst_n falls before its wrap edge stays pending and lands whole at the first wrap after the reset; the pending bit clears at the first hclk edge after the wrap edge | 5.1 | `commit_reset` |
+| Write data-phase bit of each record | Stored in codeword bit 87 with its record (address bit 7 enters the check bits only), so an uncorrectable record changes its own response and compare only | 6, 7.3 | `ecc_neighbours` |
+| W1C clear before hrst_n | The W1C strobe takes the synchronous copy of hrst_n, so a clear that completed before the fall takes effect | 3 | `w1c_reset` |
+
+Each test fails on the RTL before the repair (bd19d86) and passes after it,
+with every earlier test (bench 19 of 19, lines 100%, branches 99.3%, mutants 30
+of 30). The layout runs are in `runs/r20_port_defects.rst`.
+
+What else stands on main for release 2.1:
 
 - 64 spare groups (`flow/spares.tcl`): eight full groups at the control
   port and the flag registers and 56 gate-only groups on a 250 um grid, 848
   cells and 8,680 um2, with their own check (`make spare-check`);
 - the revision field behind `rtl/rev_field.sv`, reading 0x4C534901;
-- the recover stage between the repair and fix stages, which took 8,386 um2
-  out of R16's routed cells (R17b: 51.750%, 149.86 mW, sign-off as R16's);
+- the recover stage between the repair and fix stages, which sizes cells
+  down and takes tree hold cells out on the routed wires;
 - revision C's RTL and testbench patches (`eco/`), the ECO stage onto spares
   with a scratch route, `signoff/lsi_eco2.toml`, and own checks and views on
   both levels; CI runs revision C's bench.
 
-The trials and the first whole run are in `runs/r17_release_2_1.rst`. The
-release run from an empty build folder has not been made. Until it is, the
-figures, picture and views below are release 2.0's, from bf15716.
+The layout of this state is R22: `make signoff` at 3451d59 on a copy of the
+build folder of R21, which had built every stage up to the repair stage from
+an empty folder at 2d0421e with the same inputs (its databases equal R20's,
+built from empty at 973ca36, byte for byte); R22 redid the recover stage and
+everything after it. Its sign-off lines:
+
+    SIGNOFF FAIL lsi (not signed off): 27 passed; failed: slack, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+Revision C's ECO stage stopped on R22's database with one route violation
+after three attempts, so `lsi_eco2` was neither built nor signed off in R22.
+
+| Figure (R22) | Limit | Measured | Result |
+|---|---|---|---|
+| Setup, func, slow / fast | 0 ns | -0.253 ns (tgt2_hready to main core 0's hrdata_q, 23 endpoints, 2.895 ns in all) / +0.176 ns | miss |
+| Hold, func and shift, fast | 0 ns | +0.056 ns | pass |
+| Throughput, flag latency | 400 M compares/s, 8 cycles | 400.0, 6 | pass |
+| Cells (estimate 32,000) | ceiling 64,000 | 35,146 logic cells, 40,836 synthesized, 10,932 registers | pass |
+| Utilization | 52% | 51.935% | pass |
+| Power (typical, sustained workload) | below 156.0 mW | 148.66 mW | pass |
+| Power without the SRAMs | at most 77.89 mW | 80.15 mW | open, pending |
+| core_clk skew of the flip-flops, slow (own skew report) | 0.6 ns | 0.658 ns | miss |
+| core_clk insertion, slow | 2.7 ns | 2.591 ns | pass |
+| Static IR drop | 3% | 0.153% | pass |
+| Bench, coverage, mutants, gate-level simulation | as the targets below | 19 of 19 runs, lines 100%, mutants 30 of 30 | pass |
+| DRC, LVS, antennas, crossings, equivalence | clean | pass | pass |
+
+The record check compares the run's figures with release 2.0's in
+`runs/signoff.csv` (setup +0.084 ns, 1,084 excepted endpoints) and fails, since
+no figures of a release run of this state are recorded. The own checks of R22
+pass except the skew report: no-path (func and shift), xcheck (RTL and
+netlist), tgt-cone, scan-sim (8 chains, 10,948 flip-flops, 0 mismatches),
+views-check (LEF, Liberty and SDC of both modes at three corners, 0 misses) and spare-check (864 cells as listed). The picture above is R22's routed block, with the
+spare groups in green. The figures of the sections below this one are
+release 2.0's (R16), except where a row names R22.
 
 **Release 2.0 (R16) is not signed off: every check and own script passes
 except the power goal outside the SRAMs, which stands open.** Release 2.0 takes revision B into
@@ -67,6 +112,7 @@ The last signed-off release is 1.2 (revision B), commit 95865a4, run R11:
 | 1.2 (revision B) | 95865a4 | R11, clean checkout | SIGNOFF PASS lsi_eco1 and SIGNOFF PASS lsi | `git checkout 95865a4`, then `make signoff` |
 | 2.0 baseline | baseline2 branch, e922e04 and c57085b | R15 | folded source with release 1.2's settings, the reference of the power goal | `git checkout baseline2`, then `make signoff` |
 | 2.0 | bf15716 | R16, `make signoff` in a clean checkout on R16b's build folder, whose stages were built from empty at 4c9bab7 with the same flow inputs | SIGNOFF OPEN lsi (power goal pending), every own check passes | `git checkout bf15716`, then `make signoff` |
+| 2.1 with the port repairs, not released | 3451d59 | R22, `make signoff` on R21's build folder (stages to the repair stage built from empty at 2d0421e), recover stage onwards redone | SIGNOFF FAIL lsi (slack -0.253 ns, record); revision C's ECO stage stopped (1 route violation), lsi_eco2 not signed off | `git checkout 3451d59`, then `make signoff` |
 
 A rebuild of 95865a4 in a checkout that also holds today's locked testbench
 differs from it in sign-off's lock check only, because the lock now holds
@@ -195,24 +241,34 @@ Open:
   in R12. They cost about 0.3% of utilization, and 1.36 mW in R16 for every
   hold cell of the block.
 
-Open in release 2.1 (work on main, `runs/r17_release_2_1.rst`):
+Open in release 2.1 with the port repairs (`runs/r20_port_defects.rst`):
 
-- the release run of release 2.1 and revision C from an empty build folder,
-  and with it both levels' sign-off and own checks, is not made. R19, the
-  first whole run with every part (`make signoff` at aea477e), routed with 0
-  violations and stood at 51.944% after the recover stage, 2,139 um2 under
-  52%; its later stages had not ended when this was written;
-- the ECO stage has not yet run on a database of release 2.1. On R17c's
-  database (no revision obstruction) it mapped revision C onto 18 spares, but
-  the held wires blocked a spare nor2's and the revision field's open pins,
-  and three attempts left 12 route violations, 8 of them at revision bit 1;
-- setup repair buffers are not taken out after routing: a joined net can only
-  be timed without a wire, because the one-net estimate of this OpenROAD
-  build stops with a segmentation fault (R17a lost up to 2.3 ns that way);
-- only 95 of the tree stage's 1,222 hold cells had room on R16's routed
-  wires, so that stage still puts in most of the block's hold cells;
-- the recover stage's sizing checks the functional limits only, and the fix
-  stage then put 12 buffers in for shift-mode limits (R17b);
+- setup at the slow corner, -0.245 ns after the fix stage (R22) on
+  tgt2_hready to main core 0's hrdata_q. The path crosses the die twice, the
+  tree stage's setup repair put 13 buffers in series on it, and the fix stage
+  takes them out on a joined net that it can time only without a wire, which
+  routing then loses (0.22 to 0.26 ns). A setup repair in the fix stage's
+  later rounds stops with RSZ-0074 on nets that the round before changed. The
+  next step is taking such runs out in the tree stage, right after its repair,
+  where the closing notes of the sign-off tool report them cleared;
+- core_clk skew of the flip-flops, 0.658 ns at the slow corner against 0.6 ns
+  (own skew report): u_xbar.hwdata_q at 1.934 ns against the DOUT registers
+  and u_dma_pipe at 2.591 ns. The tree stage estimated 0.344 ns, and the
+  routed database of the repair stage already reads 0.650 ns;
+- revision C (`lsi_eco2`) on the repaired base: the ECO stage maps the change
+  onto spares (55 to 56 nets), but every attempt in R20 and R22 left one
+  Metal2 spacing violation at the same place, between a held wire and
+  spare_pair0_err_tie_high0_net. A used spare's inputs leave its group's tie
+  net, whose wire is routed again, and passing over one used spare of that
+  group at a time (R22, three attempts) leaves the tie net changed. The level
+  has no database, so its sign-off and own checks were not run;
+- setup repair buffers are not taken out after routing except by the fix
+  stage's trials: a joined net can only be timed without a wire, because the
+  one-net estimate of this OpenROAD build stops with a segmentation fault
+  (R17a lost up to 2.3 ns that way);
+- only 95 to 129 of the tree stage's hold cells have room on the routed wires,
+  so that stage still puts in most of the block's hold cells;
+- the recover stage's sizing checks the functional limits only;
 - the spare map's own check of the edited netlist (random vectors against
   the patched synthesis) has not been seen to fail on a bad input.
 
@@ -224,9 +280,10 @@ Known weaknesses:
   finds no overflow at 7 and 8 at the two phases it runs, and two older cases
   still require no fault at turnarounds 8 and 7, more than the specification
   fixes.
-- One mutant survives: the address-tag check of `pair_dline` held at 1. Only
-  a read from the wrong SRAM entry or three bit errors in one codeword reach
-  it, and the ports can make neither. In revision B's bench every drawn mutant
+- The address check of `pair_dline` is reached only by a read from the
+  wrong SRAM entry or three bit errors in one codeword, and the ports can make
+  neither, so a mutant that holds it at 1 survived release 2.0's draw (the
+  draw of today's RTL, 30 mutants, has none there). In revision B's bench every drawn mutant
   of `ctl_regs` is caught; one drawn outside the release run (`ue_count_q[15]`
   held at 0) survives, because it needs 32,768 uncorrectable errors.
 - The transmit start-up can settle one period late when rx_clkN's edge lies
@@ -273,6 +330,22 @@ Known weaknesses:
   stream, so they stand at the end of their runs; the cause is not found.
 - Whether the tools repeat at another thread count than the pinned one was
   not checked.
+- A W1C write whose data phase ends on the first hclk edge after hrst_n falls
+  meets a write_q that the fall clears asynchronously, so the strobe, select
+  and data registers can take it in part, and the sticky status keeps such a
+  partial clear. The configuration registers take the same case and are
+  cleared one edge later.
+- The reset slot tables meet the bounded-wait rule of specification 5.2 for
+  targets with no wait state only; a target with wait states needs tables
+  written for them.
+- The commit tests hold core_rst_n low for two core edges or more, since the
+  link monitor can miss a shorter reset. A fall exactly on the wrap edge, and
+  a SLOT_COMMIT write between a wrap edge and the clear of the pending bit,
+  are not run.
+- On the RTL before the repairs, the combined runs of slot_starve and
+  commit_reset fail first on the model's reset-table check; each test's own
+  failures there were read in runs of that test alone. Each new test shares a
+  bench run with an older one, because sign-off allows twelve bench runs.
 
 ## Hand-off views
 
