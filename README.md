@@ -80,7 +80,7 @@ after three attempts, so `lsi_eco2` was neither built nor signed off in R22.
 
 The record check compares the run's figures with release 2.0's in
 `runs/signoff.csv` (setup +0.084 ns, 1,084 excepted endpoints) and fails, since
-no figures of a release run of this state are recorded. The own checks of R22
+no figures of a release run of this state are recorded. The setup miss and the skew report stand in `signoff/pending` with their figures, beside the power goal. The own checks of R22
 pass except the skew report: no-path (func and shift), xcheck (RTL and
 netlist), tgt-cone, scan-sim (8 chains, 10,948 flip-flops, 0 mismatches),
 views-check (LEF, Liberty and SDC of both modes at three corners, 0 misses) and spare-check (864 cells as listed). The picture above is R22's routed block, with the
@@ -352,7 +352,7 @@ Known weaknesses:
 `make views` writes the views of the routed block into `build/lsi/views/`,
 and `make views-check` holds them against the block and against a sign-off
 run of the same database (`build/signoff/lsi`). The views were built and
-checked on release 2.0's routed database (R16).
+checked on release 2.0's routed database (R16), and again on R22's, where views-check passed in full.
 
 | View | Path under `build/lsi/views/` |
 |---|---|
