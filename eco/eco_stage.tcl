@@ -653,16 +653,21 @@ if {$drc} {
         set x [expr {($x0 + $x1) / 2.0 * $dbu}]
         set y [expr {($y0 + $y1) / 2.0 * $dbu}]
         set best ""
-        # A used spare's inputs left its group's tie net, whose wire is routed
-        # again, so a violation on a tie net points at the group's used spares.
+        # A used spare's inputs leave its group's tie net, whose wire is then
+        # routed again whichever of them stays in use, so a violation on a tie
+        # net passes over every used spare of that group.
         set groups [lmap {all group} [regexp -all -inline {spare_(\S+)_tie_(?:high|low)\d+_net} [join $nets " "]] {set group}]
+        foreach inst [dict values $spare_of] {
+            foreach group $groups {
+                if {[string match spare_${group}_* [$inst getName]] && [$inst getName] ni $blocked} {
+                    lappend blocked [$inst getName]
+                }
+            }
+        }
         foreach inst [dict values $spare_of] {
             set near 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $nets} { set near 1 }
-            }
-            foreach group $groups {
-                if {[string match spare_${group}_* [$inst getName]]} { set near 1 }
             }
             if {!$near} continue
             set box [$inst getBBox]
