@@ -67,6 +67,7 @@ R19   aea477e     recover -0.096     -0.10     +0.067    0         0        51.9
 R20   973ca36     final   -0.876     -23.42    +0.054    0         0        51.93% util  port repairs, old bench model; r20
 R21   2d0421e     recover stopped    --        --        0         0        --           R20's databases to repair stage; r20
 R22   3451d59     final   -0.253     -2.90     +0.056    0         0        51.93% util  port repairs, R21's folder; r20
+R22e  78c2bbd     eco     -0.254     -2.87     --        --        0        --           revision C on R22, wrong edit; r20
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not

@@ -150,3 +150,27 @@ with the violation of R20 at the same place::
 Any used spare of group pair0_err leaves that group's tie net, so its wire is
 routed again whichever of them is passed over. lsi_eco2 was not built, and
 its sign-off and own checks were not run.
+
+R22e
+----
+
+``make eco2-signoff`` at 78c2bbd on R22's build folder, where a violation on a
+spare group's tie net passes over every used spare of that group. Attempts 1
+and 2 passed over the used spares of groups pair0_div and pair0_err, attempt 3
+spare_pair1_div_inv0, and attempt 4 routed clean::
+
+    route DRC of the changed nets: 0
+    frozen check: 194110 cells, 52670 unchanged nets compared, 54 changed nets, 0 differences
+    SIGNOFF FAIL lsi_eco2 (not signed off): 24 passed; failed: gatesim, equiv, rtl, slack, electrical, goals, record; not applicable: rebuilt, levels, faults
+
+The edit is wrong at pair 0's error flag::
+
+    fail registers: 1 of 10941 registers' next states differ from the synthesised netlist: g_pair[0].u_pair_cmp.flag_err
+    fail final/test=ecc,ecc_neighbours: ... cycle 518: flag_div 000 flag_err 001, expected 000 000
+    fail cells_removed: 2 (at most 0)
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst place8613/X 9 (at most 8), place8617/X 9 (at most 8)
+
+Pair 0's error logic went to spare_grid5_7 (inverter g1 185 um from its
+cells), and the spare map's own random-vector check passed the edit. The
+cause of the wrong next state and of the two removed cells was not found in
+this run.

@@ -61,7 +61,23 @@ everything after it. Its sign-off lines:
     SIGNOFF FAIL lsi (not signed off): 27 passed; failed: slack, record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
 Revision C's ECO stage stopped on R22's database with one route violation
-after three attempts, so `lsi_eco2` was neither built nor signed off in R22.
+after three attempts. With the tie-net rule of 78c2bbd, `make eco2-signoff`
+at 78c2bbd on R22's build folder (R22e) built it in four attempts: 18 spares
+used (6 flip-flops, 6 nor2, 6 inverters), 54 nets changed and spliced, 0 route
+violations, and the frozen check found 0 differences in 52,670 unchanged nets.
+Its sign-off line:
+
+    SIGNOFF FAIL lsi_eco2 (not signed off): 24 passed; failed: gatesim, equiv, rtl, slack, electrical, goals, record; not applicable: rebuilt, levels, faults
+
+Besides the base's setup miss, this edit is wrong: equivalence finds
+g_pair[0].u_pair_cmp.flag_err's next state different from the patched
+synthesis, the gate-level bench sees an extra flag_err[0] pulse in
+ecc_neighbours, the rtl check finds 19 outputs and 2,396 registers different
+from the RTL, two cells were removed (goal 0), and two nets drive 9 loads
+(limit 8). Pair 0's error flag is the one whose group's spares were all
+passed over, so its logic went to a grid group 185 um away. The spare map's
+own check (random vectors against the patched synthesis) passed this edit.
+Revision C on the repaired base is not signed off and stays open.
 
 | Figure (R22) | Limit | Measured | Result |
 |---|---|---|---|
@@ -112,7 +128,7 @@ The last signed-off release is 1.2 (revision B), commit 95865a4, run R11:
 | 1.2 (revision B) | 95865a4 | R11, clean checkout | SIGNOFF PASS lsi_eco1 and SIGNOFF PASS lsi | `git checkout 95865a4`, then `make signoff` |
 | 2.0 baseline | baseline2 branch, e922e04 and c57085b | R15 | folded source with release 1.2's settings, the reference of the power goal | `git checkout baseline2`, then `make signoff` |
 | 2.0 | bf15716 | R16, `make signoff` in a clean checkout on R16b's build folder, whose stages were built from empty at 4c9bab7 with the same flow inputs | SIGNOFF OPEN lsi (power goal pending), every own check passes | `git checkout bf15716`, then `make signoff` |
-| 2.1 with the port repairs, not released | 3451d59 | R22, `make signoff` on R21's build folder (stages to the repair stage built from empty at 2d0421e), recover stage onwards redone | SIGNOFF FAIL lsi (slack -0.253 ns, record); revision C's ECO stage stopped (1 route violation), lsi_eco2 not signed off | `git checkout 3451d59`, then `make signoff` |
+| 2.1 with the port repairs, not released | 3451d59 | R22, `make signoff` on R21's build folder (stages to the repair stage built from empty at 2d0421e), recover stage onwards redone | SIGNOFF FAIL lsi (slack -0.253 ns, record); revision C's ECO stage stopped (1 route violation); R22e at 78c2bbd on the same folder built lsi_eco2: SIGNOFF FAIL lsi_eco2 (wrong edit of pair 0's flag_err, slack, fanout) | `git checkout 78c2bbd`, then `make signoff` |
 
 A rebuild of 95865a4 in a checkout that also holds today's locked testbench
 differs from it in sign-off's lock check only, because the lock now holds
@@ -255,13 +271,15 @@ Open in release 2.1 with the port repairs (`runs/r20_port_defects.rst`):
   (own skew report): u_xbar.hwdata_q at 1.934 ns against the DOUT registers
   and u_dma_pipe at 2.591 ns. The tree stage estimated 0.344 ns, and the
   routed database of the repair stage already reads 0.650 ns;
-- revision C (`lsi_eco2`) on the repaired base: the ECO stage maps the change
-  onto spares (55 to 56 nets), but every attempt in R20 and R22 left one
-  Metal2 spacing violation at the same place, between a held wire and
-  spare_pair0_err_tie_high0_net. A used spare's inputs leave its group's tie
-  net, whose wire is routed again, and passing over one used spare of that
-  group at a time (R22, three attempts) leaves the tie net changed. The level
-  has no database, so its sign-off and own checks were not run;
+- revision C (`lsi_eco2`): R22e's edit is not equivalent to the patched
+  synthesis at pair 0's flag_err, removed two cells and left two nets at 9
+  loads, and the level keeps the base's setup miss in its frozen layers. Its
+  ECO stage needed four attempts: a used spare of group pair0_err left that
+  group's tie net, whose wire broke a spacing rule with a held wire in R20 and
+  R22, and from 78c2bbd a violation on a tie net passes over all of that
+  group's used spares, which sent pair 0's error logic to a grid group 185 um
+  away. The spare map's own check passed the wrong edit, so it is weaker than
+  the sign-off's equivalence;
 - setup repair buffers are not taken out after routing except by the fix
   stage's trials: a joined net can only be timed without a wire, because the
   one-net estimate of this OpenROAD build stops with a segmentation fault
@@ -270,7 +288,8 @@ Open in release 2.1 with the port repairs (`runs/r20_port_defects.rst`):
   so that stage still puts in most of the block's hold cells;
 - the recover stage's sizing checks the functional limits only;
 - the spare map's own check of the edited netlist (random vectors against
-  the patched synthesis) has not been seen to fail on a bad input.
+  the patched synthesis) has not been seen to fail on a bad input, and it
+  passed R22e's wrong edit.
 
 Known weaknesses:
 
