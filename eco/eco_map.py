@@ -9,7 +9,13 @@ import re
 import sys
 from collections import defaultdict
 
-BITS = 1024
+# Each net's value is a vector of simulated bits in segments. Every input
+# and register output is uniform in the first segment and weighted towards 0
+# or 1 in the others, at its own weight, so that wide AND and OR terms and
+# comparisons also take both values.
+SEGMENTS = 8
+SEGMENT_BITS = 256
+BITS = SEGMENTS * SEGMENT_BITS
 MASK = (1 << BITS) - 1
 OUTPUTS = {}
 SEQUENTIAL = ("dfrb", "sdfr", "sdfb", "dllr", "dlhq", "dlhr", "lgcp")
@@ -112,7 +118,18 @@ class Netlist:
 # ---- simulation ------------------------------------------------------------------
 
 def random_vector(key):
-    return random.Random(repr(key)).getrandbits(BITS)
+    generator = random.Random(repr(key))
+    segment_mask = (1 << SEGMENT_BITS) - 1
+    value = 0
+    for segment in range(SEGMENTS):
+        word = generator.getrandbits(SEGMENT_BITS)
+        if segment:
+            for _ in range(generator.choice((1, 2, 4)) - 1):
+                word &= generator.getrandbits(SEGMENT_BITS)
+            if generator.random() < 0.5:
+                word ^= segment_mask
+        value |= word << (segment * SEGMENT_BITS)
+    return value
 
 
 class Simulator:
@@ -286,10 +303,23 @@ def main():
     new_registers = [r for r in new_registers if r not in aliases]
 
     # ---- index of release nets by value
-    index = {}
+    # Equal simulated values do not prove equal functions: a term that is
+    # rarely 1 can hide, as the decoder's uncorrectable error did behind a
+    # link's events. A net stands for a patched one only where it also reads
+    # the same registers, release names for patched ones.
+    index = defaultdict(list)
     for net in sorted(set(release.driver) | release.inputs, key=lambda n: (n not in release.driver, n)):
-        index.setdefault(release_sim.value(net), net)
+        index[release_sim.value(net)].append(net)
     flop_value = {r: patched_sim.value(patched.cells[r][1]["Q"]) for r in new_registers}
+    support_cache = {}
+
+    def release_support(net):
+        if net not in support_cache:
+            support_cache[net] = frozenset(register_support(release, net))
+        return support_cache[net]
+
+    def as_release(registers):
+        return frozenset(aliases.get(r, r) for r in registers)
 
     # ---- realization in spare functions: existing net, inverter, or a 2-input
     # OR or AND of an existing net and a register output
@@ -300,10 +330,13 @@ def main():
         return ("gate", gates[-1][0])
 
     def realize(value, support):
-        if value in index:
-            return ("net", index[value])
-        if value ^ MASK in index:
-            return gate("inv", [("net", index[value ^ MASK])])
+        wanted = as_release(support)
+        for net in index.get(value, []):
+            if release_support(net) == wanted:
+                return ("net", net)
+        for net in index.get(value ^ MASK, []):
+            if release_support(net) == wanted:
+                return gate("inv", [("net", net)])
         for register in support:
             if register in flop_value:
                 held, reference = flop_value[register], ("flop", register)
@@ -312,13 +345,16 @@ def main():
                 if q_net is None:
                     continue
                 held, reference = release_sim.value(q_net), ("net", q_net)
-            for other_value, other in index.items():
+            for other_value, others in index.items():
                 if other_value == value or other_value == held:
                     continue
-                if other_value | held == value:
-                    return gate("inv", [gate("nor2", [("net", other), reference])])
-                if other_value & held == value:
-                    return gate("inv", [gate("nand2", [("net", other), reference])])
+                if other_value | held != value and other_value & held != value:
+                    continue
+                matching = [net for net in others if release_support(net) | as_release([register]) == wanted]
+                if not matching:
+                    continue
+                function = "nor2" if other_value | held == value else "nand2"
+                return gate("inv", [gate(function, [("net", matching[0]), reference])])
         raise SystemExit(f"eco_map: a next state over {[odb_name(r) for r in support]} has no form in spare functions")
 
     flops = []
@@ -405,17 +441,32 @@ def main():
         edited.cells[cell][1][pin] = net_of(reference)
     edited_sim = Simulator(edited, functions, OUTPUTS, aliases)
     patched_sim = Simulator(patched, functions, OUTPUTS, aliases)
+    # Every register and output is compared by value; each edited one also by
+    # the registers that it reads, since a value alone can hide a rare term.
+    edited_points = {register for register, _, _ in flops} | {cell for cell, pin, _ in connections if pin == "D"}
     mismatches = 0
     for register in sorted(patched_registers):
         target = aliases.get(register, register)
         d_patched = patched.cells[register][1].get("D")
         d_edited = edited.cells.get(target, [None, {}])[1].get("D")
-        if d_patched and (d_edited is None or edited_sim.value(d_edited) != patched_sim.value(d_patched)):
+        if not d_patched:
+            continue
+        if d_edited is None or edited_sim.value(d_edited) != patched_sim.value(d_patched):
             print(f"MISMATCH {odb_name(register)}/D")
             mismatches += 1
+        elif target in edited_points and frozenset(register_support(edited, d_edited)) != \
+                as_release(register_support(patched, d_patched)):
+            print(f"MISMATCH {odb_name(register)}/D reads other registers")
+            mismatches += 1
     for port in sorted(patched.outputs):
-        if not scan_ports.search(port) and edited_sim.value(port) != patched_sim.value(port):
+        if scan_ports.search(port):
+            continue
+        if edited_sim.value(port) != patched_sim.value(port):
             print(f"MISMATCH {port}")
+            mismatches += 1
+        elif release_sim.value(port) != patched_sim.value(port) and frozenset(register_support(edited, port)) != \
+                as_release(register_support(patched, port)):
+            print(f"MISMATCH {port} reads other registers")
             mismatches += 1
 
     # ---- patch for the stage

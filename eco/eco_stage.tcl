@@ -500,6 +500,7 @@ foreach entry $eco_field {
     puts $changes "field  bit $bit from $old to $new"
 }
 
+set attached {}
 foreach entry $eco_gates {
     lassign $entry name function inputs
     set inst [dict get $spare_of [list gate $name]]
@@ -507,6 +508,7 @@ foreach entry $eco_gates {
     foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $pins] \
             reference $inputs {
         rewire $iterm [net_of $reference]
+        if {[lindex $reference 0] eq "net"} { lappend attached $iterm }
     }
     output_net [list gate $name]
 }
@@ -517,7 +519,9 @@ foreach entry $eco_flops {
     lassign $entry name d_ref twin_name
     set inst [dict get $spare_of [list flop $name]]
     rewire [$inst findITerm D] [net_of $d_ref]
+    if {[lindex $d_ref 0] eq "net"} { lappend attached [$inst findITerm D] }
     rewire [$inst findITerm RESET_B] [[[dict get $twin_of $name] findITerm RESET_B] getNet]
+    lappend attached [$inst findITerm RESET_B]
     output_net [list flop $name]
 }
 
@@ -532,6 +536,104 @@ foreach entry $eco_connections {
     rewire $iterm [net_of $reference]
     puts $changes "pin    $cell/$pin from $old to [[$iterm getNet] getName]"
 }
+
+# ============================================================================
+# Buffer copies of the nets that the edit reads
+# ============================================================================
+
+# A spare pin that reads a release net may read any buffer copy of it as
+# well, the same signal a little later. A copy is taken in two cases: a
+# repair buffer whose only load the edit took away (a register's old next
+# state) would drive nothing, and a net at the library's fanout limit of 8,
+# which sign-off checks, would pass it (a reset branch given a spare
+# flip-flop). Copies that drive a port are left alone.
+set max_fanout 8
+
+proc copy_buffer {inst} {
+    expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+proc copy_root {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![copy_buffer $driver]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc copy_tree {root} {
+    set tree {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend tree $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![copy_buffer [$iterm getInst]]} continue
+            set output [[$iterm getInst] findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    return $tree
+}
+
+proc distance {net iterm} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return 1e12 }
+    lassign [place_of $driver] x0 y0
+    lassign [place_of [$iterm getInst]] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+proc move_load {iterm net reason} {
+    set old [[$iterm getNet] getName]
+    rewire $iterm $net
+    puts $::changes [format "copy   %s/%s from %s to %s (%s)" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $old [$net getName] $reason]
+}
+
+# The edit's loads by tree, each tree named by its root net
+set trees [dict create]
+foreach iterm $attached {
+    dict lappend trees [[copy_root [$iterm getNet]] getName] $iterm
+}
+set moved_copies 0
+dict for {root loads} $trees {
+    set tree [copy_tree [$block findNet $root]]
+    # Buffers that the edit left driving nothing take the nearest load of the tree.
+    set free $loads
+    foreach net $tree {
+        set driver [driver_of $net]
+        if {[loads_of $net] || [llength [$net getBTerms]] || $driver eq "" || ![copy_buffer $driver]} continue
+        if {![llength $free]} { error "buffer [$driver getName] is left driving nothing, and no load of the edit can take it" }
+        set best ""
+        foreach iterm $free {
+            set cost [distance $net $iterm]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $iterm] }
+        }
+        set iterm [lindex $best 1]
+        move_load $iterm $net "buffer left without load"
+        set free [lsearch -all -inline -not -exact $free $iterm]
+        incr moved_copies
+    }
+    # Loads over the fanout limit go to the nearest copy below it.
+    foreach iterm $free {
+        set net [$iterm getNet]
+        if {[loads_of $net] <= $max_fanout} continue
+        set best ""
+        foreach copy $tree {
+            if {$copy eq $net || [llength [$copy getBTerms]] || [loads_of $copy] >= $max_fanout} continue
+            set cost [distance $copy $iterm]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $copy] }
+        }
+        if {$best eq ""} { error "[$net getName] would drive [loads_of $net] loads, and no copy of it is below $max_fanout" }
+        move_load $iterm [lindex $best 1] "fanout [loads_of $net]"
+        incr moved_copies
+    }
+}
+foreach iterm $attached {
+    if {[loads_of [$iterm getNet]] > $max_fanout} { error "[[$iterm getNet] getName] drives more than $max_fanout loads" }
+}
+puts "$moved_copies loads moved to buffer copies"
 
 # ============================================================================
 # Pin access and the level's spare list

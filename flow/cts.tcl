@@ -368,6 +368,18 @@ estimate_parasitics -placement
 # The taps differ by their place on the trunk and the depth of their trees.
 # Each gets delay buffers ahead of its root buffer until the mean arrival of
 # its registers reaches that of the latest tap.
+#
+# A gate tap's express line runs from the pin buffer on Metal4 and Metal5
+# once routed, where the placement estimate takes the platform's clock wire
+# values. At the slow corner R22's gated registers arrived a median 0.08 ns
+# (up to 0.22 ns) earlier routed than estimated here, and the plain ones a
+# median 0.11 ns later, which took the routed skew of the flip-flops to
+# 0.658 ns against 0.344 ns estimated. A gate tap's mean is therefore taken
+# gate_tap_route_gain earlier than estimated, so that the balance sets it that
+# much later. Each register's routed shift in R22, replayed on the tree of
+# trial R23a, gave a routed spread of 0.49 ns with 0.1 ns and 0.55 ns with
+# 0.2 ns.
+set gate_tap_route_gain 0.1
 proc registers_below {net} {
     set found {}
     set queue [list $net]
@@ -393,7 +405,9 @@ proc tap_mean {tap} {
     set pins [registers_below [[$tap findITerm X] getNet]]
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
-    return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
+    set mean [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
+    if {[string match *_gates [$tap getName]]} { set mean [expr {$mean - $::gate_tap_route_gain}] }
+    return $mean
 }
 
 set tap_buffers [lmap net $tap_nets {[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst}]
@@ -664,6 +678,46 @@ puts [format "hclk mean %.3f ns against core_clk %.3f ns after %d delay buffers"
 # Early SRAM clocks and the test clock inputs, on taps of the core_clk tree
 # ============================================================================
 
+# A main-core port's hrdata_q captures the longest input paths, from a
+# target's hready across the die to the port's load select (R22: -0.253 ns on
+# tgt2_hready to main core 0's hrdata_q), and their budget counts from
+# core_clk's mean arrival. The 32 registers of each port are therefore hung
+# read_data_lead after that mean, in groups of at most 8 by place, below with
+# the other hung pins. Their own paths, to the port's output pins, kept about
+# 2 ns in R22. They leave their leaves first, and a clock buffer left without
+# load goes, and so on up the tree, before the taps are listed.
+set read_data_lead 0.2
+set read_groups {}
+foreach pair {0 1 2} {
+    set pins {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend pins [[one_cell "g_mc\[$pair\].u_mc_port.hrdata_q\[$bit\]"] findITerm CLK]
+    }
+    set old_nets [lsort -unique [lmap pin $pins {[$pin getNet] getName}]]
+    set sorted [lsort -real -index 1 [lmap pin $pins {list $pin {*}[pin_place [list $pin]]}]]
+    foreach pin $pins { $pin disconnect }
+    for {set group 0} {$group < 4} {incr group} {
+        lappend read_groups [list read_clock_${pair}_$group \
+            [lmap entry [lrange $sorted [expr {$group * 8}] [expr {$group * 8 + 7}]] {lindex $entry 0}]]
+    }
+    set queue $old_nets
+    while {[llength $queue]} {
+        set queue [lassign $queue name]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set loads  [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] || [llength $driver] != 1
+            || ![regexp {^sg13g2_buf_} [[[lindex $driver 0] getMaster] getName]]} continue
+        set feed [[[lindex $driver 0] findITerm A] getNet]
+        odb::dbInst_destroy [lindex $driver 0]
+        odb::dbNet_destroy $net
+        lappend queue [$feed getName]
+        puts "clock buffer of $name taken out, left without load"
+    }
+}
+estimate_parasitics -placement
+
 set tap_loads [dict create]
 set taps [tree_taps]
 set hung {}
@@ -699,6 +753,10 @@ foreach entry $test_mux_pins {
         set tree [expr {[clock_mean hclk] - [arrival [$mux findITerm A0]]}]
         hang test_clock_[llength $hung] [list $pin] [expr {$core_mean - $tree}]
     }
+}
+foreach entry $read_groups {
+    lassign $entry name members
+    hang $name $members [expr {$core_mean + $read_data_lead}]
 }
 settle
 foreach entry $hung {
@@ -746,6 +804,53 @@ set_false_path -to [get_ports tx_data*]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+
+# Setup repair can leave runs of its buffers in series, each driving only the
+# next: trial R23a's tree stage strung six buf_1 after main core 0's load
+# select, 0.78 ns of pure delay ahead of its read-data gates. In each run all but the last
+# buffer, which drives the run's loads, are taken out, and the repair runs
+# again; a round that finds no run ends it.
+proc repair_buffer {inst} {
+    expr {[regexp {^(rebuffer|split)\d+$} [$inst getName]] && ![$inst isDoNotTouch]
+        && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+proc single_load {net} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}
+}
+proc series_runs {} {
+    set runs {}
+    foreach inst [$::block getInsts] {
+        if {![repair_buffer $inst]} continue
+        set feed [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$feed getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver ne "" && [repair_buffer $driver] && [single_load $feed] eq $inst} continue
+        set run [list $inst]
+        while 1 {
+            set next [single_load [[[lindex $run end] findITerm X] getNet]]
+            if {$next eq "" || ![repair_buffer $next]} break
+            lappend run $next
+        }
+        if {[llength $run] > 1} { lappend runs $run }
+    }
+    return $runs
+}
+for {set round 0} {$round < 3} {incr round} {
+    set names {}
+    foreach run [series_runs] { lappend names {*}[lmap inst [lrange $run 0 end-1] {$inst getName}] }
+    if {![llength $names]} break
+    # remove_buffers with no name strips every buffer, so it is never called so.
+    remove_buffers {*}$names
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} { error "repair buffer $name was not taken out" }
+    }
+    estimate_parasitics -placement
+    puts "round $round: [llength $names] repair buffers in series taken out"
+    report_worst_slack -max -digits 3
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+}
 
 # Hold is repaired on an estimate nearer the routed wires (settings.tcl): clock
 # wires on Metal4's values, and a wider uncertainty at the SRAM clock pins for

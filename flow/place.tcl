@@ -151,6 +151,79 @@ add_region dma_south [list $dma_west 0 $dma_east $dma_end] \
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# ============================================================================
+# Read-data gates of the main-core ports
+# ============================================================================
+
+# A port's hrdata_q takes the targets' read data through gates that also take
+# the port's load select, which comes from the target's hready through the
+# port's own state near the port. Left to the placer, those gates stood near
+# the target pins, so the select crossed the die to them and the gated data
+# crossed it back to hrdata_q (R22: 0.25 ns short on tgt2_hready to main core
+# 0's hrdata_q). The gates whose every load is a port's hrdata_q or another of
+# these gates are therefore set at their loads, where detailed placement
+# legalizes them; the target data then crosses once, from its pin buffers,
+# which stay where the placer put them.
+proc sole_fanin {flops rounds} {
+    set members [dict create]
+    foreach flop $flops { dict set members $flop 1 }
+    set cone {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set added 0
+        foreach inst [dict keys $members] {
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                if {[$inst findITerm CLK] ne "NULL" && [[$input getMTerm] getName] ne "D"} continue
+                set net [$input getNet]
+                if {[llength [$net getBTerms]]} continue
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                }
+                if {$driver eq "" || [dict exists $members $driver]} continue
+                if {[[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"
+                    || [$driver getPlacementStatus] in {FIRM LOCKED COVER}} continue
+                set sole 1
+                foreach output [$driver getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    if {[llength [[$output getNet] getBTerms]]} { set sole 0 }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} { set sole 0 }
+                    }
+                }
+                if {!$sole} continue
+                dict set members $driver 1
+                lappend cone $driver
+                incr added
+            }
+        }
+        if {!$added} break
+    }
+    return $cone
+}
+
+foreach pair {0 1 2} {
+    set flops [cells_named "g_mc\[$pair\].u_mc_port.hrdata_q*"]
+    if {[llength $flops] != 32} { error "main core $pair has [llength $flops] hrdata_q registers, not 32" }
+    set cone [sole_fanin $flops 6]
+    # Each gate goes to the mean place of its loads, nearest the registers first.
+    foreach inst $cone {
+        set xs {}
+        set ys {}
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                lassign [[$load getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    puts "main core $pair: [llength $cone] read-data gates set at their loads"
+}
+
 # The unit cells are freed. Their places are already legal, so detailed
 # placement moves them little.
 foreach entry $regions {
