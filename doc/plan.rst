@@ -303,6 +303,13 @@ budget (section 5.5 and the Goldeye-LSI Integration Notes, section 4) allows
 that length. The region of ``ctl_regs`` is open until the first synthesis gives
 its real size.
 
+A main-core port's read data passes gates that also take the port's load
+select. Left to the placer, they stood near the target pins, so in R22 main
+core 0's select crossed the die to them and the gated data crossed it back.
+The gates whose every load is a port's ``hrdata_q`` (or another such gate) are
+therefore set at those registers after global placement, and the target data
+crosses the die once.
+
 4.4 Pins
 --------
 
@@ -394,6 +401,10 @@ hold with clock wires estimated on Metal4's values, with 0.20 ns of hold
 uncertainty at the SRAM clock pins in place of core_clk's 0.05 ns, to a
 margin of 0.10 ns. The estimate is restored after the repair. This puts about
 1,200 delay cells in at the tree, where global routing places their wires.
+Setup repair at the tree can leave runs of its own buffers in series, each
+driving only the next (six buf_1 in a row after main core 0's load select in
+trial R23a), so all but the last buffer of each run are taken out and the
+repair runs again before hold is repaired.
 
 5.3 Request capture
 -------------------
@@ -480,6 +491,22 @@ The tree is therefore built on a trunk that follows the channels:
 Each tap is then delayed by buffers ahead of its root until the mean arrival of
 its registers reaches that of the latest tap. The SRAM clock pins and the test
 inputs of the clock muxes hang on the trunk at the arrival they need.
+
+The balance works on placement estimates with the platform's clock wire
+values, but the router takes the express lines on Metal4 and Metal5 and the
+register trees on the lower metals. In R22 the gated registers arrived a
+median of 0.08 ns earlier once routed than estimated, and the plain registers
+0.11 ns later, which took the routed skew of the flip-flops to 0.658 ns where
+0.344 ns had been estimated. The balance therefore takes a gate tap's mean
+0.1 ns early, so that it sets the gated branches that much later.
+
+The read-data registers of the main-core ports (``hrdata_q``) are a planned
+exception to the mean. They capture the longest input paths of the block: a
+target's hready enters at the south edge, passes the crossbar's response
+select and reaches the port's load select in the east strip, which for main
+core 0 is across the whole die. Their budget counts from the mean arrival,
+while their own outputs, to the port's pins, keep about 2 ns, so each port's
+32 registers hang 0.2 ns after core_clk's mean, eight to a buffer.
 
 The SRAM taps are chosen on estimated wires, and a long express line can land
 far from its estimate: in R07 one macro's clock led its DOUT registers by
@@ -999,8 +1026,14 @@ patched netlist needs six new flip-flops (flag_div of each pair and the hold
 register of each flag_err) and an OR ahead of each of the six, which the spare
 functions give as a nor2 and an inverter. ``eco/eco_map.py`` finds them by
 comparing every register's next state and every output of the release's
-netlist and the patched synthesis, by name, on 1,024 random vectors, and
-checks the edited netlist the same way.
+netlist and the patched synthesis, by name, on 2,048 random vectors (256
+uniform, the rest weighted towards 0 or 1 at a weight of each input's own),
+and checks the edited netlist the same way. Equal values do not prove equal
+functions: in R22e the map took a link's event net for pair 0's error event,
+equal on every vector but without the decoder's uncorrectable error. A
+release net therefore stands for a patched one only where it also reads the
+same registers, and the check compares the registers read by every edited
+next state and output as well as its values.
 
 11.5 Metal-only ECO
 -------------------
@@ -1012,6 +1045,14 @@ or a spare flip-flop whose D hangs on a tie). The spare flip-flop keeps its
 clock, scan data and scan enable, and takes its twin register's reset. The
 two revision bits move to their other tie. No cell is added, removed, moved
 or resized, and fill, ties and diodes stay.
+
+A spare pin that reads a release net may read a buffer copy of it instead,
+the same signal a little later. The stage takes a copy in two cases: a
+repair buffer whose only load the edit moved away (a flag register's old next
+state) would drive nothing, which sign-off counted as removed cells in R22e, so it
+takes the nearest new load of its tree; and a net at the library's fanout
+limit of 8, such as a reset branch given a spare flip-flop, passes the new
+load to the nearest copy below 8.
 
 The router moves neighbouring wires and clock trunks even when they are fixed
 or dont-touch, so the changed nets are routed in a scratch session read from
