@@ -242,10 +242,13 @@ if {$step eq "scratch"} {
     # changes alone.
     for {set pass 0} {$pass < $antenna_rounds} {incr pass} {
         tee -variable antenna_log [list check_antennas -report_file $::env(ECO_OUT).antenna.rpt]
-        if {![regexp {Found (\d+) net violations} $antenna_log -> violations] || $violations == 0} break
+        if {![regexp {Found (\d+) net violations} $antenna_log -> violations]} { error "check_antennas printed no count" }
+        if {$violations == 0} break
         repair_antennas -jumper_only -iterations 5 -ratio_margin $antenna_margin
         detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter $eco_route_iterations -disable_via_gen -verbose 1
     }
+    # The report of the last check stands, and the edit reads it.
+    check_antennas -report_file $::env(ECO_OUT).antenna.rpt
 
     set handle [open $::env(ECO_OUT) w]
     foreach name $changed {
@@ -487,17 +490,29 @@ proc net_of {reference} {
     return [output_net $reference]
 }
 
+# A bit's unused tie drives an open net of its own (g_bit[N].high or .low),
+# as in the release, so the tie that the edit frees gets one too: with its
+# output on no net, sign-off read the two freed ties as removed cells (R22e
+# and R22f). The other tie's open net is left without pins, as before.
 foreach entry $eco_field {
     lassign $entry bit net_name old old_pin new new_pin
     set net [net_named $net_name]
     set old_tie [inst_named $old]
+    set new_iterm [[inst_named $new] findITerm $new_pin]
+    set open_kept [expr {[$new_iterm getNet] ne "NULL" && [[$new_iterm getNet] isDoNotTouch]}]
     set kept [$net isDoNotTouch]
     foreach object [list $old_tie $net] { $object setDoNotTouch 0 }
     [$old_tie findITerm $old_pin] disconnect
-    $old_tie setDoNotTouch 1
     $net setDoNotTouch $kept
-    rewire [[inst_named $new] findITerm $new_pin] $net
-    puts $changes "field  bit $bit from $old to $new"
+    rewire $new_iterm $net
+    if {![regexp {^(.*)_cell$} $old -> open_name] || [$block findNet $open_name] ne "NULL"} {
+        error "revision bit $bit: no free open net name for $old"
+    }
+    set open_net [odb::dbNet_create $block $open_name]
+    [$old_tie findITerm $old_pin] connect $open_net
+    $open_net setDoNotTouch $open_kept
+    $old_tie setDoNotTouch 1
+    puts $changes "field  bit $bit from $old to $new, $old on $open_name"
 }
 
 set attached {}
@@ -743,12 +758,39 @@ set report [exec cat $build/6_0_route.tcl.drc.rpt]
 set drc [regexp -all {violation type} $report]
 puts "route DRC of the changed nets: $drc"
 
+# Pins that an antenna rule still fails after the layer changes
+set antenna_pins {}
+set pin ""
+foreach line [split [exec cat $build/6_0_route.tcl.antenna.rpt] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $antenna_pins} { lappend antenna_pins $pin }
+}
+puts "antenna violations on the changed nets: [llength $antenna_pins] pins"
+
 # A used spare beside a violation is passed over and the edit is made again
 # from the release database, three times at most, because the held wires
 # leave the router no other way to its pins.
-if {$drc} {
+if {$drc || [llength $antenna_pins]} {
     set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
     set blocked {}
+    # An antenna violation passes over the used spare whose pin it is, or
+    # else the used spares on the pin's net, since their places set the wire.
+    set used [lmap inst [dict values $spare_of] {$inst getName}]
+    foreach entry $antenna_pins {
+        set name [string range $entry 0 [expr {[string last / $entry] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "antenna report names no cell $name" }
+        if {$name in $used} {
+            if {$name ni $blocked} { lappend blocked $name }
+            continue
+        }
+        set iterm [$inst findITerm [string range $entry [expr {[string last / $entry] + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antenna report names no pin $entry" }
+        foreach other [[$iterm getNet] getITerms] {
+            set owner [[$other getInst] getName]
+            if {$owner in $used && $owner ni $blocked} { lappend blocked $owner }
+        }
+    }
     foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
             {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
         set nets [lmap {all name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
@@ -778,7 +820,9 @@ if {$drc} {
         }
         if {$best ne "" && [lindex $best 1] ni $blocked} { lappend blocked [lindex $best 1] }
     }
-    if {![llength $blocked] || $attempt >= 4} { error "$drc routing violations on the changed nets" }
+    if {![llength $blocked] || $attempt >= 4} {
+        error "$drc routing violations and [llength $antenna_pins] antenna violations on the changed nets"
+    }
     puts "attempt $attempt: [llength $blocked] spares beside the violations are passed over: $blocked"
     set ::env(ECO_PASSED_OVER) [concat $passed_over $blocked]
     set ::env(ECO_ATTEMPT)     [expr {$attempt + 1}]
