@@ -508,11 +508,22 @@ core 0 is across the whole die. Their budget counts from the mean arrival,
 while their own outputs, to the port's pins, keep about 2 ns, so each port's
 32 registers hang 0.2 ns after core_clk's mean, eight to a buffer.
 
+Those paths also hold the block's longest data wires. In R23's repair stage one
+routed wire of main core 0's load select, about 1 mm from a placement buffer
+to its gate, took 0.47 ns, on a net that no limit flags and that repair
+judges by its placement estimate. The final stage (``flow/finish.tcl``)
+therefore first reads the fixed database on its extracted wires, puts a buffer
+half way along every net of a failing path whose wire takes more than 0.15 ns
+over 600 um or more, repairs setup and hold, routes the changed nets again and
+reads the result on extracted wires. Run on a copy of R23's repair-stage
+database as a trial, it put one buffer in and took the worst path from -0.235
+to +0.126 ns, routed, with 0 route violations.
+
 The SRAM taps are chosen on estimated wires, and a long express line can land
 far from its estimate: in R07 one macro's clock led its DOUT registers by
 0.671 ns on the extracted wires where 0.3 ns was set, which put core_clk's
-skew with the SRAM pins at 0.811 ns. The last stage of the flow, the fix stage
-(``flow/fix.tcl``), therefore times the repaired, routed database on its
+skew with the SRAM pins at 0.811 ns. The fix stage (``flow/fix.tcl``),
+which comes before the final stage, therefore times the repaired, routed database on its
 extracted parasitics and puts delay cells on the clock branch of any macro
 that leads its DOUT registers by more than 0.40 ns or stands more than 0.55 ns
 ahead of the latest flip-flop. Hold on the macro's inputs is repaired after
