@@ -174,3 +174,61 @@ Pair 0's error logic went to spare_grid5_7 (inverter g1 185 um from its
 cells), and the spare map's own random-vector check passed the edit. The
 cause of the wrong next state and of the two removed cells was not found in
 this run.
+
+R22f
+----
+
+The ECO scripts of f21a557 (spare map by registers read, buffer copies for
+dead buffers and full nets) on a copy of R22's build folder. The map now takes
+``_00060_`` for pair 0's error event, where R22e had taken the link event
+``u_ctl_regs.status_event[3]``, which lacks the decoder's uncorrectable error.
+The stage routed clean on its fourth attempt; 0 differences in the frozen
+check, 4 loads moved to buffer copies::
+
+    SIGNOFF FAIL lsi_eco2 (not signed off): 27 passed; failed: antenna, slack, goals, record; not applicable: rebuilt, levels, faults
+
+Equivalence, the rtl check, the gate-level bench and the electrical limits
+passed. Two misses were the stage's own:
+
+- antenna: net ``_00225_`` reached a Metal2 ratio of 373 at
+  ``spare_pair2_err_flop1/D``. The scratch session's antenna loop had ended
+  on its round count, and the edit never read that report.
+- goals, cells removed 2: the two revision ties that the edit freed kept
+  their output on no net, and sign-off counts such a cell as removed.
+
+a6f2f01 makes the scratch session's last antenna report stand, passes over
+the used spares at its violating pins, and gives each freed tie an open net
+of its own.
+
+R23a and R23b
+-------------
+
+Trials of f21a557's tree and placement changes, on working states:
+
+- R23a: the read-data gates set at their registers. At the tree, setup repair
+  left six sg13g2_buf_1 in series after main core 0's load select (0.78 ns);
+  with series repair buffers taken out, the tree stage's estimate of the
+  read-data paths was +0.06 ns and its worst path -0.19 ns (ev_cause_data).
+- R23b: R22's placement with f21a557's tree stage. Taking the series repair
+  buffers out took the tree stage's worst path from -0.929 to -0.054 ns before
+  hold repair, -0.189 ns after it; at global route, -1.052 ns (tns -21.5 ns),
+  the read-data paths -0.442 ns (tgt1_hready to main core 0's hrdata_q[8]).
+  Stopped at global route.
+
+R23d
+----
+
+``make signoff`` from an empty folder at 2d46823 (branch nocone): a6f2f01
+without the read-data gates set at their registers, beside R23 on the same
+machine, stopped in the recover stage. Both built the same netlist; their
+placements differ only by those gates. The repair stage's figures::
+
+                                 R23 (a6f2f01)   R23d (2d46823)
+    global route, estimated      -2.278 ns       -1.639 ns
+    routed, extracted            -2.736 ns       -1.135 ns
+    repair stage, round 2 routed -0.237 ns       -0.506 ns
+
+At R23d's repair stage the worst paths were main core 0's hresp_q (-0.52 ns),
+hrdata_q[8] (-0.43 ns) and state_q[0] (-0.42 ns), all from the targets'
+hready; the repair stage's setup repair reached only -0.667 ns in its first
+round, where R23's reached +0.004 ns. The gates set at their registers stay.
