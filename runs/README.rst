@@ -68,9 +68,16 @@ R20   973ca36     final   -0.876     -23.42    +0.054    0         0        51.9
 R21   2d0421e     recover stopped    --        --        0         0        --           R20's databases to repair stage; r20
 R22   3451d59     final   -0.253     -2.90     +0.056    0         0        51.93% util  port repairs, R21's folder; r20
 R22e  78c2bbd     eco     -0.254     -2.87     --        --        0        --           revision C on R22, wrong edit; r20
+R22f  f21a557     eco     -0.254     --        --        --        0        --           revision C on R22, antenna, ties; r20
+R23a  (working)   cts     -0.19      --        --        --        --       --           read-data gates at registers; r20
+R23b  (working)   groute  -1.052     -21.5     --        0         --       --           R22 placement, new tree stage; r20
+R23d  (working)   eco     -0.506     -7.40     +0.046    0         0        --           R23 without the gate move; r20
+R23   a6f2f01     final   +0.043     0         +0.071    0         0        52.01% util  port repairs from empty; r20
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not
 kept, only their figures. R02a to R03 ran on the trial netlist, and R12d, R13a
 to R13e and R14a were trials of release 2.0, R17a to R17d of release 2.1.
-Their scripts were folded into commit 70db0e0.
+Their scripts were folded into commit 70db0e0. R23a, R23b and R23d were
+trials of the port repairs' flow; R23d is a6f2f01 without the read-data gate
+section of ``flow/place.tcl``.
