@@ -498,7 +498,8 @@ register trees on the lower metals. In R22 the gated registers arrived a
 median of 0.08 ns earlier once routed than estimated, and the plain registers
 0.11 ns later, which took the routed skew of the flip-flops to 0.658 ns where
 0.344 ns had been estimated. The balance therefore takes a gate tap's mean
-0.1 ns early, so that it sets the gated branches that much later.
+0.1 ns early, so that it sets the gated branches that much later. In R23 the
+routed skew of the flip-flops was 0.487 ns, 0.560 ns with the SRAM clock pins.
 
 The read-data registers of the main-core ports (``hrdata_q``) are a planned
 exception to the mean. They capture the longest input paths of the block: a

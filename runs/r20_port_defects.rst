@@ -218,12 +218,12 @@ Trials of f21a557's tree and placement changes, on working states:
 R23d
 ----
 
-``make signoff`` from an empty folder at 2d46823 (branch nocone): a6f2f01
-without the read-data gates set at their registers, beside R23 on the same
-machine, stopped in the recover stage. Both built the same netlist; their
+``make signoff`` from an empty folder on a working state: a6f2f01 without the
+section of ``flow/place.tcl`` that sets the read-data gates at their
+registers, beside R23 on the same machine, stopped in the recover stage. Both built the same netlist; their
 placements differ only by those gates. The repair stage's figures::
 
-                                 R23 (a6f2f01)   R23d (2d46823)
+                                 R23 (a6f2f01)   R23d (working)
     global route, estimated      -2.278 ns       -1.639 ns
     routed, extracted            -2.736 ns       -1.135 ns
     repair stage, round 2 routed -0.237 ns       -0.506 ns
@@ -232,3 +232,90 @@ At R23d's repair stage the worst paths were main core 0's hresp_q (-0.52 ns),
 hrdata_q[8] (-0.43 ns) and state_q[0] (-0.42 ns), all from the targets'
 hready; the repair stage's setup repair reached only -0.667 ns in its first
 round, where R23's reached +0.004 ns. The gates set at their registers stay.
+
+R23
+---
+
+``make signoff`` from an empty build folder at a6f2f01. The checkout moved to
+49b5eb7 while the fix stage ran, before the final stage began: 49b5eb7 changes
+only ``flow/finish.tcl``, which no earlier stage reads, so every stage ran on
+the inputs that a checkout of 49b5eb7 gives. 4b58db1 adds ``flow/eco.tcl`` to
+the final stage's inputs and changes no result. The first attempt of this run
+was lost with the machine at its repair stage; its stages up to detailed
+route were the same.
+
+Read data and tree. Placement set 191, 200 and 197 read-data gates at main
+cores 0 to 2's hrdata_q registers. The tree stage's setup repair reached
++0.054 ns before hold repair and left no series run of its buffers to take
+out; its hold repair put 1,109 delay cells in. The repair stage ran twice: the
+make that drove it was stopped in its shift session, and the stage, redone
+from the routed database, gave the same figures. Setup by stage (flow's own reading, both
+corners, transmit paths left out from the repair stage on)::
+
+    tree stage                    setup -0.189 ns, tns -0.228 ns
+    global route (estimate)       setup -2.278 ns, tns -177.8 ns, 0 overflow
+    detailed route                0 violations, 0 antenna violations
+    repair, routed, extracted     setup -2.736 ns
+    repair, round 1 routed        setup -0.378 ns (96 drivers over limits buffered)
+    repair, round 2 routed        setup -0.237 ns
+    recover                       624 cells sized down, 118 tree hold cells out
+    fix, rounds 1 to 3 routed     setup -0.085, -0.056, -0.057 ns
+    final, repeater, routed       setup +0.043 ns, hold +0.070 ns
+
+The path left by the fix stage was tgt2_hready to main core 0's hrdata_q[31]:
+a placement buffer (sg13g2_buf_16) drove 0.519 pF along about 1 mm to the
+load select's nand2, 0.854 ns from its output to the nand2's output. The
+final stage's repeater session found that wire at 0.463 ns over 1,059 um and
+put one sg13g2_buf_8 half way::
+
+    fixed, extracted             setup -0.089 ns, hold 0.070 ns, setup tns -0.869 ns
+    wire net7873: 0.463 ns over 1059 um, repeater at (1924.8 820.3) for 2 loads
+    repeaters, setup repair      setup 0.058 ns, hold 0.070 ns, setup tns 0.000 ns
+    repeaters, routed            setup 0.043 ns, hold 0.070 ns, setup tns 0.000 ns
+
+Sign-off of lsi in the run, and the recording run on the same database with
+R22's setup row taken out of ``signoff/pending``::
+
+    FAIL  slack        42 of 43 items passed
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row lsi:slack:setup/func/slow_1p08V_125C: remove the row
+    OPEN  goals        4 of 5 items passed
+            fail logic_power_mw: 82.341 (at most 77.89)
+    FAIL  record       17 of 19 items passed
+    SIGNOFF FAIL lsi (not signed off): 27 passed; failed: slack, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN lsi (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+================================ ============ ============ ============
+Figure                           R16 (2.0)    R22          R23
+================================ ============ ============ ============
+Setup, func slow (ns)            +0.084       -0.253       +0.043
+Hold, fast (ns)                  +0.070       +0.056       +0.071
+Utilization                      51.943%      51.935%      52.008%
+Power in all (mW)                150.27       148.66       150.84
+Power without the SRAMs (mW)     81.76        80.15        82.34
+core_clk skew, flip-flops (ns)   0.585        0.658        0.487
+core_clk skew with SRAMs (ns)    0.585        --           0.560
+================================ ============ ============ ============
+
+Power by role (``make power-breakdown``, R23): SRAMs 68.50 mW, tree buffers
+16.35, trunk and express lines 2.77, clock gates 0.42, flip-flops 38.63,
+repair buffers 13.23, hold buffers 1.27, port buffers 1.58, synthesis buffers
+1.63, logic 6.46. R22's breakdown by role was not made, so the 2.19 mW
+against R22 is not assigned to roles; against R16 the buffers other than the
+tree's rose by 1.42 mW.
+
+Own checks of R23: no-path (func and shift), xcheck (RTL and netlist),
+tgt-cone, scan-sim (8 chains of 1,368 to 1,369 flip-flops, 0 mismatches)
+pass. The skew report passes every clock figure (core_clk skew of the
+flip-flops 0.487 ns against 0.658 ns in R22, with the SRAM clock pins 0.560
+ns, insertion 2.598 ns, SRAM leads 0.161 to 0.382 ns) and fails on
+utilization, 52.008% against 52%. Views-check (LEF 1,728 ports, Liberty
+13,738 figures a corner within 1.8 ps, SDC of both modes at three corners
+within 0.000002 ns) and spare-check (864 cells) pass.
+
+Revision C on R23's database (``make eco2-signoff`` within the run): the
+spare map and patched synthesis as in R22f; the first attempt of the ECO
+stage (21 minutes) left 24 route violations and one antenna violation on the
+changed nets and passed over six used spares (spare_pair1_div_flop1,
+spare_pair2_err_inv0, spare_pair1_err_inv0, spare_pair0_err_flop0,
+spare_pair0_err_inv0, spare_pair0_err_nor1). The second attempt was running
+when this record was written; lsi_eco2 has no sign-off line of R23.

@@ -15,14 +15,16 @@ Divergences and link faults leave on `flag_div` and `flag_err`.
 
 ![Layout of lsi](doc/layout.png)
 
-The picture shows R22's routed block: the nine SRAMs in blue, the spare groups in green,
+The picture shows R23's routed block: the nine SRAMs in blue, the spare groups in green,
 the standard-cell rows in light beige, darker where logic stands, and the
 routing dimmed. The core_clk trunk is drawn in red, with the spine down the
 DMA channel, a rib along each band's channel, the express lines and the taps,
 each buffer marked by a square.
 
-**The block on main is release 2.1 with four port repairs, laid out and not
-signed off.** Release 2.1 adds spare cells and a metal-programmable revision
+**The block on main is release 2.1 with four port repairs, laid out in R23
+and not signed off: `lsi` is SIGNOFF OPEN on the power goal outside the
+SRAMs, pending since release 2.0, and misses the plan's utilization of 52% by
+289 um2.** Release 2.1 adds spare cells and a metal-programmable revision
 field to the base layers, and revision C, a metal-only change on them that
 holds each flag for two core_clk cycles, is its own sign-off level `lsi_eco2`
 (`doc/plan.rst`, section 11; `doc/interface.rst`, section 11.4). The port
@@ -52,56 +54,68 @@ What else stands on main for release 2.1:
   with a scratch route, `signoff/lsi_eco2.toml`, and own checks and views on
   both levels; CI runs revision C's bench.
 
-The layout of this state is R22: `make signoff` at 3451d59 on a copy of the
-build folder of R21, which had built every stage up to the repair stage from
-an empty folder at 2d0421e with the same inputs (its databases equal R20's,
-built from empty at 973ca36, byte for byte); R22 redid the recover stage and
-everything after it. Its sign-off lines:
+The layout of this state is R23: `make signoff` from an empty build folder at
+a6f2f01, whose final stage ran at 49b5eb7 (the same checkout moved on before
+that stage began; 49b5eb7 changes only the final stage's script, which no
+earlier stage reads). 4b58db1 then adds `flow/eco.tcl` to the final stage's
+inputs, because the stage takes procedures from it; no result changes. Its
+sign-off line of `lsi`, and that of the recording run on the same database
+after the setup row left `signoff/pending`:
 
     SIGNOFF FAIL lsi (not signed off): 27 passed; failed: slack, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN lsi (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-Revision C's ECO stage stopped on R22's database with one route violation
-after three attempts. With the tie-net rule of 78c2bbd, `make eco2-signoff`
-at 78c2bbd on R22's build folder (R22e) built it in four attempts: 18 spares
-used (6 flip-flops, 6 nor2, 6 inverters), 54 nets changed and spliced, 0 route
-violations, and the frozen check found 0 differences in 52,670 unchanged nets.
-Its sign-off line:
+The slack check of the first line failed only on the pending row of R22's
+setup miss ("nothing fails under the pending row ... remove the row"), and the
+record check on release 2.0's figures; every timing figure passed. The goal
+left open is the power outside the SRAMs, which has stood in `signoff/pending`
+since release 2.0.
 
-    SIGNOFF FAIL lsi_eco2 (not signed off): 24 passed; failed: gatesim, equiv, rtl, slack, electrical, goals, record; not applicable: rebuilt, levels, faults
+Setup closes in R23 for two reasons, each measured in `runs/r20_port_defects.rst`:
+the gates of each main core's read data stand at its hrdata_q registers
+(R23d without them ended the repair stage at -0.506 ns against R23's -0.237
+ns), and the final stage puts a buffer half way along a long wire of a
+failing path (`flow/finish.tcl`), which in R23 split one wire of main core
+0's load select (0.463 ns) and took the block from -0.089 to +0.043 ns,
+routed. The tree stage's taking out of series repair buffers found no run in
+R23.
 
-Besides the base's setup miss, this edit is wrong: equivalence finds
-g_pair[0].u_pair_cmp.flag_err's next state different from the patched
-synthesis, the gate-level bench sees an extra flag_err[0] pulse in
-ecc_neighbours, the rtl check finds 19 outputs and 2,396 registers different
-from the RTL, two cells were removed (goal 0), and two nets drive 9 loads
-(limit 8). Pair 0's error flag is the one whose group's spares were all
-passed over, so its logic went to a grid group 185 um away. The spare map's
-own check (random vectors against the patched synthesis) passed this edit.
-Revision C on the repaired base is not signed off and stays open.
+Revision C (`lsi_eco2`) has no sign-off line of this state. `make signoff`
+went on from the release's checks to revision C's ECO stage on R23's
+database, whose first attempt left 24 route violations and one antenna
+violation on the changed nets and passed over six used spares; its second
+attempt was running when these records were written. On R22's database with
+the spare map and buffer copies of f21a557 (R22f) the edit was equivalent,
+and sign-off failed on the stage's own antenna miss and on the two freed
+revision ties counted as removed cells, besides the base's setup miss;
+a6f2f01 mends both, and no completed run has shown it yet.
 
-| Figure (R22) | Limit | Measured | Result |
+| Figure (R23) | Limit | Measured | Result |
 |---|---|---|---|
-| Setup, func, slow / fast | 0 ns | -0.253 ns (tgt2_hready to main core 0's hrdata_q, 23 endpoints, 2.895 ns in all) / +0.176 ns | miss |
-| Hold, func and shift, fast | 0 ns | +0.056 ns | pass |
+| Setup, func, slow / typical / fast | 0 ns | +0.043 / +0.148 / +0.170 ns | pass |
+| Hold, func and shift, slow / fast | 0 ns | +0.108 / +0.071 ns | pass |
 | Throughput, flag latency | 400 M compares/s, 8 cycles | 400.0, 6 | pass |
 | Cells (estimate 32,000) | ceiling 64,000 | 35,146 logic cells, 40,836 synthesized, 10,932 registers | pass |
-| Utilization | 52% | 51.935% | pass |
-| Power (typical, sustained workload) | below 156.0 mW | 148.66 mW | pass |
-| Power without the SRAMs | at most 77.89 mW | 80.15 mW | open, pending |
-| core_clk skew of the flip-flops, slow (own skew report) | 0.6 ns | 0.658 ns | miss |
-| core_clk insertion, slow | 2.7 ns | 2.591 ns | pass |
-| Static IR drop | 3% | 0.153% | pass |
-| Bench, coverage, mutants, gate-level simulation | as the targets below | 19 of 19 runs, lines 100%, mutants 30 of 30 | pass |
+| Utilization | at most 52% | 52.008% (1,127,604 um2 of cells, 866,400 um2 of SRAMs; 289 um2 over) | miss |
+| Power (typical, sustained workload) | below 156.0 mW | 150.84 mW | pass |
+| Power without the SRAMs | at most 77.89 mW | 82.34 mW | open, pending |
+| core_clk skew of the flip-flops, slow (own skew report) | 0.6 ns | 0.487 ns (0.560 ns with the SRAM clock pins) | pass |
+| core_clk insertion, slow (own skew report) | 2.7 ns | 2.598 ns | pass |
+| Static IR drop | 3% | 0.167% (2.01 mV) | pass |
+| Bench, coverage, mutants, gate-level simulation | as the targets below | 19 of 19 runs, lines 100%, branches 99.3%, mutants 30 of 30 | pass |
 | DRC, LVS, antennas, crossings, equivalence | clean | pass | pass |
 
-The record check compares the run's figures with release 2.0's in
-`runs/signoff.csv` (setup +0.084 ns, 1,084 excepted endpoints) and fails, since
-no figures of a release run of this state are recorded. The setup miss and the skew report stand in `signoff/pending` with their figures, beside the power goal. The own checks of R22
-pass except the skew report: no-path (func and shift), xcheck (RTL and
-netlist), tgt-cone, scan-sim (8 chains, 10,948 flip-flops, 0 mismatches),
-views-check (LEF, Liberty and SDC of both modes at three corners, 0 misses) and spare-check (864 cells as listed). The picture above is R22's routed block, with the
-spare groups in green. The figures of the sections below this one are
-release 2.0's (R16), except where a row names R22.
+The utilization is 289 um2 over the plan's 52% (`doc/plan.rst`, section
+11.3): the recover stage sized 624 cells down in R23 against 1,259 on R16's
+database, and the tree, repair and final stages' buffers took the rest. No
+sign-off check judges it; the own skew report fails on it, and it stays open
+below. The other own checks of R23 pass: no-path (func and shift), xcheck
+(RTL and netlist), tgt-cone, scan-sim (8 chains, 10,948 flip-flops, 0
+mismatches), views-check (LEF, Liberty at three corners, SDC of both modes at
+three corners, 0 misses) and spare-check (864 cells as listed). The recording
+run wrote R23's figures to `runs/signoff.csv`.
+The picture above is R23's routed block. The figures of the sections below this one are
+release 2.0's (R16), except where a row names R23.
 
 **Release 2.0 (R16) is not signed off: every check and own script passes
 except the power goal outside the SRAMs, which stands open.** Release 2.0 takes revision B into
@@ -129,6 +143,7 @@ The last signed-off release is 1.2 (revision B), commit 95865a4, run R11:
 | 2.0 baseline | baseline2 branch, e922e04 and c57085b | R15 | folded source with release 1.2's settings, the reference of the power goal | `git checkout baseline2`, then `make signoff` |
 | 2.0 | bf15716 | R16, `make signoff` in a clean checkout on R16b's build folder, whose stages were built from empty at 4c9bab7 with the same flow inputs | SIGNOFF OPEN lsi (power goal pending), every own check passes | `git checkout bf15716`, then `make signoff` |
 | 2.1 with the port repairs, not released | 3451d59 | R22, `make signoff` on R21's build folder (stages to the repair stage built from empty at 2d0421e), recover stage onwards redone | SIGNOFF FAIL lsi (slack -0.253 ns, record); revision C's ECO stage stopped (1 route violation); R22e at 78c2bbd on the same folder built lsi_eco2: SIGNOFF FAIL lsi_eco2 (wrong edit of pair 0's flag_err, slack, fanout) | `git checkout 78c2bbd`, then `make signoff` |
+| 2.1 with the port repairs, not released | 4b58db1 (run at a6f2f01, final stage at 49b5eb7) | R23, `make signoff` from an empty folder | SIGNOFF OPEN lsi (power goal pending), utilization 52.008% (own skew report); lsi_eco2 not signed off (its ECO stage was in its second attempt when the records were written) | `git checkout 4b58db1`, then `make signoff` |
 
 A rebuild of 95865a4 in a checkout that also holds today's locked testbench
 differs from it in sign-off's lock check only, because the lock now holds
@@ -257,29 +272,28 @@ Open:
   in R12. They cost about 0.3% of utilization, and 1.36 mW in R16 for every
   hold cell of the block.
 
+Closed in release 2.1 with the port repairs (`runs/r20_port_defects.rst`, R23):
+
+- setup at the slow corner: -0.253 ns in R22 on tgt2_hready to main core 0's
+  hrdata_q, +0.043 ns in R23, with the read-data gates at their registers and
+  a repeater on the load select's longest wire;
+- core_clk skew of the flip-flops: 0.658 ns in R22, 0.487 ns in R23 (0.560
+  ns with the SRAM clock pins), with the gate taps balanced for their routed
+  shift.
+
 Open in release 2.1 with the port repairs (`runs/r20_port_defects.rst`):
 
-- setup at the slow corner, -0.245 ns after the fix stage (R22) on
-  tgt2_hready to main core 0's hrdata_q. The path crosses the die twice, the
-  tree stage's setup repair put 13 buffers in series on it, and the fix stage
-  takes them out on a joined net that it can time only without a wire, which
-  routing then loses (0.22 to 0.26 ns). A setup repair in the fix stage's
-  later rounds stops with RSZ-0074 on nets that the round before changed. The
-  next step is taking such runs out in the tree stage, right after its repair,
-  where the closing notes of the sign-off tool report them cleared;
-- core_clk skew of the flip-flops, 0.658 ns at the slow corner against 0.6 ns
-  (own skew report): u_xbar.hwdata_q at 1.934 ns against the DOUT registers
-  and u_dma_pipe at 2.591 ns. The tree stage estimated 0.344 ns, and the
-  routed database of the repair stage already reads 0.650 ns;
-- revision C (`lsi_eco2`): R22e's edit is not equivalent to the patched
-  synthesis at pair 0's flag_err, removed two cells and left two nets at 9
-  loads, and the level keeps the base's setup miss in its frozen layers. Its
-  ECO stage needed four attempts: a used spare of group pair0_err left that
-  group's tie net, whose wire broke a spacing rule with a held wire in R20 and
-  R22, and from 78c2bbd a violation on a tie net passes over all of that
-  group's used spares, which sent pair 0's error logic to a grid group 185 um
-  away. The spare map's own check passed the wrong edit, so it is weaker than
-  the sign-off's equivalence;
+- utilization, 52.008% in R23 against at most 52%, 289 um2 over. The own
+  skew report fails on it, and it stands in `signoff/pending`. The recover
+  stage sized 624 cells down in R23 against 1,259 on R16's database; the
+  repair stage buffered 96 drivers over their limits on routed wires in its
+  first round, where R23d, without the read-data gates at their registers,
+  buffered 38;
+- revision C (`lsi_eco2`) on R23: no sign-off line. Its ECO stage's first
+  attempt left 24 route violations and one antenna violation on the changed
+  nets. R22f showed the edit equivalent on R22's database and failed on an
+  antenna miss and two freed ties counted as removed, which a6f2f01 mends
+  without a completed run to show it;
 - setup repair buffers are not taken out after routing except by the fix
   stage's trials: a joined net can only be timed without a wire, because the
   one-net estimate of this OpenROAD build stops with a segmentation fault
@@ -287,9 +301,10 @@ Open in release 2.1 with the port repairs (`runs/r20_port_defects.rst`):
 - only 95 to 129 of the tree stage's hold cells have room on the routed wires,
   so that stage still puts in most of the block's hold cells;
 - the recover stage's sizing checks the functional limits only;
-- the spare map's own check of the edited netlist (random vectors against
-  the patched synthesis) has not been seen to fail on a bad input, and it
-  passed R22e's wrong edit.
+- the spare map's own check compares values on 2,048 random vectors and the
+  registers that each edited next state reads; it failed as it should on a
+  map without the registers-read rule (pair 0's flag_err and pair 2's), but
+  it proves nothing, so sign-off's equivalence stays the judge.
 
 Known weaknesses:
 
@@ -349,6 +364,14 @@ Known weaknesses:
   stream, so they stand at the end of their runs; the cause is not found.
 - Whether the tools repeat at another thread count than the pinned one was
   not checked.
+- The final stage's repeater session looks only at nets of failing paths,
+  with more than 0.15 ns of routed wire delay over 600 um or more, and judges
+  its buffer on the placement estimate until the changed nets are routed and
+  extracted again. It was tried on two databases of R23 (the repair stage's,
+  as a trial, and the fix stage's in the run) and split one net in each.
+- The read-data gates set at their registers make the target data cross the
+  die as longer nets; in R23 the global route read -2.278 ns against
+  R23d's -1.639 ns, and the repair stage closed the difference.
 - A W1C write whose data phase ends on the first hclk edge after hrst_n falls
   meets a write_q that the fall clears asynchronously, so the strobe, select
   and data registers can take it in part, and the sticky status keeps such a
@@ -371,7 +394,7 @@ Known weaknesses:
 `make views` writes the views of the routed block into `build/lsi/views/`,
 and `make views-check` holds them against the block and against a sign-off
 run of the same database (`build/signoff/lsi`). The views were built and
-checked on release 2.0's routed database (R16), and again on R22's, where views-check passed in full.
+checked on release 2.0's routed database (R16), and again on R22's and R23's, where views-check passed in full.
 
 | View | Path under `build/lsi/views/` |
 |---|---|
