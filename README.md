@@ -107,8 +107,8 @@ a6f2f01 mends both, and no completed run has shown it yet.
 
 The utilization is 289 um2 over the plan's 52% (`doc/plan.rst`, section
 11.3): the recover stage sized 624 cells down in R23 against 1,259 on R16's
-database, and the tree, repair and final stages' buffers took the rest. No
-sign-off check judges it; the own skew report fails on it, and it stays open
+database. How the 0.073 points added since R22 (51.935%) divide among the
+stages was not measured. No sign-off check judges it; the own skew report fails on it, and it stays open
 below. The other own checks of R23 pass: no-path (func and shift), xcheck
 (RTL and netlist), tgt-cone, scan-sim (8 chains, 10,948 flip-flops, 0
 mismatches), views-check (LEF, Liberty at three corners, SDC of both modes at
