@@ -73,6 +73,7 @@ R23a  (working)   cts     -0.19      --        --        --        --       --  
 R23b  (working)   groute  -1.052     -21.5     --        0         --       --           R22 placement, new tree stage; r20
 R23d  (working)   eco     -0.506     -7.40     +0.046    0         0        --           R23 without the gate move; r20
 R23   a6f2f01     final   +0.043     0         +0.071    0         0        52.01% util  port repairs from empty; r20
+R23e  a6f2f01     eco     stopped    --        --        --        4        --           revision C on R23, rev bit 1; r20
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not

@@ -313,9 +313,25 @@ utilization, 52.008% against 52%. Views-check (LEF 1,728 ports, Liberty
 within 0.000002 ns) and spare-check (864 cells) pass.
 
 Revision C on R23's database (``make eco2-signoff`` within the run): the
-spare map and patched synthesis as in R22f; the first attempt of the ECO
-stage (21 minutes) left 24 route violations and one antenna violation on the
-changed nets and passed over six used spares (spare_pair1_div_flop1,
-spare_pair2_err_inv0, spare_pair1_err_inv0, spare_pair0_err_flop0,
-spare_pair0_err_inv0, spare_pair0_err_nor1). The second attempt was running
-when this record was written; lsi_eco2 has no sign-off line of R23.
+spare map and patched synthesis as in R22f. Each attempt of the ECO stage
+took about 21 minutes::
+
+    route DRC of the changed nets: 24
+    antenna violations on the changed nets: 1 pins
+    attempt 1: 6 spares beside the violations are passed over: spare_pair1_div_flop1 spare_pair2_err_inv0 spare_pair1_err_inv0 spare_pair0_err_flop0 spare_pair0_err_inv0 spare_pair0_err_nor1
+    route DRC of the changed nets: 16
+    attempt 2: 6 spares beside the violations are passed over: spare_pair1_err_flop1 spare_pair1_div_flop0 spare_pair1_div_inv0 spare_pair0_err_flop1 spare_pair0_err_inv1 spare_pair0_err_nor0
+    route DRC of the changed nets: 8
+    attempt 3: 2 spares beside the violations are passed over: spare_pair1_err_flop0 spare_control0_flop1
+    route DRC of the changed nets: 4
+    Error: eco_stage.tcl, 832 4 routing violations and 1 antenna violations on the changed nets
+
+The four violations left are one Metal2 spacing between
+``u_ctl_regs.revision[1]``, whose bit moves to its other tie, and net
+``_05773_``; the revision bit takes no spare, so passing spares over cannot
+clear it. The antenna violation stood on the wire from pair 1's new flag_div
+register to its output buffer output12897 (attempt 1: partial ratio 229.5
+against 200), on whichever spare flip-flop took it. lsi_eco2 was not built,
+and its sign-off and own checks were not run. ``make signoff`` ended::
+
+    release 2.1: sign-off 1, own checks 2; revision C: 2

@@ -80,15 +80,18 @@ failing path (`flow/finish.tcl`), which in R23 split one wire of main core
 routed. The tree stage's taking out of series repair buffers found no run in
 R23.
 
-Revision C (`lsi_eco2`) has no sign-off line of this state. `make signoff`
-went on from the release's checks to revision C's ECO stage on R23's
-database, whose first attempt left 24 route violations and one antenna
-violation on the changed nets and passed over six used spares; its second
-attempt was running when these records were written. On R22's database with
-the spare map and buffer copies of f21a557 (R22f) the edit was equivalent,
-and sign-off failed on the stage's own antenna miss and on the two freed
-revision ties counted as removed cells, besides the base's setup miss;
-a6f2f01 mends both, and no completed run has shown it yet.
+Revision C (`lsi_eco2`) has no sign-off line of this state: its ECO stage
+stopped on R23's database. `make signoff` went on from the release's checks
+to the ECO stage, whose four attempts left 24, 16, 8 and 4 route violations
+and one antenna violation each on the changed nets. The last four are all
+one Metal2 spacing between the revision field's bit 1 (`u_ctl_regs.revision[1]`,
+moved to its other tie) and net `_05773_`, which no spare passed over can
+clear; the antenna violation sat on the wire from pair 1's new flag_div
+register to its output buffer (ratio 229.5 against 200 in attempt 1). So the
+stage stopped, and lsi_eco2 was not built, signed off or checked. On R22's
+database with the spare map and buffer copies of f21a557 (R22f) the edit was
+equivalent, and sign-off failed on the stage's own antenna miss and on the two
+freed revision ties counted as removed cells, besides the base's setup miss.
 
 | Figure (R23) | Limit | Measured | Result |
 |---|---|---|---|
@@ -143,7 +146,7 @@ The last signed-off release is 1.2 (revision B), commit 95865a4, run R11:
 | 2.0 baseline | baseline2 branch, e922e04 and c57085b | R15 | folded source with release 1.2's settings, the reference of the power goal | `git checkout baseline2`, then `make signoff` |
 | 2.0 | bf15716 | R16, `make signoff` in a clean checkout on R16b's build folder, whose stages were built from empty at 4c9bab7 with the same flow inputs | SIGNOFF OPEN lsi (power goal pending), every own check passes | `git checkout bf15716`, then `make signoff` |
 | 2.1 with the port repairs, not released | 3451d59 | R22, `make signoff` on R21's build folder (stages to the repair stage built from empty at 2d0421e), recover stage onwards redone | SIGNOFF FAIL lsi (slack -0.253 ns, record); revision C's ECO stage stopped (1 route violation); R22e at 78c2bbd on the same folder built lsi_eco2: SIGNOFF FAIL lsi_eco2 (wrong edit of pair 0's flag_err, slack, fanout) | `git checkout 78c2bbd`, then `make signoff` |
-| 2.1 with the port repairs, not released | 4b58db1 (run at a6f2f01, final stage at 49b5eb7) | R23, `make signoff` from an empty folder | SIGNOFF OPEN lsi (power goal pending), utilization 52.008% (own skew report); lsi_eco2 not signed off (its ECO stage was in its second attempt when the records were written) | `git checkout 4b58db1`, then `make signoff` |
+| 2.1 with the port repairs, not released | 4b58db1 (run at a6f2f01, final stage at 49b5eb7) | R23, `make signoff` from an empty folder | SIGNOFF OPEN lsi (power goal pending), utilization 52.008% (own skew report); lsi_eco2 not built: its ECO stage stopped after four attempts (revision bit 1 spacing, one antenna violation) | `git checkout 4b58db1`, then `make signoff` |
 
 A rebuild of 95865a4 in a checkout that also holds today's locked testbench
 differs from it in sign-off's lock check only, because the lock now holds
@@ -289,11 +292,12 @@ Open in release 2.1 with the port repairs (`runs/r20_port_defects.rst`):
   repair stage buffered 96 drivers over their limits on routed wires in its
   first round, where R23d, without the read-data gates at their registers,
   buffered 38;
-- revision C (`lsi_eco2`) on R23: no sign-off line. Its ECO stage's first
-  attempt left 24 route violations and one antenna violation on the changed
-  nets. R22f showed the edit equivalent on R22's database and failed on an
-  antenna miss and two freed ties counted as removed, which a6f2f01 mends
-  without a completed run to show it;
+- revision C (`lsi_eco2`) on R23: the ECO stage stopped after four attempts
+  on a Metal2 spacing between the revision field's bit 1 and net `_05773_`
+  and an antenna violation on pair 1's new flag_div wire. Passing over spares
+  cannot clear the first, since the revision bit uses no spare; the scratch
+  session needs to let that neighbour's wire move, or the field's tie cells
+  another place;
 - setup repair buffers are not taken out after routing except by the fix
   stage's trials: a joined net can only be timed without a wire, because the
   one-net estimate of this OpenROAD build stops with a segmentation fault
