@@ -24,7 +24,8 @@ each buffer marked by a square.
 **The block on main is release 2.1 with four port repairs, laid out in R23
 and not signed off: `lsi` is SIGNOFF OPEN on the power goal outside the
 SRAMs, pending since release 2.0, and misses the plan's utilization of 52% by
-289 um2.** Release 2.1 adds spare cells and a metal-programmable revision
+289 um2; revision C's ECO stage stops on this layout, so `lsi_eco2` is not
+built.** Release 2.1 adds spare cells and a metal-programmable revision
 field to the base layers, and revision C, a metal-only change on them that
 holds each flag for two core_clk cycles, is its own sign-off level `lsi_eco2`
 (`doc/plan.rst`, section 11; `doc/interface.rst`, section 11.4). The port
