@@ -90,6 +90,49 @@ proc fix_setup_slack {} {
 # SRAM clock branches
 # ============================================================================
 
+# The skew report judges core_clk skew with the SRAM clock pins at the slow
+# corner on the extracted nominal wires without the derate, where this stage
+# times wires at the corner's capacitance (R24b: 0.586 ns here, 0.616 ns in
+# the report, for the SRAM furthest ahead). So each extracted database of this
+# stage is also run through scripts/skew_report.tcl, as read_extracted reads
+# it, and the report's distance from each SRAM clock pin to the latest
+# core_clk sink sets that branch's delay. A report that cannot be read stops
+# the stage.
+set fix_skew_figures [dict create]
+proc fix_skew_read {command code result op} {
+    if {$::kind ne "fix" || $::step ne "rounds"} return
+    set work $::build/fix_skew
+    file mkdir $work
+    file delete -force $work/round.odb $work/round.spef $work/round.txt
+    file link -symbolic $work/round.odb  [file normalize $::env(ECO_DB)]
+    file link -symbolic $work/round.spef [file normalize [lindex $command 1]]
+    # The report exits 1 when a limit is missed; only its text is read.
+    catch {exec env SKEW_DB=$work/round.odb SKEW_CORNER=slow SKEW_REPORT=$work/round.txt \
+               openroad -no_splash -exit $::root/scripts/skew_report.tcl > $work/round.log 2>@1}
+    if {![file exists $work/round.txt]} { error "skew report of [file tail $::env(ECO_DB)] not written, see $work/round.log" }
+    set handle [open $work/round.txt]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {parasitics\s+extracted, round\.spef$} $text]} {
+        error "skew report of [file tail $::env(ECO_DB)] did not read its extracted parasitics"
+    }
+    if {![regexp -line {core_clk sinks with the \d+ SRAM clock pins, ([\d.]+) to ([\d.]+) ns} $text -> low latest]} {
+        error "skew report of [file tail $::env(ECO_DB)]: no core_clk sink line"
+    }
+    set macros [dict create]
+    foreach {line name a_clock b_clock} [regexp -all -inline -line \
+            {^\s+(\S+memory\.macro)\s+([\d.]+)\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+$} $text] {
+        dict set macros $name [list $a_clock $b_clock]
+    }
+    set srams [llength [lmap inst [$::block getInsts] {expr {[[$inst getMaster] getName] eq $::sram_cell ? $inst : [continue]}}]]
+    if {[dict size $macros] != $srams} {
+        error "skew report of [file tail $::env(ECO_DB)]: [dict size $macros] SRAM rows for $srams SRAMs"
+    }
+    set ::fix_skew_figures [dict create latest $latest macros $macros]
+    puts [format "skew report of %s: core_clk sinks %.3f to %.3f ns" [file tail $::env(ECO_DB)] $low $latest]
+}
+trace add execution read_extracted leave fix_skew_read
+
 # Returns the number of macros still outside the target.
 proc fix_sram_clocks {round {edit 1}} {
     set latest 0.0
@@ -117,9 +160,15 @@ proc fix_sram_clocks {round {edit 1}} {
         set target [expr {max($mean - $::fix_sram_early, $latest - $::fix_skew_within)}]
         set lead   [expr {$mean - $clock}]
         set behind [expr {$latest - $clock}]
-        puts [format "%s: clock %.3f ns, DOUT registers %.3f ns, lead %.3f ns, %.3f ns before the latest flip-flop" \
-            [$inst getName] $clock $mean $lead $behind]
-        if {$lead <= $::fix_sram_most && $behind <= $::fix_skew_within + $::fix_delay_tolerance} continue
+        # the report's distance, and the delay that brings it to the target
+        if {![dict exists $::fix_skew_figures macros]} { error "no skew report read before the SRAM clock branches" }
+        set plain [string map [list "\\" ""] [$inst getName]]
+        if {![dict exists $::fix_skew_figures macros $plain]} { error "$plain: no row in the skew report" }
+        set reported [expr {[dict get $::fix_skew_figures latest] - [tcl::mathfunc::min {*}[dict get $::fix_skew_figures macros $plain]]}]
+        set target [expr {max($target, $clock + $reported - $::fix_skew_within)}]
+        puts [format "%s: clock %.3f ns, DOUT registers %.3f ns, lead %.3f ns, %.3f ns before the latest flip-flop (report %.3f ns)" \
+            [$inst getName] $clock $mean $lead $behind $reported]
+        if {$lead <= $::fix_sram_most && max($behind, $reported) <= $::fix_skew_within + $::fix_delay_tolerance} continue
         incr outside
         if {!$edit} continue
 
