@@ -365,11 +365,12 @@ proc recover_ties {} {
             lappend places [list [$inst getName] {*}[$inst getLocation]]
         }
 
-        # fullest first as keepers, emptiest first as givers
-        set order [lsort -integer -index 1 [lsort -dictionary -index 0 [lmap inst $ties {list $inst [dict get $count [$inst getName]]}]]]
+        # fullest first as keepers, emptiest first as givers, in the order of
+        # their names where the counts are equal
+        set order [lsort -integer -index 1 [lsort -dictionary -index 0 [lmap inst $ties {list [$inst getName] [dict get $count [$inst getName]]}]]]
         foreach entry $order {
-            set giver [lindex $entry 0]
-            set name  [$giver getName]
+            set name  [lindex $entry 0]
+            set giver [$::block findInst $name]
             if {![dict exists $count $name]} continue
             set loads [dict get $count $name]
             if {$loads == 0 || $loads >= $::tie_loads} continue
