@@ -528,7 +528,12 @@ which comes before the final stage, therefore times the repaired, routed databas
 extracted parasitics and puts delay cells on the clock branch of any macro
 that leads its DOUT registers by more than 0.40 ns or stands more than 0.55 ns
 ahead of the latest flip-flop. Hold on the macro's inputs is repaired after
-it, in the same round.
+it, in the same round. The stage times wires at the slow corner's
+capacitance, where the skew report reads them at their nominal value without
+the derate, and the two differ by up to 0.03 ns for the macro furthest ahead
+(R24b: 0.586 ns in the stage, 0.616 ns in the report). The distance to the
+latest sink is therefore also taken from ``scripts/skew_report.tcl``, run on
+each extracted database of the stage.
 
 The registers of the link ports are the exception to the mean. rx_dataN,
 rx_parN and tx_dataN are timed against their pins (section 5.3 and 5.4), and
@@ -1064,10 +1069,14 @@ two revision bits move to their other tie. No cell is added, removed, moved
 or resized, and fill, ties and diodes stay.
 
 A spare pin that reads a release net may read a buffer copy of it instead,
-the same signal a little later. The stage takes a copy in two cases: a
+the same signal a little later. The stage takes a copy in three cases: a
 repair buffer whose only load the edit moved away (a flag register's old next
 state) would drive nothing, which sign-off counted as removed cells in R22e, so it
-takes the nearest new load of its tree; and a net at the library's fanout
+takes the nearest new load of its tree; a copy whose driver stands nearer the
+pin than the net's own driver takes the pin (in R24b pair 2's flag_err cone
+stands 950 um from its register, and a spare beside the register that read
+the cone's own net hung that wire on one NAND gate: 2.3 ns of transition, an
+antenna violation and -1.45 ns of setup); and a net at the library's fanout
 limit of 8, such as a reset branch given a spare flip-flop, passes the new
 load to the nearest copy below 8.
 
@@ -1076,9 +1085,14 @@ or dont-touch, so the changed nets are routed in a scratch session read from
 the DEF, in which every clock net and every unchanged signal net is special
 wiring. Their wires are copied back into the database, and the stage fails
 if a route violation is left or if any cell, or the wiring of any unchanged
-net, differs from the release. No diode can be added, so antennas are
-repaired by layer changes alone. A used spare beside a route violation is
-passed over and the edit is made again, three times at most.
+net, differs from the release, except that a held net named in a route
+violation may be routed again with the same pins. No diode can be added, so
+antennas are repaired by layer changes alone. Where a violation is left, the
+edit is made again from the release database, seven times at most: a held
+net in a route violation is routed again with the changed nets; a violation
+among nets that are all routed already, or an antenna violation on a used
+spare's net, passes over the used spare beside it; and a held net routed
+again that breaks the antenna rule keeps its release wire from then on.
 
 The sign-off configuration ``lsi_eco2`` holds the same locked limits, a
 [frozen] table whose start is release 2.1's routed database and which keeps

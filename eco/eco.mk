@@ -12,7 +12,8 @@ ECO_CONFIG  := signoff/lsi_eco2.toml
 # The bench patch joins the copy once it exists.
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_COPIED  := design.json $(RTL_FILES) $(wildcard tb/*.sv) $(SDC_FILES) $(wildcard flow/*.tcl flow/*.py) \
-               $(wildcard tests/tgt_cone/Makefile tests/tgt_cone/*.tcl tests/tgt_cone/*.py)
+               $(wildcard tests/tgt_cone/Makefile tests/tgt_cone/*.tcl tests/tgt_cone/*.py) \
+               $(wildcard tests/rdc/Makefile tests/rdc/*.tcl tests/rdc/*.py)
 ECO_SCRIPTS := eco/eco_map.py eco/eco_stage.tcl
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -20,7 +21,7 @@ ECO_OUTPUTS := $(addprefix $(ECO_DIR)/6_final.,odb def v sdc spef)
 ECO_ENV     := LSI_BUILD=$(abspath $(ECO_DIR)) RELEASE_BUILD=$(abspath $(FLOW_DIR)) ECO_SRC=$(abspath $(ECO_SRC))
 
 .PHONY: eco2-src eco2-synth eco2 eco2-gds views-eco2 eco2-bench eco2-signoff eco2-own
-.PHONY: no-path-eco2 xcheck-eco2 tgt-cone-eco2 scan-sim-eco2 skew-report-eco2 views-check-eco2 spare-check-eco2
+.PHONY: no-path-eco2 xcheck-eco2 tgt-cone-eco2 rdc-eco2 scan-sim-eco2 skew-report-eco2 views-check-eco2 spare-check-eco2
 
 eco2-src:   $(ECO_DIR)/design.json
 eco2-synth: $(ECO_DIR)/1_synth.v
@@ -85,7 +86,7 @@ eco2-bench: $(ECO_DIR)/design.json
 # its netlists, each writing under ECO_OWN. The skew report's unjudged
 # comparison after the tree is the release's, since the ECO has no tree stage.
 eco2-own:
-	$(MAKE) -k no-path-eco2 xcheck-eco2 tgt-cone-eco2 scan-sim-eco2 skew-report-eco2 views-check-eco2 spare-check-eco2
+	$(MAKE) -k no-path-eco2 xcheck-eco2 tgt-cone-eco2 rdc-eco2 scan-sim-eco2 skew-report-eco2 views-check-eco2 spare-check-eco2
 
 no-path-eco2:
 	$(MAKE) no-path NOPATH_DB=$(ECO_DIR)/6_final.odb NOPATH_SDC_DIR=$(ECO_SRC)/constraints
@@ -97,6 +98,9 @@ xcheck-eco2: $(ECO_DIR)/1_synth.v
 
 tgt-cone-eco2: $(ECO_DIR)/design.json
 	$(MAKE) -C $(ECO_SRC)/tests/tgt_cone check BUILD=$(abspath $(ECO_OWN))/tgt_cone
+
+rdc-eco2: $(ECO_DIR)/design.json
+	$(MAKE) -C $(ECO_SRC)/tests/rdc check BUILD=$(abspath $(ECO_OWN))/rdc
 
 # The database is named, so that the release's tree linked beside it is
 # never taken for revision C's stitched database.

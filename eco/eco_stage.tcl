@@ -558,11 +558,12 @@ foreach entry $eco_connections {
 # ============================================================================
 
 # A spare pin that reads a release net may read any buffer copy of it as
-# well, the same signal a little later. A copy is taken in two cases: a
+# well, the same signal a little later. A copy is taken in three cases: a
 # repair buffer whose only load the edit took away (a register's old next
-# state) would drive nothing, and a net at the library's fanout limit of 8,
-# which sign-off checks, would pass it (a reset branch given a spare
-# flip-flop). Copies that drive a port are left alone.
+# state) would drive nothing; a copy's driver stands nearer the pin than the
+# net's own; and a net at the library's fanout limit of 8, which sign-off
+# checks, would pass it (a reset branch given a spare flip-flop). Copies that
+# drive a port are left alone.
 set max_fanout 8
 
 proc copy_buffer {inst} {
@@ -630,6 +631,26 @@ dict for {root loads} $trees {
         move_load $iterm $net "buffer left without load"
         set free [lsearch -all -inline -not -exact $free $iterm]
         incr moved_copies
+    }
+    # Every other load reads the copy whose driver is nearest to it, where
+    # that is nearer than its own net's driver and below the fanout limit: a
+    # flag register's next state can be driven from far off (R24b: pair 2's
+    # flag_err cone 950 um from its register, through a buffer chain), and a
+    # spare beside the register that read the cone's own net put a wire of
+    # that length on one gate, which broke the antenna rule and setup.
+    foreach iterm $free {
+        set net  [$iterm getNet]
+        set best [list [distance $net $iterm] $net]
+        foreach copy $tree {
+            if {$copy eq $net || [llength [$copy getBTerms]] || [loads_of $copy] >= $max_fanout} continue
+            set cost [distance $copy $iterm]
+            if {$cost < [lindex $best 0]} { set best [list $cost $copy] }
+        }
+        if {[lindex $best 1] ne $net} {
+            move_load $iterm [lindex $best 1] [format "driver %.0f um nearer" \
+                [expr {double([distance $net $iterm] - [lindex $best 0]) / $::dbu}]]
+            incr moved_copies
+        }
     }
     # Loads over the fanout limit go to the nearest copy below it.
     foreach iterm $free {
@@ -726,11 +747,13 @@ puts "[llength $changed] nets changed"
 foreach name $changed { puts $changes "net    $name" }
 
 # Held neighbours of an earlier attempt's violations are routed again with
-# the changed nets, since a held wire cannot give way.
+# the changed nets, since a held wire cannot give way. A neighbour whose new
+# wire broke an antenna rule keeps its release wire from then on.
+set kept [expr {[info exists ::env(ECO_KEPT)] ? $::env(ECO_KEPT) : {}}]
 set rerouted {}
 foreach name [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : {}}] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || $name in $changed || $name in $rerouted} continue
+    if {$net eq "NULL" || [$net isSpecial] || $name in $changed || $name in $rerouted || $name in $kept} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     lappend rerouted $name
     puts $changes "reroute $name"
@@ -786,16 +809,21 @@ foreach line [split [exec cat $build/6_0_route.tcl.antenna.rpt] "\n"] {
 }
 puts "antenna violations on the changed nets: [llength $antenna_pins] pins"
 
-# A used spare beside a violation is passed over and the edit is made again
-# from the release database, five times at most, because the held wires
-# leave the router no other way to its pins.
+# The edit is made again from the release database, seven times at most,
+# with a held net in a violation routed again, or else the used spare beside
+# it passed over, because the held wires leave the router no other way to
+# its pins.
 if {$drc || [llength $antenna_pins]} {
     set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
     set blocked {}
     set neighbours {}
     # An antenna violation passes over the used spare whose pin it is, or
     # else the used spares on the pin's net, since their places set the wire.
+    # On a held neighbour that was routed again, the neighbour keeps its
+    # release wire in the next attempt: the spares beside the violation that
+    # made it give way are passed over already.
     set used [lmap inst [dict values $spare_of] {$inst getName}]
+    set keep {}
     foreach entry $antenna_pins {
         set name [string range $entry 0 [expr {[string last / $entry] - 1}]]
         set inst [$block findInst $name]
@@ -806,6 +834,11 @@ if {$drc || [llength $antenna_pins]} {
         }
         set iterm [$inst findITerm [string range $entry [expr {[string last / $entry] + 1}] end]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antenna report names no pin $entry" }
+        set net_name [[$iterm getNet] getName]
+        if {$net_name in $rerouted} {
+            if {$net_name ni $keep} { lappend keep $net_name }
+            continue
+        }
         foreach other [[$iterm getNet] getITerms] {
             set owner [[$other getInst] getName]
             if {$owner in $used && $owner ni $blocked} { lappend blocked $owner }
@@ -814,8 +847,15 @@ if {$drc || [llength $antenna_pins]} {
     foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
             {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
         set nets [lmap {all name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+        # A held net in the violation is routed again, and the spares stay
+        # where they are; a violation among nets that are all routed already
+        # passes over the nearest used spare below.
+        set held 0
         foreach name $nets {
-            if {$name ni $changed && $name ni $rerouted && $name ni $neighbours} { lappend neighbours $name }
+            if {$name ni $changed && $name ni $rerouted && $name ni $kept} {
+                set held 1
+                if {$name ni $neighbours} { lappend neighbours $name }
+            }
         }
         set x [expr {($x0 + $x1) / 2.0 * $dbu}]
         set y [expr {($y0 + $y1) / 2.0 * $dbu}]
@@ -841,15 +881,17 @@ if {$drc || [llength $antenna_pins]} {
             set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
             if {$distance < 30 * $dbu && ($best eq "" || $distance < [lindex $best 0])} { set best [list $distance [$inst getName]] }
         }
-        if {$best ne "" && [lindex $best 1] ni $blocked} { lappend blocked [lindex $best 1] }
+        if {!$held && $best ne "" && [lindex $best 1] ni $blocked} { lappend blocked [lindex $best 1] }
     }
-    if {(![llength $blocked] && ![llength $neighbours]) || $attempt >= 6} {
+    if {(![llength $blocked] && ![llength $neighbours] && ![llength $keep]) || $attempt >= 8} {
         error "$drc routing violations and [llength $antenna_pins] antenna violations on the changed nets"
     }
     puts "attempt $attempt: [llength $blocked] spares beside the violations are passed over: $blocked"
     puts "attempt $attempt: [llength $neighbours] held nets beside the violations are routed again: $neighbours"
+    puts "attempt $attempt: [llength $keep] rerouted nets with an antenna violation keep their release wire: $keep"
     set ::env(ECO_PASSED_OVER) [concat $passed_over $blocked]
-    set ::env(ECO_REROUTE)     [concat $rerouted $neighbours]
+    set ::env(ECO_KEPT)        [concat $kept $keep]
+    set ::env(ECO_REROUTE)     [concat [lmap name $rerouted {expr {$name in $keep ? [continue] : $name}}] $neighbours]
     set ::env(ECO_ATTEMPT)     [expr {$attempt + 1}]
     set ::env(ECO_STEP)        edit
     exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
