@@ -109,6 +109,12 @@ proc wire_repeaters {} {
 
 if {[info exists ::env(FINISH_STEP)] && $::env(FINISH_STEP) eq "wires"} {
     eco_procs {load_parasitics slack_line pins_of snapshot reroute_changes}
+    # The fix stage's limit repair (fix_limits), for nets that its shift
+    # session's hold repair moved over a limit after its last functional check
+    # (R25: pair 0's third SRAM's A_DIN[26] at 0.625 ns against 0.595 ns).
+    set kind final
+    set step wires
+    source [file join [file dirname [info script]] fix.tcl]
     set stage 5_6_wires
     define_corners {*}$repair_corners
     foreach corner $repair_corners {
@@ -134,7 +140,9 @@ if {[info exists ::env(FINISH_STEP)] && $::env(FINISH_STEP) eq "wires"} {
     transmit_untouched 1
     set count [wire_repeaters]
     puts "$count repeaters"
-    if {$count} {
+    set limits [fix_limits 6]
+    puts "$limits drivers over a slew or load limit get a buffer"
+    if {$count || $limits} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_passes \
             -skip_buffer_removal
         slack_line "repeaters, setup repair"
@@ -142,7 +150,7 @@ if {[info exists ::env(FINISH_STEP)] && $::env(FINISH_STEP) eq "wires"} {
         slack_line "repeaters, hold repair"
     }
     transmit_untouched 0
-    if {$count} {
+    if {$count || $limits} {
         reroute_changes {}
     } else {
         global_route -end_incremental
