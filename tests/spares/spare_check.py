@@ -126,6 +126,10 @@ def check(block, entries, fail):
                                                       plain(net.getName()), wanted))
             elif iterm.isInputSignal():
                 listed_loads[plain(wanted)].add("%s/%s" % (name, pin))
+            elif not entry["master"].startswith("sg13g2_tie"):
+                # A spare gate or flip-flop that a revision uses drives the
+                # listed logic net; the rules below are those of tie cells.
+                continue
             else:
                 tie_loads[plain(wanted)] = {"%s/%s" % (plain(load.getInst().getName()), load.getMTerm().getName())
                                             for load in loads_of(net)}
