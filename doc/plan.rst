@@ -515,8 +515,10 @@ to its gate, took 0.47 ns, on a net that no limit flags and that repair
 judges by its placement estimate. The final stage (``flow/finish.tcl``)
 therefore first reads the fixed database on its extracted wires, puts a buffer
 half way along every net of a failing path whose wire takes more than 0.15 ns
-over 600 um or more, repairs setup and hold, routes the changed nets again and
-reads the result on extracted wires. Run on a copy of R23's repair-stage
+over 600 um or more, buffers every driver over a slew or load limit with the
+fix stage's own rule (the fix stage's shift session reroutes nets after that
+stage's last functional limit check), repairs setup and hold, routes the
+changed nets again and reads the result on extracted wires. Run on a copy of R23's repair-stage
 database as a trial, it put one buffer in and took the worst path from -0.235
 to +0.126 ns, routed, with 0 route violations.
 

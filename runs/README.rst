@@ -81,6 +81,10 @@ R23i  (working)   recover --         --        --        --        --       --  
 R24   ec48f98     eco     stopped    --        --        --        --       --           GRT-0232 in the repair stage; r24
 R24b  9615916     final   +0.054     0         +0.057    0         0        51.90% util  gates left to the placer, 81.11 mW; r24
 R24c  9615916     eco     stopped    --        --        --        0        --           revision C on R24b, 1 antenna; r24
+R24d  (working)   eco     -1.453     --        +0.057    --        0        --           revision C on R24b, kept wire; r25
+R24e  b9b7694     eco     +0.052     --        +0.057    --        0        --           revision C on R24b, copy rules; r25
+R25a  d4753a6     final   +0.013     0         +0.024    0         0        51.90% util  skew figures; slew miss; r25
+R25   d02d1a3     final   +0.075     0         +0.072    0         0        51.90% util  final-stage limits, both levels; r25
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not
@@ -91,4 +95,6 @@ trials of the port repairs' flow; R23d is a6f2f01 without the read-data gate
 section of ``flow/place.tcl``. R23f to R23i ran the later stages on copies of
 R23's databases: R23f is 053eb85's recover stage with a timing report after
 each refused trial, and R23i a second round of tree hold cells that was not
-kept.
+kept. R24d and R24e ran revision C's ECO stage on R24b's databases; R24d is a
+working state of the stage that started from R24c's third attempt. R25a is
+R25's first sign-off, on the final stage of d4753a6.
