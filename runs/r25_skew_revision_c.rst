@@ -95,7 +95,8 @@ R24e, that stage on R24b from the first attempt, took four attempts::
     func   fast  worst setup    0.171 ns, worst hold    0.057 ns
 
 The used spares stand 1.9 to 24.7 um from their cells. R24e was not signed
-off; R25 carries the same stage.
+off; R25 carries the same stage. The message of b9b7694 names this run R24d
+and the kept-wire trial by its figures; the names here are the runs table's.
 
 R25
 ---
