@@ -121,7 +121,8 @@ core_rst_n  The main-core ports accept nothing, both sides of every link are
 hrst_n      The control port accepts nothing. From the second hclk edge after
             the fall every pair is disabled, every lag is 16 and the shadow
             tables are cleared. ctl_hreadyout rises on the hclk edge after the
-            release.
+            release. A master must not start a transfer to the control port
+            before then (Interface Specification, section 3).
 rx_rst_nN   Both sides of link N are held, tx_clkN is low and pair N's compare
             stops, while recording and the main-core port go on. After the
             release replay resumes, and compare waits until the pair is
@@ -146,8 +147,8 @@ can be written with the core's reset value.
 At power-up the resets are released and the pairs started in the order below.
 
 1. Hold every reset low and start core_clk, hclk and every rx_clkN.
-2. Release core_rst_n and hrst_n, in either order, and program each pair's lag
-   and the slot tables over the control port.
+2. Release core_rst_n and hrst_n, in either order, and once ctl_hreadyout has
+   risen, program each pair's lag and the slot tables over the control port.
 3. Release rx_rst_nN once rx_clkN is stable. The link measures its phase once,
    when both of its sides are out of reset.
 4. Set CTRL.PAIR_EN[N] while both cores of pair N issue IDLE. A bit set at

@@ -157,7 +157,10 @@ hrst_n       ctl_hreadyout, ctl_hresp, ctl_hrdata and ctl_irq are 0, and no
              slot tables, counters and sticky status (core_clk domain) keep
              their values, and an ECC injection that waits for the next trace
              is kept with its bits (section 7.3). After release, ctl_hreadyout
-             rises at the next hclk rising edge.
+             rises at the next hclk rising edge. A master must not start a
+             transfer to the control port before ctl_hreadyout has risen after
+             the release. A transfer accepted on that edge completes with
+             OKAY, returns 0 and has no effect.
 rx_rst_nN    Link N only. Its capture and elastic buffer are held in reset, so
              requests are ignored, tx_clkN is low from the end of any high
              phase under way at the fall, and tx_dataN holds its reset
@@ -193,8 +196,8 @@ state, its configuration registers, shadow tables and pending commits, and the
 clear of a W1C write towards the core_clk domain take a synchronous copy of
 hrst_n, which is 0 from the first hclk edge after the pin falls and 1 from the
 third hclk edge after the pin rises. They hold their reset values from the
-second edge after the fall, and a write in the first transfer after the release
-is taken as usual. A W1C write that completed before the fall clears its bits.
+second edge after the fall, and a write in the first transfer accepted after
+ctl_hreadyout rises is taken as usual. A W1C write that completed before the fall clears its bits.
 No commit is offered to the arbiter after the first edge. A control-port write
 whose data phase ends on that edge is lost, because the bus side is in reset
 from the fall, and it has no effect in the core_clk domain. A single register

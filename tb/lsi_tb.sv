@@ -2318,8 +2318,9 @@ module lsi_tb;
     expect_no_overrun_drift("hclk resets in traffic");
   endtask
 
-  // An hclk reset pulse. The write to CTRL waits through it and is the first
-  // transfer after the release, which must be taken as usual.
+  // An hclk reset pulse. The write to CTRL waits through it for ctl_hreadyout
+  // and is the first transfer accepted after it rises, which must be taken as
+  // usual.
   task automatic ctl_reset_pulse(input real offset);
     reset_pulse(1'b0, 12, offset, period / 2.0 + 0.3);
     wr(CTRL, 32'h7);
