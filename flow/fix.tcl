@@ -6,6 +6,8 @@
 # recovered, routed database with its extracted parasitics at slow and fast,
 # and each round edits only what those parasitics show to miss:
 #
+#   - a register tap whose latest flip-flop comes near the insertion limit
+#     loses one of the delay buffers that balanced it on estimated wires;
 #   - an SRAM clock pin that leads its DOUT registers by more than the target,
 #     or sits further ahead of the latest flip-flop than the skew limit, gets
 #     delay cells on its own branch (the tap was chosen on estimated wires);
@@ -31,6 +33,12 @@ set fix_sram_early      0.32
 set fix_sram_most       0.40
 # SRAM clock pins are kept within this of the latest flip-flop (limit 0.6 ns)
 set fix_skew_within     0.55
+# a tap whose latest flip-flop passes fix_insertion_most (limit 2.7 ns) loses
+# a delay buffer ahead of its root, while every SRAM keeps its DOUT registers
+# at least fix_sram_least behind its clock (limit 0.15 ns)
+set fix_insertion_most  2.65
+set fix_sram_least      0.19
+set fix_insertion_moves 8
 # delay cells for the SRAM branches, longest first
 set fix_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set fix_delay_tolerance 0.04
@@ -87,17 +95,187 @@ proc fix_setup_slack {} {
 }
 
 # ============================================================================
+# core_clk insertion
+# ============================================================================
+
+# The tap balance works on estimated wires, and a tap can land late once
+# routed (R25: a gate tap's latest flip-flop at 2.758 ns and a register tap's
+# at 2.761 ns against the 2.7 ns limit, where the block's mean was 2.472 ns).
+# Such a tap loses the delay buffer of its chain whose neighbours stand
+# closest, one at a time. A removal is kept only where the tap's latest
+# arrival falls, the block's skew does not grow past fix_skew_within, and
+# every SRAM's DOUT registers stay at least fix_sram_least behind its clock.
+
+# The tap that clocks each core_clk flip-flop, as {tap {pin ...}}.
+proc fix_tap_sinks {} {
+    set taps [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+            set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[regexp {^clock_tap\d+_\d+_(registers|gates)$} [$inst getName]]} {
+                dict lappend taps [$inst getName] $pin
+                break
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    return $taps
+}
+
+# The delay buffers in series ahead of a tap's root, each driving only the
+# next, nearest the root first.
+proc fix_tap_chain {tap} {
+    set chain {}
+    set net [[[$::block findInst $tap] findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set loads  [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        if {$driver eq "" || [llength $loads] != 1} break
+        set inst [$driver getInst]
+        if {![regexp {^tap_delay\d+$} [$inst getName]] || [$inst isDoNotTouch]} break
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+# The DOUT registers of each SRAM, read once before any edit.
+proc fix_dout_registers {} {
+    set readers [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_cell} continue
+        set ends [lmap path [find_timing_paths -through [get_pins [$inst getName]/B_DOUT*] -path_delay max \
+                                 -group_path_count 256 -endpoint_path_count 1] {
+            get_full_name [[get_property $path endpoint] instance]
+        }]
+        set pins {}
+        foreach reader [lsort -unique $ends] {
+            set pin [get_pins -quiet $reader/CLK]
+            if {$pin ne ""} { lappend pins $pin }
+        }
+        if {![llength $pins]} { error "[$inst getName]: no DOUT register found" }
+        dict set readers [$inst getName] $pins
+    }
+    return $readers
+}
+
+# Least lead of an SRAM clock on the mean of its DOUT registers.
+proc fix_least_lead {readers} {
+    set least 1e9
+    dict for {name pins} $readers {
+        set inst  [$::block findInst $name]
+        set clock [fix_arrival [fix_pin [$inst findITerm A_CLK]]]
+        set mean  [expr {[tcl::mathop::+ {*}[lmap pin $pins {fix_arrival $pin}]] / [llength $pins]}]
+        set least [expr {min($least, $mean - $clock)}]
+    }
+    return $least
+}
+
+# Latest arrival of each tap, and the block's earliest and latest flip-flop.
+proc fix_tap_arrivals {taps} {
+    set latest [dict create]
+    set low 1e9
+    set high 0.0
+    dict for {tap pins} $taps {
+        set times [lmap pin $pins {fix_arrival $pin}]
+        dict set latest $tap [tcl::mathfunc::max {*}$times]
+        set low  [expr {min($low, [tcl::mathfunc::min {*}$times])}]
+        set high [expr {max($high, [tcl::mathfunc::max {*}$times])}]
+    }
+    return [list $latest $low $high]
+}
+
+# Taps past fix_insertion_most that have a delay buffer left to take out and
+# were not refused one already.
+set fix_insertion_refused {}
+proc fix_late_taps {latest} {
+    set late {}
+    dict for {tap time} $latest {
+        if {$time <= $::fix_insertion_most || $tap in $::fix_insertion_refused} continue
+        if {[llength [fix_tap_chain $tap]] < 2} continue
+        lappend late [list $tap $time]
+    }
+    return [lsort -real -decreasing -index 1 $late]
+}
+
+# Returns the number of taps that are still past fix_insertion_most and
+# could lose a delay buffer.
+proc fix_insertion {round {edit 1}} {
+    set taps [fix_tap_sinks]
+    lassign [fix_tap_arrivals $taps] latest low high
+    set past [llength [lmap {tap time} $latest {expr {$time > $::fix_insertion_most ? $tap : [continue]}}]]
+    set late [fix_late_taps $latest]
+    puts [format "core_clk flip-flops %.3f to %.3f ns, %d taps past %.3f ns, %d of them with a delay buffer to take out" \
+        $low $high $past $::fix_insertion_most [llength $late]]
+    if {!$edit || ![llength $late]} { return [llength $late] }
+
+    set readers [fix_dout_registers]
+    set moves 0
+    foreach entry $late {
+        lassign $entry tap time
+        while {$time > $::fix_insertion_most && $moves < $::fix_insertion_moves} {
+            set chain [fix_tap_chain $tap]
+            if {[llength $chain] < 2} break
+            # the buffer whose feed and load stand closest, so that the
+            # joined wire is the shortest
+            set best ""
+            set span 1e18
+            foreach inst [lrange $chain 0 end-1] {
+                set feed [[[$inst findITerm A] getNet] getName]
+                lassign [[[lindex [lmap term [[$::block findNet $feed] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst] getLocation] fx fy
+                set load [lindex [lmap term [[[$inst findITerm X] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+                lassign [[$load getInst] getLocation] lx ly
+                set distance [expr {abs($fx - $lx) + abs($fy - $ly)}]
+                if {$distance < $span} {
+                    set span $distance
+                    set best $inst
+                }
+            }
+            set name  [$best getName]
+            set undo  [fix_bypass [list $best]]
+            lassign [fix_tap_arrivals $taps] now now_low now_high
+            set after [dict get $now $tap]
+            set lead  [fix_least_lead $readers]
+            set skew  [expr {$now_high - $now_low}]
+            if {$after < $time - 0.02 && $lead >= $::fix_sram_least
+                && ($skew <= $::fix_skew_within || $skew <= $high - $low)} {
+                puts [format "%s: %s taken out, latest flip-flop %.3f -> %.3f ns, skew %.3f ns, least SRAM lead %.3f ns" \
+                    $tap $name $time $after $skew $lead]
+                set time $after
+                lassign [list $now_low $now_high] low high
+                incr moves
+                continue
+            }
+            puts [format "%s: with %s taken out, latest flip-flop %.3f ns, skew %.3f ns, least SRAM lead %.3f ns: kept" \
+                $tap $name $after $skew $lead]
+            fix_restore $undo
+            lappend ::fix_insertion_refused $tap
+            break
+        }
+    }
+    puts "$moves tap delay buffers taken out"
+    lassign [fix_tap_arrivals $taps] latest low high
+    return [llength [fix_late_taps $latest]]
+}
+
+# ============================================================================
 # SRAM clock branches
 # ============================================================================
 
 # The skew report judges core_clk skew with the SRAM clock pins at the slow
-# corner on the extracted nominal wires without the derate, where this stage
-# times wires at the corner's capacitance (R24b: 0.586 ns here, 0.616 ns in
-# the report, for the SRAM furthest ahead). So each extracted database of this
-# stage is also run through scripts/skew_report.tcl, as read_extracted reads
-# it, and the report's distance from each SRAM clock pin to the latest
-# core_clk sink sets that branch's delay. A report that cannot be read stops
-# the stage.
+# corner without the derate. Each extracted database of this stage is also run
+# through scripts/skew_report.tcl, as read_extracted reads it, and the
+# report's distance from each SRAM clock pin to the latest core_clk sink sets
+# that branch's delay where it exceeds this stage's own. A report that cannot
+# be read stops the stage.
 set fix_skew_figures [dict create]
 proc fix_skew_read {command code result op} {
     if {$::kind ne "fix" || $::step ne "rounds"} return
@@ -607,6 +785,7 @@ if {$::step eq "shift"} {
 }
 
 proc fix_round {round} {
+    fix_insertion $round
     fix_sram_clocks $round
     fix_sram_outputs $round
     fix_limits $round
@@ -618,10 +797,11 @@ proc fix_round {round} {
 
 # True when the extracted wires of the last round show nothing left to fix.
 proc fix_done {} {
+    set taps [fix_insertion 0 0]
     set sram [fix_sram_clocks 0 0]
     set outs [fix_sram_outputs 0 0]
     set tx   [fix_transmit 0 0]
     set limits [fix_limits 0 0]
-    puts "left after the round: $sram SRAM clock pins, $outs SRAM outputs, $tx links' transmit sides, $limits limit misses"
-    return [expr {$sram == 0 && $outs == 0 && $tx == 0 && $limits == 0}]
+    puts "left after the round: $taps late taps, $sram SRAM clock pins, $outs SRAM outputs, $tx links' transmit sides, $limits limit misses"
+    return [expr {$taps == 0 && $sram == 0 && $outs == 0 && $tx == 0 && $limits == 0}]
 }

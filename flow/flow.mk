@@ -61,7 +61,7 @@ $(STAMPS)/groute:    $(FLOW_DIR)/4_cts.odb flow/route.tcl constraints/lsi_func.s
 $(STAMPS)/route:     $(FLOW_DIR)/5_1_groute.odb flow/route.tcl $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/eco:       $(FLOW_DIR)/5_route.odb flow/eco.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/recover:   $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/4_cts.odb flow/eco.tcl flow/fix.tcl flow/recover.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
-$(STAMPS)/fix:       $(FLOW_DIR)/5_4_recover.odb flow/eco.tcl flow/fix.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/fix:       $(FLOW_DIR)/5_4_recover.odb flow/eco.tcl flow/fix.tcl scripts/skew_report.tcl $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/final:     $(FLOW_DIR)/5_5_fix.odb flow/finish.tcl flow/eco.tcl flow/fix.tcl constraints/lsi_func.sdc $(SETTINGS) FORCE ; $(stamp)
 $(STAMPS)/gds:       $(FLOW_DIR)/6_final.odb flow/gds.py FORCE ; $(stamp)
 $(STAMPS)/picture:   $(FLOW_DIR)/6_final.def flow/picture.py FORCE ; $(stamp)

@@ -11,9 +11,11 @@ set report   $::env(SKEW_REPORT)
 
 # extracted parasitics of this corner, if the flow wrote them
 set spef ""
+set nominal 0
 foreach candidate [list [file rootname $database].$corner.spef [file rootname $database].spef] {
     if {[file exists $candidate]} {
         set spef $candidate
+        set nominal [expr {$candidate eq "[file rootname $database].spef"}]
         break
     }
 }
@@ -23,12 +25,20 @@ read_db $database
 read_sdc $root/constraints/lsi_func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-if {$spef ne ""} {
+# The flow writes nominal extraction, and the corner takes its capacitance
+# scale as sign-off's extraction does (1.12 at slow).
+if {$spef ne "" && $nominal} {
+    read_extracted $spef [list $corner] 0
+    set parasitics "extracted, [file tail $spef]"
+    set scale "[dict get $corner_cap_scale $corner], the corner's"
+} elseif {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted, [file tail $spef]"
+    set scale "as written"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
+    set scale "nominal, the platform's wire values"
 }
 
 # Every figure is a nominal arrival at the corner. The 5% variation is applied
@@ -148,6 +158,7 @@ line ""
 line [format "  %-12s %s" database [file normalize $database]]
 line [format "  %-12s %s" corner $corner]
 line [format "  %-12s %s" parasitics $parasitics]
+line [format "  %-12s %s" capacitance $scale]
 line [format "  %-12s %s" arrivals "nominal, rising edge, from the clock pin"]
 line [format "  %-12s %d without exactly one clock, left out" flip-flops $unclocked]
 line ""
