@@ -70,18 +70,19 @@ each, 10,929 in all (R16). Every reset synchronizer then passes its pin
 directly, so the tester holds every reset pin high, and the DMA buses do not
 pass through the block. Only the functional and shift modes are timed.
 
-The insertion from each clock pin, measured on the routed database, is given
-below. The skew report handed over with the block gives the same figures for
-each corner, and the port timing model carries a minimum and a maximum
-clock-tree delay for each clock and corner.
+The insertion from each clock pin, measured on the routed database (R26) with
+the corner's wire capacitance, is given below. The skew report handed over
+with the block gives the same figures for each corner, and the port timing
+model carries a minimum and a maximum clock-tree delay for each clock and
+corner.
 
 =============================== ======================= =======================
 Clock and registers             Slow (1.08 V, 125 C)    Fast (1.32 V, -40 C)
 =============================== ======================= =======================
-core_clk, flip-flops            2.071 to 2.656 ns,      0.965 to 1.187 ns,
-                                mean 2.321 ns (R16)     mean 1.066 ns (R16)
-hclk, flip-flops                mean 2.486 ns (R16)     mean 1.053 ns (R16)
-rx_clkN, capture registers only 0.905 to 0.974 ns (R16) 0.382 to 0.415 ns (R16)
+core_clk, flip-flops            2.191 to 2.685 ns,      0.977 to 1.170 ns,
+                                mean 2.430 ns           mean 1.059 ns
+hclk, flip-flops                mean 2.528 ns           mean 1.036 ns
+rx_clkN, capture registers only 0.928 to 1.021 ns       0.363 to 0.395 ns
 =============================== ======================= =======================
 
 The rx_clkN row holds only the 84 capture registers of each link, because the
@@ -93,12 +94,12 @@ the tree. Their insertion is given below for information.
 ==== ============================ ============================
 Link Slow (1.08 V, 125 C)         Fast (1.32 V, -40 C)
 ==== ============================ ============================
-0    0.867 to 1.486 ns,           0.364 to 0.629 ns,
-     mean 1.414 ns (R16)          mean 0.598 ns (R16)
-1    0.868 to 1.510 ns,           0.362 to 0.640 ns,
-     mean 1.424 ns (R16)          mean 0.605 ns (R16)
-2    0.917 to 1.524 ns,           0.387 to 0.645 ns,
-     mean 1.455 ns (R16)          mean 0.615 ns (R16)
+0    0.911 to 1.545 ns,           0.354 to 0.617 ns,
+     mean 1.472 ns                mean 0.584 ns
+1    0.882 to 1.520 ns,           0.345 to 0.605 ns,
+     mean 1.442 ns                mean 0.574 ns
+2    0.947 to 1.580 ns,           0.366 to 0.626 ns,
+     mean 1.510 ns                mean 0.596 ns
 ==== ============================ ============================
 
 3 Resets and start-up
@@ -409,12 +410,12 @@ The weaknesses below touch integration.
   the read-data register of main-core port 0 (g_mc[0].u_mc_port.hrdata_q[20])
   has 0.221 ns of setup slack (R16), the least of the endpoints whose worst
   path starts at a port.
-- core_clk insertion is 2.656 ns and the skew with the SRAM pins 0.585 ns at
-  the slow corner (R16), inside the specification's 2.7 ns and 0.6 ns. The
-  SRAM clocks lead their DOUT registers by 0.198 to 0.335 ns. The chip
+- core_clk insertion is 2.685 ns and the skew with the SRAM pins 0.505 ns at
+  the slow corner (R26), inside the specification's 2.7 ns and 0.6 ns. The
+  SRAM clocks lead their DOUT registers by 0.201 to 0.348 ns. The chip
   balances to the port timing model.
-- hclk's mean arrival is 0.165 ns after core_clk's at the slow corner and
-  0.013 ns before it at the fast corner (R16).
+- hclk's mean arrival is 0.098 ns after core_clk's at the slow corner and
+  0.023 ns before it at the fast corner (R26).
 - Only rising edges of tx_clkN are timed. Its duty cycle is that of rx_clkN
   passed through a clock gate and an echo cell, and it is not measured.
 - Shift mode meets hold with 0.116 ns of slack at the slow corner and

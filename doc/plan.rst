@@ -530,12 +530,23 @@ which comes before the final stage, therefore times the repaired, routed databas
 extracted parasitics and puts delay cells on the clock branch of any macro
 that leads its DOUT registers by more than 0.40 ns or stands more than 0.55 ns
 ahead of the latest flip-flop. Hold on the macro's inputs is repaired after
-it, in the same round. The stage times wires at the slow corner's
-capacitance, where the skew report reads them at their nominal value without
-the derate, and the two differ by up to 0.03 ns for the macro furthest ahead
-(R24b: 0.586 ns in the stage, 0.616 ns in the report). The distance to the
-latest sink is therefore also taken from ``scripts/skew_report.tcl``, run on
-each extracted database of the stage.
+it, in the same round. The distance to the latest sink is also taken from
+``scripts/skew_report.tcl``, run on each extracted database of the stage, and
+the larger of the two figures sets the delay.
+
+The skew report and the fix stage read the flow's nominal extraction at the
+corner's capacitance, 1.12 times nominal at slow and 0.88 at fast, as
+sign-off's extraction does. The report's figures are nominal arrivals, without
+the 5% derate. Read so, R25's latest flip-flop arrived at 2.761 ns, where the
+nominal wires had given 2.686 ns. The late taps were a gate tap whose 1,248
+compare-queue registers had a mean of 2.694 ns and register taps whose
+read-data registers hang 0.2 ns after their tap. The fix stage therefore
+takes a delay buffer out of the balance chain of any tap whose latest
+flip-flop passes 2.65 ns, one at a time. It keeps the removal only where the
+tap's latest arrival falls, the skew stays within 0.55 ns and every SRAM's
+DOUT registers stay at least 0.19 ns behind its clock. Only the buffers
+between the tap's root and the first net that feeds another branch are taken
+out, so no SRAM clock pin or other tap moves with the tap.
 
 The registers of the link ports are the exception to the mean. rx_dataN,
 rx_parN and tx_dataN are timed against their pins (section 5.3 and 5.4), and

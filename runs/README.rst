@@ -85,6 +85,7 @@ R24d  (working)   eco     -1.453     --        +0.057    --        0        --  
 R24e  b9b7694     eco     +0.052     --        +0.057    --        0        --           revision C on R24b, copy rules; r25
 R25a  d4753a6     final   +0.013     0         +0.024    0         0        51.90% util  skew figures; slew miss; r25
 R25   d02d1a3     final   +0.075     0         +0.072    0         0        51.90% util  final-stage limits, both levels; r25
+R26   71b0603     final   +0.075     0         +0.075    0         0        51.90% util  late taps shortened; r26
 ===== =========== ======= ========== ========= ========= ========= ======== ============ =============================
 
 "(working)" marks runs of an uncommitted working state, whose scripts were not

@@ -15,15 +15,15 @@ Divergences and link faults leave on `flag_div` and `flag_err`.
 
 ![Layout of lsi](doc/layout.png)
 
-The picture shows R25's routed block: the nine SRAMs in blue, the spare groups in green,
+The picture shows R26's routed block: the nine SRAMs in blue, the spare groups in green,
 the standard-cell rows in light beige, darker where logic stands, and the
 routing dimmed. The core_clk trunk is drawn in red, with the spine down the
 DMA channel, a rib along each band's channel, the express lines and the taps,
 each buffer marked by a square.
 
-**The block on main is release 2.1 with six port repairs, laid out in R25
+**The block on main is release 2.1 with six port repairs, laid out in R26
 and not signed off: `lsi` is SIGNOFF OPEN on the power goal outside the
-SRAMs alone, pending since release 2.0 (81.13 mW against 77.89 mW), and
+SRAMs alone, pending since release 2.0 (81.09 mW against 77.89 mW), and
 `lsi_eco2`, revision C built on it by a metal-only ECO, is SIGNOFF PASS.
 Every own check of both levels passes.** Release 2.1 adds spare cells and a metal-programmable revision
 field to the base layers, and revision C, a metal-only change on them that
@@ -43,10 +43,10 @@ rules at the ports:
 
 Each test fails on the RTL before its repair (bd19d86 for the first four,
 19cd057 for the last two) and passes after it, with every earlier test (CI of
-d02d1a3, `.ci/run` with an empty HOME on a fresh clone: 9 steps passed, bench
-19 of 19, lines 100%, branches 99.3%, mutants 30 of 30). The
-layout runs are in `runs/r20_port_defects.rst`,
-`runs/r24_layout_repairs.rst` and `runs/r25_skew_revision_c.rst`.
+68465fe, `.ci/run` with an empty HOME on a fresh clone: 9 steps passed, bench
+19 of 19, lines 100%, branches 99.3%, mutants 100%). The layout runs are in
+`runs/r20_port_defects.rst`, `runs/r24_layout_repairs.rst`,
+`runs/r25_skew_revision_c.rst` and `runs/r26_insertion.rst`.
 
 What else stands on main for release 2.1:
 
@@ -61,68 +61,66 @@ What else stands on main for release 2.1:
   with a scratch route, `signoff/lsi_eco2.toml`, and own checks and views on
   both levels; CI runs revision C's bench.
 
-The layout of this state is R25: copies of R24b's databases up to the repair
-stage (`runs/r24_layout_repairs.rst`), whose inputs the later commits leave
-alone, with the recover and fix stages redone by `make final` at d4753a6 and
-the final stage, GDS, views, picture, the sign-off of `lsi` with `--record`
-and `make -k own-release` at d02d1a3; then revision C's ECO stage
-(`make eco2`), its GDS and views and the sign-off of `lsi_eco2` with
-`--record`, at d02d1a3 too, and `make -k eco2-own` at 6028448
-(`runs/r25_skew_revision_c.rst`). At d02d1a3 revision C's spare check had
-failed with 19 misses, all on the output nets of the spares that revision C
-uses, which it judged by the rules of tie cells; 6028448 applies those rules
-to tie cells only.
+The layout of this state is R26 (`runs/r26_insertion.rst`): a copy of R25's
+build folder, on which `make final gds` at 71b0603 redid the recover, fix and
+final stages, followed at 71b0603 by the GDS, views, picture, the sign-off of
+`lsi` with `--record` and `make -k own-release`, then revision C's ECO stage
+(`make eco2`), its GDS and views, the sign-off of `lsi_eco2` with `--record`
+and `make -k eco2-own`. R25's build folder held copies of R24b's databases up
+to the repair stage (`runs/r24_layout_repairs.rst`), whose inputs the later
+commits leave alone.
+
 The sign-off lines:
 
     SIGNOFF OPEN lsi (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lsi_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The goal left open is the power outside the SRAMs, which has stood in
-`signoff/pending` since release 2.0. R25 draws 81.13 mW there (R24b 81.11
-mW, R23 82.34 mW, release 2.0 81.76 mW).
+`signoff/pending` since release 2.0. R26 draws 81.09 mW there (R25 81.13 mW,
+R24b 81.11 mW, R23 82.34 mW, release 2.0 81.76 mW).
 
-| Figure (R25, lsi) | Limit | Measured | Result |
+| Figure (R26, lsi) | Limit | Measured | Result |
 |---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.075 / +0.151 / +0.171 ns | pass |
-| Hold, func and shift, slow / fast | 0 ns | +0.099 / +0.072 ns | pass |
+| Setup, func, slow / typical / fast | 0 ns | +0.075 / +0.155 / +0.174 ns | pass |
+| Hold, func and shift, slow / fast | 0 ns | +0.099 / +0.075 ns | pass |
 | Throughput, flag latency | 400 M compares/s, 8 cycles | 400.0, 6 | pass |
 | Cells (estimate 32,000) | ceiling 64,000 | 35,398 logic cells, 41,168 synthesized, 10,968 registers | pass |
-| Utilization | at most 52% | 51.904% | pass |
-| Power (typical, sustained workload) | below 156.0 mW | 149.65 mW | pass |
-| Power without the SRAMs | at most 77.89 mW | 81.13 mW | open, pending |
-| core_clk skew of the flip-flops, slow (own skew report) | 0.6 ns | 0.549 ns | pass |
-| core_clk skew with the SRAM clock pins, slow (own skew report) | 0.6 ns | 0.549 ns | pass |
-| core_clk insertion, slow (own skew report) | 2.7 ns | 2.686 ns | pass |
-| SRAM clock lead on its DOUT registers, slow (own skew report) | 0.15 to 0.45 ns | 0.203 to 0.329 ns | pass |
+| Utilization | at most 52% | 51.903% | pass |
+| Power (typical, sustained workload) | below 156.0 mW | 149.60 mW | pass |
+| Power without the SRAMs | at most 77.89 mW | 81.09 mW | open, pending |
+| core_clk skew of the flip-flops, slow (own skew report) | 0.6 ns | 0.495 ns | pass |
+| core_clk skew with the SRAM clock pins, slow (own skew report) | 0.6 ns | 0.505 ns | pass |
+| core_clk insertion, slow (own skew report) | 2.7 ns | 2.685 ns | pass |
+| SRAM clock lead on its DOUT registers, slow (own skew report) | 0.15 to 0.45 ns | 0.201 to 0.348 ns | pass |
 | Static IR drop | 3% | 0.168% (2.02 mV) | pass |
 | Bench, coverage, mutants, gate-level simulation | as the targets below | 19 of 19 runs, lines 100%, branches 99.3%, mutants 100% | pass |
 | DRC, LVS, antennas, crossings, equivalence | clean | pass | pass |
 
-Every own check of R25's `lsi` passes (`make -k own-release`): no-path
+Every own check of R26's `lsi` passes (`make -k own-release`): no-path
 (func and shift), xcheck (RTL and netlist), tgt-cone, rdc, scan-sim (8
 chains, 10,984 flip-flops, 0 mismatches), the skew report at slow and fast,
-views-check (LEF, Liberty within 1.6 ps, SDC port slacks within 0.000004 ns)
-and spare-check (864 cells). The fix stage gave three SRAM clock branches a
-buf_2 from the skew report's own figures, which took the skew with the SRAM
-clock pins from 0.616 ns (R24b) to 0.549 ns. Power by role (`make
-power-breakdown`): SRAMs 68.52 mW, tree buffers 16.87, trunk and express
-lines 2.93, clock gates 0.42, flip-flops 38.90, repair buffers 11.21, hold
-buffers 1.37, port buffers 1.62, synthesis buffers 1.27, logic 6.54. The
-recording runs wrote R25's figures of both levels to `runs/signoff.csv`. The
-figures of the sections below this one are release 2.0's (R16), except where
-a row names R23, R24b or R25.
+views-check (LEF, Liberty within 1.6 ps, SDC port slacks within 0.000001 ns)
+and spare-check (864 cells). The skew report reads the extraction at the
+corner's capacitance since 71b0603, which showed R25's insertion at 2.761 ns.
+R26's fix stage took a delay buffer out of five late taps, which brought it
+to 2.685 ns and the skew with the SRAM clock pins to 0.505 ns. Power by role
+(`make power-breakdown`): SRAMs 68.52 mW, tree buffers 16.84, trunk and
+express lines 2.94, clock gates 0.42, flip-flops 38.90, repair buffers 11.21,
+hold buffers 1.36, port buffers 1.62, synthesis buffers 1.27, logic 6.54.
+The recording runs wrote R26's figures of both levels to `runs/signoff.csv`.
+The figures of the sections below this one are release 2.0's (R16), except
+where a row names R23, R24b, R25 or R26.
 
-Revision C on R25 (`make eco2`, `runs/r25_skew_revision_c.rst`): the ECO
-stage ended in its fourth attempt with no route or antenna violation. Its
-spares stand 1.9 to 24.7 um from their cells, pair 0's and pair 2's flag_err
-spares read the release's buffer copies of their next states, two held nets
-were routed again with the same pins and one kept its release wire, and the
-frozen check found no other cell or wire changed. Sign-off's [frozen] table
-found 0 changes of base layers, ports, pins, pin order and outline. Setup is
-+0.075 ns at slow and hold +0.068 ns at fast, and the power is 149.65 mW in
-all. Every own check of `lsi_eco2` passes (`make -k eco2-own` at 6028448):
-no-path, xcheck, tgt-cone, rdc (new in eco2-own), scan-sim, the skew report,
-views-check and spare-check.
+Revision C on R26 (`make eco2`, `runs/r26_insertion.rst`): the ECO stage
+ended in its fourth attempt with no route or antenna violation, as on R25.
+Its spares stand 1.9 to 24.7 um from their cells. Over its attempts three
+held nets were routed again, one of them kept its release wire and one spare
+was passed over, and the frozen check found no other cell or wire changed.
+Sign-off's [frozen] table found 0 changes of base layers, ports, pins, pin
+order and outline. Setup is +0.075 ns at slow and hold +0.075 ns at fast, and
+the power is 149.60 mW in all. Every own check of `lsi_eco2` passes
+(`make -k eco2-own` at 71b0603): no-path, xcheck, tgt-cone, rdc, scan-sim,
+the skew report, views-check and spare-check.
 
 **Release 2.0 (R16) is not signed off: every check and own script passes
 except the power goal outside the SRAMs, which stands open.** Release 2.0 takes revision B into
@@ -153,6 +151,7 @@ The last signed-off release is 1.2 (revision B), commit 95865a4, run R11:
 | 2.1 with the port repairs, not released | 4b58db1 (run at a6f2f01, final stage at 49b5eb7) | R23, `make signoff` from an empty folder | SIGNOFF OPEN lsi (power goal pending), utilization 52.008% (own skew report); lsi_eco2 not built: its ECO stage stopped after four attempts (revision bit 1 spacing, one antenna violation) | `git checkout 4b58db1`, then `make signoff` |
 | 2.1 with six port repairs, not released | 9615916 | R24b, `make final` on copies of R24's databases to the power grid, then GDS, views, sign-off and own checks | SIGNOFF OPEN lsi (power goal pending, 81.11 mW), own skew report misses 0.616 ns of skew with the SRAM clock pins; lsi_eco2 not built: its ECO stage stops on one antenna violation (R24c) | `git checkout 9615916`, then `make signoff` |
 | 2.1 with six port repairs, not released | d02d1a3 (recover and fix stages at d4753a6, revision C's own checks at 6028448) | R25, `make final` on copies of R24b's databases to the repair stage, then GDS, views, sign-off and own checks of both levels | SIGNOFF OPEN lsi (power goal pending, 81.13 mW); SIGNOFF PASS lsi_eco2; every own check of both levels passes | `git checkout 6028448`, then `make signoff` |
+| 2.1 with six port repairs, not released | 71b0603 | R26, `make final` on a copy of R25's build folder (recover, fix and final stages redone), then GDS, views, sign-off and own checks of both levels | SIGNOFF OPEN lsi (power goal pending, 81.09 mW); SIGNOFF PASS lsi_eco2; every own check of both levels passes, the skew report at the corner's capacitance | `git checkout 71b0603`, then `make signoff` |
 
 A rebuild of 95865a4 in a checkout that also holds today's locked testbench
 differs from it in sign-off's lock check only, because the lock now holds
@@ -209,7 +208,8 @@ all three corners; the fast SRAM view is at -55 C against the cells' -40 C.
 The transmit window and the per-lane figures are the project's skew report
 (`make skew-report`), without OCV except where the setup and hold sides apply
 it. The core_clk skew with the SRAM clock pins keeps 15 ps of room at the
-slow corner.
+slow corner. These skew figures were read on nominal wire capacitance at
+every corner, as the skew report did until 71b0603.
 
 ## Revision B
 
@@ -282,17 +282,24 @@ Open:
   hold cell of the block.
 
 Closed in release 2.1 with the port repairs (`runs/r20_port_defects.rst`,
-`runs/r24_layout_repairs.rst`, `runs/r25_skew_revision_c.rst`):
+`runs/r24_layout_repairs.rst`, `runs/r25_skew_revision_c.rst`,
+`runs/r26_insertion.rst`):
 
 - setup at the slow corner: -0.253 ns in R22 on tgt2_hready to main core 0's
-  hrdata_q, +0.043 ns in R23, +0.054 ns in R24b and +0.075 ns in R25;
-- utilization: 52.008% in R23, 51.900% in R24b and 51.904% in R25, with the
+  hrdata_q, +0.043 ns in R23, +0.054 ns in R24b and +0.075 ns in R25 and R26;
+- utilization: 52.008% in R23, 51.900% in R24b, 51.904% in R25 and 51.903% in R26, with the
   recover stage's second sizing pass and tie merge;
 - core_clk skew of the flip-flops: 0.658 ns in R22, 0.487 ns in R23, 0.551
-  ns in R24b and 0.549 ns in R25;
+  ns in R24b and 0.549 ns in R25 on nominal wires, and 0.495 ns in R26 at the
+  slow corner's capacitance;
 - core_clk skew with the SRAM clock pins: 0.616 ns in R24b against 0.600 ns
   in the own skew report, 0.549 ns in R25, where the fix stage takes the
-  report's own figures for the SRAM clock branches;
+  report's own figures for the SRAM clock branches, and 0.505 ns in R26;
+- core_clk insertion at the slow corner's capacitance: the skew report read
+  nominal wires until 71b0603, and read at 1.12 times nominal, as sign-off
+  extracts, R25's latest flip-flop arrived at 2.761 ns against 2.7 ns. The
+  fix stage now takes delay buffers out of late taps' balance chains, and R26
+  reads 2.685 ns (`runs/r26_insertion.rst`);
 - revision C's ECO stage on the repairs' layout: R24c stopped on an antenna
   violation of a held neighbour that it had routed again, and a trial that let
   such a neighbour keep its release wire ended with -1.453 ns of setup through
@@ -307,9 +314,9 @@ Closed in release 2.1 with the port repairs (`runs/r20_port_defects.rst`,
   ns against 0.595 ns, and the final stage now repeats the fix stage's limit
   repair on the extracted wires.
 
-Open in release 2.1 with the port repairs (`runs/r25_skew_revision_c.rst`):
+Open in release 2.1 with the port repairs (`runs/r26_insertion.rst`):
 
-- the power goal outside the SRAMs, 81.13 mW in R25 against 77.89 mW,
+- the power goal outside the SRAMs, 81.09 mW in R26 against 77.89 mW,
   pending since release 2.0;
 - setup repair buffers are not taken out after routing except by the fix
   stage's trials: a joined net can only be timed without a wire, because the
@@ -403,21 +410,24 @@ Known weaknesses:
 - Revision C's ECO stage routes the held neighbours of a route violation
   again, which gives them new layers; one that then breaks the antenna rule
   keeps its release wire, and a later violation beside it passes over the
-  spare. Its rules of b9b7694 ran on R24b's and R25's databases only, and each
+  spare. Its rules of b9b7694 ran on R24b's, R25's and R26's databases only, and each
   attempt starts the edit again from the release database.
-- The skew report reads the extracted wires at their nominal capacitance at
-  the slow corner, where sign-off and the flow's own timing take 12% more. The
-  fix stage sets the SRAM clock branches from the report's figures too (R24b:
-  0.586 ns before the latest flip-flop in the stage, 0.616 ns in the report).
+- The fix stage shortens a late tap by whole delay buffers of its balance
+  chain (about 0.13 ns each at slow), and by none where the net ahead of the
+  tap's root also feeds an SRAM clock branch. That is why R26's latest
+  flip-flop, in tap 1_5, stands only 15 ps inside the insertion limit. The
+  tree stage still balances the taps on estimated wires.
 - The fix stage's shift session repairs hold after the stage's last
   functional limit check, and the nets that it reroutes are checked again
   only in the final stage's session (R25: one SRAM data input over its slew
   limit there, buffered).
 - Until d4753a6 the recover stage's tie merge took ties of equal load count
   in the order of odb's object handles, which change from run to run. The
-  flow's other sorts were read and order by names, places or figures. Beyond
-  the recover stage and the ECO stage's third attempt on R24b (R24c and R24d
-  gave the same violation), no stage was run twice on the same inputs to
+  flow's other sorts were read and order by names, places or figures. R26
+  ran R25's recover stage again on the same database, and its log matched
+  R25's line for line apart from elapsed times (the databases were not
+  compared). Beyond that and the ECO stage's third attempt on R24b (R24c and
+  R24d gave the same violation), no stage was run twice on the same inputs to
   compare.
 - One hclk register decides on which edge an hrst_n fall is seen, so a
   control-port write near the fall is taken whole or lost whole. This holds
@@ -441,7 +451,7 @@ Known weaknesses:
 `make views` writes the views of the routed block into `build/lsi/views/`,
 and `make views-check` holds them against the block and against a sign-off
 run of the same database (`build/signoff/lsi`). The views were built and
-checked on release 2.0's routed database (R16), and again on R22's, R23's and R25's (both levels), where views-check passed in full.
+checked on release 2.0's routed database (R16), and again on R22's, R23's, R25's and R26's (both levels), where views-check passed in full.
 
 | View | Path under `build/lsi/views/` |
 |---|---|
