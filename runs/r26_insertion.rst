@@ -124,4 +124,5 @@ Only the final databases were read at the corner's capacitance. The runs
 before R26 in ``runs/README.rst`` keep the skew figures that their report
 gave on nominal wires. The tap balance of the clock tree stage is unchanged,
 so a new placement can land other taps late, and the fix stage then has only
-whole delay buffers to take out (about 0.13 ns each at slow).
+whole delay buffers to take out (about 0.13 ns each at slow). No removal was
+refused in R26, so the stage's put-back of a refused one did not run.

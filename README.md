@@ -416,7 +416,9 @@ Known weaknesses:
   chain (about 0.13 ns each at slow), and by none where the net ahead of the
   tap's root also feeds an SRAM clock branch. That is why R26's latest
   flip-flop, in tap 1_5, stands only 15 ps inside the insertion limit. The
-  tree stage still balances the taps on estimated wires.
+  tree stage still balances the taps on estimated wires. R26 refused no
+  removal, so the stage's put-back of a refused one has not run on a
+  database.
 - The fix stage's shift session repairs hold after the stage's last
   functional limit check, and the nets that it reroutes are checked again
   only in the final stage's session (R25: one SRAM data input over its slew
