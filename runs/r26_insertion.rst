@@ -125,4 +125,7 @@ before R26 in ``runs/README.rst`` keep the skew figures that their report
 gave on nominal wires. The tap balance of the clock tree stage is unchanged,
 so a new placement can land other taps late, and the fix stage then has only
 whole delay buffers to take out (about 0.13 ns each at slow). No removal was
-refused in R26, so the stage's put-back of a refused one did not run.
+refused in R26. A probe session on R25's recover database with the SRAM lead
+floor raised to 0.5 ns refused and put back all five, after which the latest
+flip-flop read 2.754 ns against 2.762 ns before, because the put-back nets
+are timed without wires until the round's route.

@@ -417,8 +417,10 @@ Known weaknesses:
   tap's root also feeds an SRAM clock branch. That is why R26's latest
   flip-flop, in tap 1_5, stands only 15 ps inside the insertion limit. The
   tree stage still balances the taps on estimated wires. R26 refused no
-  removal, so the stage's put-back of a refused one has not run on a
-  database.
+  removal. In a probe session on R25's recover database with the SRAM lead
+  floor raised to 0.5 ns, all five removals were refused and put back, and
+  the put-back nets were then timed without wires until a route (latest
+  flip-flop 2.754 ns against 2.762 ns before), as for the other trials.
 - The fix stage's shift session repairs hold after the stage's last
   functional limit check, and the nets that it reroutes are checked again
   only in the final stage's session (R25: one SRAM data input over its slew
