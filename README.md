@@ -43,7 +43,7 @@ rules at the ports:
 
 Each test fails on the RTL before its repair (bd19d86 for the first four,
 19cd057 for the last two) and passes after it, with every earlier test (CI of
-68465fe, `.ci/run` with an empty HOME on a fresh clone: 9 steps passed, bench
+abf43d1, `.ci/run` with an empty HOME on a fresh clone: 9 steps passed, bench
 19 of 19, lines 100%, branches 99.3%, mutants 100%). The layout runs are in
 `runs/r20_port_defects.rst`, `runs/r24_layout_repairs.rst`,
 `runs/r25_skew_revision_c.rst` and `runs/r26_insertion.rst`.
